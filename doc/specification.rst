@@ -1,0 +1,545 @@
+DIFRX specification
+===================
+
+DIFRX receives digitized-IF packets from the 10GbE MAC on a 64-bit AXI4-Stream bus, writes their
+samples into per-stream jitter buffers, and plays each stream out on the sample clock of its modem
+front end. A clock-recovery loop steers the playout rate of every stream so that its buffer stays
+at a programmed fill. The block is one flat level, ``difrx``, in IHP SG13G2 with eight two-port
+1024x32 SRAM macros and about 32,000 standard cells.
+
+This document is the specification and the plan. The bench, the reference model in ``model/`` and
+the RTL follow it cycle for cycle. Where a rule gives an edge number, the edges are the rising
+edges of the named clock, counted from the edge at which the described event was registered.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units and data flow
+-------------------
+
+=====================  ==================  ==========  ==============================================
+Unit                   Module              Clock       Contents
+=====================  ==================  ==========  ==============================================
+Parser and classifier  ``difrx_parser``    pclk        input registers, beat count, header checks,
+                                                       arrival capture, stream-ID lookup
+Configuration          ``difrx_regs``      pclk        register file written by configuration packets
+Jitter-buffer writer   ``difrx_writer``    pclk        packet control, write counts, gap fill, bank
+                                                       writes
+Clock recovery         ``difrx_recovery``  pclk        loop datapath shared by four streams, loop
+                                                       state, message senders, stall detectors
+Output port (x2)       ``difrx_port``      sclk_a/b    position state, bank reads, output register
+Farrow resampler (x2)  ``difrx_farrow``    sclk_a/b    coefficient stage and Horner stages
+Jitter buffer (x8)     ``difrx_sram``      both        wrapper of RM_IHPSG13_2P_1024x32_c2_bm_bist
+=====================  ==================  ==========  ==============================================
+
+The cell wrappers are ``difrx_sync`` (two-flop synchroniser), ``difrx_reset_sync``,
+``difrx_clock_gate`` (``sg13g2_slgcp_1``) and ``difrx_clock_mux`` (``sg13g2_mux2_2``). No other
+module instantiates a kit cell.
+
+A packet enters at one beat per ``pclk`` cycle. The parser registers every beat at the pins,
+counts beats, checks the three header beats and latches the local sample counts of all four
+streams two cycles after the header beat was at the pins. The writer decides what to do with the
+packet once its timestamp beat is in, then writes its payload into the stream's banks. The
+recovery unit runs one loop update per accepted data packet and sends the new ratio, and any
+position load, to the stream's port. Each port reads its two streams' banks on its own sample
+clock, interpolates with a Farrow resampler and emits one sample per cycle, alternating streams.
+
+Streams 0 and 1 belong to port A (``sa_``), streams 2 and 3 to port B (``sb_``). Within a port,
+the port's first stream is called slot 0 and its second slot 1.
+
+Numbers and positions
+---------------------
+
+Every sample position in the block is 16 bits wide and wraps modulo 65,536. We write
+``d(a, b)`` for the signed 16-bit difference ``(a - b) mod 65536`` read as a two's complement
+number, so ``d(a, b) >= 0`` means "a is at or ahead of b". Only the low 16 bits of the 64-bit
+timestamp are used. A jump of an exact multiple of 65,536 samples is therefore invisible, which
+is far beyond the buffer length and the loop's range.
+
+Sample ``n`` of stream ``s`` is stored in the even bank of stream ``s`` if ``n`` is even, else
+in the odd bank, at address ``n[10:1]``. A buffer holds 2,048 samples.
+
+Each sample is 32 bits, I in bits 31:16 and Q in bits 15:0, both two's complement.
+
+Packets
+-------
+
+Every packet starts with three header beats. The first 32-bit word of a beat is on
+``s_axis_tdata[63:32]`` and the second on ``s_axis_tdata[31:0]``.
+
+====  =======================================  ================================================
+Beat  Word 0 (bits 63:32)                      Word 1 (bits 31:0)
+====  =======================================  ================================================
+0     VRT header word                          stream ID
+1     class ID, first word (OUI)               class ID, second word (information and packet
+                                               class codes)
+2     timestamp bits 63:32                     timestamp bits 31:0
+3..   payload word                             payload word
+====  =======================================  ================================================
+
+The header word must show packet type ``0001`` (bits 31:28, signal data with stream ID),
+class ID present (bit 27 = 1), no trailer (bit 26 = 0), no integer timestamp (bits 23:22 = 00)
+and a sample-count fractional timestamp (bits 21:20 = 01). Bits 25:24 and the packet count in
+bits 19:16 are ignored. Bits 15:0 give the packet size in 32-bit words, header included. The size
+must be even and between 8 and 518, so a packet carries 1 to 256 payload beats
+(``P = (size - 6) / 2`` beats).
+
+===============  ===============  ===============
+Class            Word 0           Word 1
+===============  ===============  ===============
+Data             ``0x005A1C40``   ``0x00000001``
+Configuration    ``0x005A1C40``   ``0x000000C0``
+===============  ===============  ===============
+
+Any other class ID makes the packet unknown. For a data packet the timestamp ``T`` is the sample
+count of its first payload sample and must be even. Payload beat ``i`` (``i = 0 .. P-1``) carries
+sample ``T + 2i`` in word 0 and sample ``T + 2i + 1`` in word 1, so a data packet carries
+``L = 2P`` samples. A configuration packet carries one register write per payload beat, the
+register address in word 0 bits 7:0 and the data in word 1. Its stream ID and timestamp are
+ignored and never looked up, because the bindings it writes may not exist yet.
+
+A packet ends at the beat with ``s_axis_tlast`` high. The block takes the payload length from the
+size field. If ``tlast`` comes early, the packet ends there and the beats already taken stay
+written. If it is missing on the last beat that the size gives, the beats after that beat are
+dropped until ``tlast``. A packet whose ``tlast`` comes within its three header beats is
+discarded.
+
+A data packet is discarded whole, and none of its beats is written, if its header word fails a
+check, its size is out of range or odd, its timestamp is odd, its class ID is unknown, or its
+stream ID is not bound to an enabled stream of an enabled port. The lowest-numbered stream whose
+binding matches takes the packet.
+
+Configuration registers
+-----------------------
+
+Registers are written only by configuration packets and cannot be read. A write takes effect at
+edge 2 of its payload beat, in bus order with every other packet. Writes to unlisted addresses
+are ignored.
+
+=======  ===============  ======  =========  ====================================================
+Address  Name             Bits    Reset      Meaning
+=======  ===============  ======  =========  ====================================================
+0x00+s   ``STREAM_ID``    31:0    0          stream ID bound to stream ``s`` (s = 0..3)
+0x04+s   ``STREAM_CTRL``  0       0          stream ``s`` enabled
+0x08+s   ``LOOP_GAIN``    4:0     8          proportional shift ``kp`` of stream ``s``
+                          12:8    16         integral shift ``ki`` of stream ``s``
+0x0C+s   ``TARGET_FILL``  10:0    256        target fill ``F`` of stream ``s``, in samples
+0x10+p   ``PORT_CTRL``    0       0          port ``p`` enabled (p = 0 for A, 1 for B)
+                          1       --         writing 1 resets port ``p``; not stored
+=======  ===============  ======  =========  ====================================================
+
+``F`` must be even and between 64 and 1,024, and ``F + L`` at most 1,536 for the largest packet
+``L`` of the stream, which leaves 512 samples for a sample-clock stop (see Buffer sizing). Values
+outside that range are used as written, with no check.
+
+A write to ``STREAM_ID`` or ``STREAM_CTRL`` of stream ``s`` drops the stream's acquisition. A
+write to ``PORT_CTRL`` of port ``p`` that clears the enable bit, or sets the reset bit, drops the
+acquisition of both streams of the port. A stream whose acquisition is dropped acquires again on
+its next accepted packet.
+
+Clocks and bench phases
+-----------------------
+
+=============  =================  ===========  =====================================================
+Clock          Source             Period       Domain
+=============  =================  ===========  =====================================================
+``pclk``       MAC                9.708 ns     parser, registers, writer, recovery, bank writes
+``sclk_a``     modem front end A  16.276 ns    port A and the read ports of streams 0 and 1
+``sclk_b``     modem front end B  16.276 ns    port B and the read ports of streams 2 and 3
+``scan_clk``   tester             40 ns        every register, in scan shift only
+=============  =================  ===========  =====================================================
+
+The three functional clocks are asynchronous to each other. Either sample clock may stop, low,
+at any moment and for any time. The reference model steps every clock edge in time order. Edges
+of different clocks at the same instant all sample the state from before that instant, which is
+what the RTL does in simulation. The bench places the edges so that no two coincide
+(``pclk`` rising edges at 2,000 + 9,708k ps, sample clocks at offsets that differ from that by
+2 ps modulo 4 ps).
+
+Parser
+------
+
+Input stage. At every ``pclk`` edge the parser registers ``s_axis_tdata``, ``s_axis_tlast`` and
+``accept = s_axis_tvalid & s_axis_tready``. ``s_axis_tready`` is driven by a register of the
+writer. A beat is *transferred* at the edge where ``accept`` is true, and we call that edge 0 for
+the beat.
+
+Beat count. A counter numbers the transferred beats of a packet from 0, saturates at 511 and
+returns to 0 after a beat with ``tlast``. At edge 1 the beat, its number, its ``tlast`` and its
+tag move to the second stage. The tag is set at edge 0 from the writer state before that edge:
+payload of stream ``s`` (PAYLOAD), register write (CONFIG) or none.
+
+Header beat (number 0), in the second stage before edge 2: at edge 2 the parser registers the
+header checks, ``P``, and the stream lookup, and latches the arrival state (below).
+
+Class beat (number 1): at its edge 2 the parser registers whether the class is data,
+configuration or unknown.
+
+Timestamp beat (number 2): at its edge 1 the timestamp is in the second stage, and the writer
+decides at edge 2 (see Writer).
+
+Arrival capture. At edge 2 of every header beat the parser latches, for all four streams, the
+read count ``R`` as the packet domain sees it (``rcount``, below), whether the stream's read
+count was usable (no position load pending or in flight), and for both ports whether the port's
+*moved* signal (see Stall detection) was high in at least one of the four cycles that end at
+edges -2, -1, 0 and 1 of the header beat. The latency from the header beat at
+the pins to the latched count is exactly two ``pclk`` cycles.
+
+Writer
+------
+
+Packet control is one state machine. ``s_axis_tready`` is a register, 0 during and after the
+packet domain's reset.
+
+=============  ================================================================================
+State          Behaviour
+=============  ================================================================================
+HEADER         ``tready`` = 1. Header beats are transferred. When beat 2 is transferred (its
+               edge 0) ``tready`` is cleared and the state becomes WAIT. A header beat with
+               ``tlast`` before beat 2 ends the packet and the state stays HEADER.
+WAIT           One cycle while the timestamp beat moves to the second stage. Becomes DECIDE.
+DECIDE         The decision below is taken at this edge (edge 2 of beat 2).
+STOP           Acquisition: waits for the stream's stop message to be acknowledged.
+OVERFLOW       Waits for an overflow position load to be acknowledged.
+FILL           Writes zero beats from the write count up to the timestamp.
+PAYLOAD        ``tready`` = 1. Payload beats are transferred and written.
+CONFIG         ``tready`` = 1. Payload beats are transferred and applied as register writes.
+DROP           ``tready`` = 1. Beats are transferred and dropped until ``tlast``.
+=============  ================================================================================
+
+Decision. At edge 2 of the timestamp beat, with ``s`` the matched stream, ``p`` its port, ``W``
+the stream's write count, ``Reff`` the read count that the writer uses (below) and
+``L = 2P``:
+
+#. Timestamp beat with ``tlast``, unknown class, failed checks, or for data no bound stream:
+   discard. The state becomes DROP, or HEADER if ``tlast`` was on the timestamp beat.
+#. Configuration packet: state CONFIG.
+#. Data packet of a stream that is not acquired, or with ``d(T, W) >= 2048`` (a jump forward
+   beyond the buffer): acquire. The stream's pending load and ratio flags are cleared, a stop
+   message is made pending, and the state becomes STOP.
+#. Data packet with ``d(T, Reff) < 0``: discard as older than the read count. The stream's
+   count of consecutive old packets rises by one. At four the stream's acquisition is dropped
+   and the count returns to 0. State DROP.
+#. Data packet with ``d(T, W) < 0`` (and ``d(T, Reff) >= 0``): late. State PAYLOAD with the
+   write cursor at ``T``.
+#. Data packet with ``d(T, W) >= 0``: in order (``T = W``) or with a gap of ``G = d(T, W)``
+   samples. If the port is stalled, or ``d(T + L, Reff) <= 2048``, the packet fits. If it does not
+   fit, an overflow load of position ``T - F`` is made pending and the state becomes OVERFLOW.
+   Otherwise the state becomes FILL if ``G > 0``, else PAYLOAD. The write cursor starts at ``W``
+   for a fill and at ``T`` for the payload.
+
+Every accepted data packet (cases 3, 5 and 6) clears the stream's old-packet count, stores
+``T`` and the re-centring base (see Restart) and starts the loop update of the section below
+unless an exclusion applies. Case 4 and case 1 never update the loop.
+
+``tready`` becomes 1 at the decision edge for DROP, CONFIG and PAYLOAD, and stays 0 for STOP,
+OVERFLOW and FILL.
+
+STOP ends at the first edge at which the stream has no stop message pending or in flight, or the
+port's reset request is high, or the port is stalled. At that edge ``W``, the first written position and the write cursor
+are all set to ``T``, ``tready`` becomes 1 and the state becomes PAYLOAD.
+
+OVERFLOW ends at the first edge at which the stream has no position load pending or in flight, or
+the port's reset request is high, or the port is stalled. The state then becomes FILL (if ``G > 0``, ``tready`` stays 0)
+or PAYLOAD (``tready`` becomes 1).
+
+FILL registers one zero beat for writing at every edge while in FILL (starting at the edge after
+the state was entered), at the write cursor, for ``G / 2`` edges. At the edge that registers the
+last zero beat the state becomes PAYLOAD and ``tready`` becomes 1.
+
+PAYLOAD and CONFIG take beats until the beat with number ``P + 2`` or a beat with ``tlast``. If
+that beat has ``tlast`` the state becomes HEADER at its edge 0, else DROP (beats after the size,
+until ``tlast``). ``tready`` stays 1.
+
+Bank writes. A payload beat tagged for stream ``s`` is registered for writing at its edge 2, from
+the second stage, at cursor position ``n``. The macros write a beat at the edge after it was
+registered (edge 3 for a payload beat). Word 0 goes to the even bank and word 1 to the odd bank,
+both at address ``n[10:1]``. The cursor advances by 2 for every payload beat and zero beat,
+written or not. All conditions below use the values from before the edge at which the beat is
+registered.
+
+* In-order and gap beats (``d(n, W) >= 0``) are always written, and ``W`` becomes ``n + 2`` at
+  the edge at which the macros write the beat.
+* A late beat (``d(n, W) < 0``) is written only if ``d(n, Reff) >= 16``, else skipped. ``W``
+  does not move. The guard of 16 samples covers the
+  synchroniser delay of the read count, the write pipeline and the port's read-ahead, so a late
+  write never meets a read of the same word.
+
+Commit. At the edge at which the macros write the last payload beat of an acquiring packet, the
+stream becomes acquired, its integrator
+is cleared, its ratio is set to the nominal ratio ``0x40000000``, and a position load with
+position ``T - F`` and first written position ``T`` is made pending. The write count has then
+changed at least one cycle before the load can be sent.
+
+First written position. The first written position of a stream follows the write count so that it
+is never more than 2,048 behind: at every edge where ``W`` advances and ``d(W, first) > 2048``,
+``first`` advances by 2 as well.
+
+Read count in the packet domain. ``rcount`` is the stream's read count from its port (below),
+synchronised and decoded. ``Reff`` is the stream's load position while a position load is pending
+or in flight, and ``rcount`` otherwise. A load is *in flight* while the channel is busy (see Messages) with a
+message of kind load.
+
+Clock recovery
+--------------
+
+The loop updates one stream at a time from the arrival state latched at the packet's header:
+
+.. code-block:: text
+
+   e      = d(T - F, R)                               16-bit signed, samples
+   step_i = (e << 30) >>> ki                          48-bit arithmetic
+   step_p = (e << 30) >>> kp
+   integ  = sat32(integ + step_i)                     32-bit signed
+   ratio  = clamp(0x40000000 + integ + step_p, 0x20000000, 0x7FFFFFFF)
+
+``ratio`` is an unsigned fixed-point number with 30 fractional bits, the number of input samples
+per output sample of the stream. Nominal is 1.0. The clamp keeps it in [0.5, 2.0). ``sat32``
+saturates to the 32-bit signed range; the sum inside ``clamp`` is taken at full width.
+
+A packet updates the loop only if all of these hold: the stream was acquired before this
+packet, the packet was accepted (decision cases 5 and 6), it did not wait in OVERFLOW, the
+stream's read count was usable at the capture, its port's sample count moved in the four
+cycles before the capture, and the port is not stalled.
+
+Timing. ``T``, ``F``, the latched ``R``, ``kp`` and ``ki`` are registered at the decision edge.
+The error is registered at decision + 1, the integrator at decision + 2, and the ratio at
+decision + 3, where the stream's ratio flag is also set.
+
+Messages to the ports
+---------------------
+
+Each stream has one message channel from the packet domain to its port. A message holds a kind
+(stop, load or ratio), a position, a first written position and a ratio, in registers that stay
+still while the message is in flight. The sender toggles a request bit; the port synchronises it,
+applies the message, and one ``sclk`` cycle later toggles its acknowledge bit, which the packet
+domain synchronises.
+
+The channel is *busy* while request and synchronised acknowledge differ, and for one more cycle
+after they become equal (so the read count, which the port changed one ``sclk`` cycle before the
+acknowledge, has been decoded). At an edge where the channel is not busy and the port's reset
+request is low, the sender sends, in this order of priority, a pending stop, a pending load, or a
+pending ratio. Every message carries the stream's ratio as it is before that edge. Sending clears
+the flag of its kind and the ratio flag, except that a ratio flag set at the same edge by the
+loop stays set.
+
+In the port a message is applied at the edge where the synchronised request first differs from
+the last request seen:
+
+=======  ===========================================================================
+Kind     Effect in the port
+=======  ===========================================================================
+ratio    ``ratio`` takes the message's ratio.
+stop     as ratio, and the stream's position becomes invalid.
+load     as ratio, and ``base`` = position, ``frac`` = 0, ``first`` = first written
+         position, ``primed`` = 0, position valid = 1, pending extra step cleared.
+=======  ===========================================================================
+
+Output port
+-----------
+
+Each port keeps, for each of its two streams, ``base`` (16 bits, the read count), ``frac``
+(30 bits), ``ratio`` (32 bits), ``first`` (16 bits), ``primed``, position valid and a pending extra
+step. ``base`` is the oldest sample of the four-sample window ``base .. base + 3``; the output is
+interpolated between ``base + 1`` and ``base + 2`` at ``mu = frac[29:14]``.
+
+A slot register toggles at every edge while the port is out of reset (0 after reset). The edge
+before which the slot register holds ``j`` is slot ``j``'s *slot edge*. At a slot edge, from the
+state before the edge:
+
+.. code-block:: text
+
+   primed' = primed | d(base, first) >= 0
+   read    = enable & valid & primed' & d(W, base) >= 4
+   sum     = frac + ratio                       (33 bits)
+   advance = sum >> 30                          (0, 1 or 2)
+
+* The output of this slot is valid if ``read`` holds. ``W`` is the port's copy of the stream's
+  write count.
+* If ``read`` holds, both banks of the stream are read at this edge at the first addresses and
+  at the next edge at the second addresses:
+  first even address ``(base + base[0]) >> 1``, first odd address ``base >> 1``, each plus one
+  for the second read, all modulo 1,024. No bank is read otherwise.
+* If ``enable & valid``: ``frac`` = ``sum[29:0]``, ``primed`` = ``primed'``, ``base`` advances
+  by ``min(advance, 1)`` at this edge, and by the rest at the next edge (the other slot's edge),
+  so the read count never moves by more than one per edge.
+* If the port is disabled, the position valid flags of both streams are cleared at every edge,
+  after any message.
+
+A message applied at a slot edge wins over that edge's update of the state; the slot's reads and
+output still use the state before the edge.
+
+Window. With ``E1, O1`` the words from the first reads and ``E2, O2`` from the second, the window
+is ``(E1, O1, E2, O2)`` if ``base`` is even and ``(O1, E1, O2, E2)`` if it is odd, oldest first.
+The first words are registered at slot edge + 1, and the window at slot edge + 2 together with
+the slot's valid flag, ``mu`` and stream.
+
+Farrow resampler. I and Q are interpolated alike from the window ``(xm1, x0, x1, x2)`` of 16-bit
+samples. The coefficients are twice those of the Catmull-Rom cubic (``FARROW_ORDER`` = 3) or of
+the piecewise-parabolic interpolator with alpha = 1/2 (``FARROW_ORDER`` = 2), so they are exact
+integers:
+
+.. code-block:: text
+
+   order 3: C3 = -xm1 + 3 x0 - 3 x1 + x2          order 2: C3 = 0
+            C2 = 2 xm1 - 5 x0 + 4 x1 - x2                  C2 = xm1 - x0 - x1 + x2
+            C1 = x1 - xm1                                  C1 = -xm1 - x0 + 3 x1 - x2
+            C0 = 2 x0                                      C0 = 2 x0
+
+   h1 = ((C3 * mu) >>> 16) + C2
+   h2 = ((h1 * mu) >>> 16) + C1
+   h3 = ((h2 * mu) >>> 16) + C0
+   y  = sat16((h3 + 1) >>> 1)
+
+``mu`` is unsigned, ``>>>`` is an arithmetic shift (rounding towards minus infinity) and ``sat16``
+saturates to [-32768, 32767]. ``h1`` to ``h3`` fit in 21 bits. The coefficients are registered at
+slot edge + 3, ``h1`` at + 4, ``h2`` at + 5, ``h3`` at + 6, and the output register at + 7.
+
+Output register. At slot edge + 7 the port's output shows the slot: ``valid`` the slot's valid
+flag, ``data`` = ``{y_I, y_Q}`` if valid else 0. ``stream`` is registered as the inverse of the
+slot register at every edge, so it is the slot number of the sample shown and toggles every cycle
+while the port runs. In reset all three outputs are 0.
+
+Clock gate. The coefficient and Horner registers of a port sit behind ``difrx_clock_gate``, enabled
+by the port's synchronised enable (and by ``scan_en`` in shift). The valid flags and the output
+register are on the free clock, so a disabled port shows ``valid`` = 0 and ``data`` = 0.
+
+Sample count. Each port keeps a 4-bit Gray counter that advances at every edge while the port is
+out of reset. The packet domain watches it for stalls.
+
+Crossings
+---------
+
+Every signal between ``pclk`` and a sample clock crosses in one of these ways. Nothing crosses
+between ``sclk_a`` and ``sclk_b``.
+
+==============================  ===========  ============================================================
+Signal                          Direction    Scheme and ordering rule
+==============================  ===========  ============================================================
+read count ``base`` (x4)        sclk to      16-bit Gray register, ``difrx_sync``, decoded and
+                                pclk         registered. Moves by at most one per edge. Ignored by the
+                                             writer and the loop while a load is pending or in flight
+                                             (it jumps on a load).
+write count ``W`` (x4)          pclk to      ``W >> 1`` as a 15-bit Gray register, ``difrx_sync``,
+                                sclk         decoded and registered. Moves by one per edge. Jumps only
+                                             at acquisition, after the stop message has been
+                                             acknowledged, while the port ignores it.
+sample count (x2)               sclk to      4-bit Gray, ``difrx_sync``. Compared with its value one
+                                pclk         ``pclk`` cycle earlier.
+message request (x4)            pclk to      toggle, ``difrx_sync``.
+                                sclk
+message registers (x4)          pclk to      held while the request is in flight; qualified by the
+                                sclk         synchronised request.
+message acknowledge (x4)        sclk to      toggle, ``difrx_sync``, one ``sclk`` cycle after the
+                                pclk         message was applied, so the read count is already in its
+                                             synchroniser.
+port enable (x2)                pclk to      level, ``difrx_sync``.
+                                sclk
+port reset request (x2)         pclk to      level register. Configuration reset: data input of the
+                                sclk         port's ``difrx_reset_sync``, so the port's reset asserts
+                                             on an ``sclk`` edge. Stall reset: asynchronous clear of
+                                             the same synchroniser.
+chip reset ``rst_n``            pin to all   asynchronous assertion, one ``difrx_reset_sync`` per
+                                             domain.
+==============================  ===========  ============================================================
+
+Resets
+------
+
+The chip reset ``rst_n`` asserts asynchronously in every domain and is released by each domain's
+own synchroniser two edges after ``rst_n`` rises. While the packet domain is in reset
+``s_axis_tready`` is 0. While a port is in reset its outputs are 0.
+
+A port has three reset causes, all through the port's ``difrx_reset_sync``: the chip reset, a
+configuration reset and a stall reset. A port reset clears every register of the port: positions,
+ratios, valid and primed flags, message receivers, the Farrow pipeline, the output register and
+the sample count. The loop state lives in the packet domain and is untouched, and the packet
+domain sends the port what it needs when the port runs again.
+
+Port reset request. The packet domain holds a port's reset request high for 12 ``pclk`` cycles.
+At the edge where it rises, for each stream of the port, the message request bit is cleared and
+the message kind register is set to stop. A stall reset makes a message that was in flight (not
+yet acknowledged) pending again; a configuration reset drops the acquisition of both streams
+and clears their pending flags. While the request is high nothing is sent to the port, and
+waits in STOP and OVERFLOW for the port end.
+
+* Configuration reset (``PORT_CTRL`` bit 1). The request enters the port's reset synchroniser
+  as data, so the port's reset asserts at an ``sclk`` edge, two or three edges after the request
+  rose, and the outputs change only after ``sclk`` edges. Twelve ``pclk`` cycles cover more than
+  seven ``sclk`` cycles, so the port is in reset, and its acknowledge bits are 0 and synchronised,
+  before the request falls. A configuration reset whose 12 cycles fall entirely inside a stop of
+  the port's clock has no effect on the port. The stop then ends in a stall reset if it lasts 64
+  cycles.
+* Stall reset. The request clears the port's reset synchroniser asynchronously, so it acts on a
+  stopped clock. The port leaves reset two ``sclk`` edges after its clock returns, or after the
+  request falls, whichever is later.
+
+Stall detection and restart
+---------------------------
+
+For each port the packet domain registers the synchronised sample count at every edge; *moved* is
+high in a cycle where the synchronised count differs from that register. From the edge where a reset request rises and for
+the 16 cycles after it, moved is forced to 0, because the reset clears the sample count.
+
+A 6-bit stall timer counts cycles without a move and returns to 0 on a move. When it has counted
+64 cycles without a move, the stall reset request rises, the port is marked *stalled*, and the
+timer counts on from 0, so the request repeats every 64 cycles while the count stays still.
+
+Restart. At the first move of a stalled port, the port is no longer stalled and each acquired
+stream of the port gets a pending position load with the re-centred position below and its
+present first written position. Its loop state (integrator and ratio) is kept, and loop updates
+resume with the first packet captured after the load has completed.
+
+Re-centring. The loop holds ``R = T - F`` at the capture of header ``T``. A free-running 32-bit
+accumulator in the packet domain adds ``19547`` (30.72 / 103 x 65,536, rounded) every ``pclk``
+cycle; its bits 31:16 count nominal sample periods of one stream. At every accepted data packet of
+stream ``s`` the packet domain stores ``rebase = T - F - acc[31:16]``, and a restart loads the
+position ``rebase + acc[31:16]``. That is ``T - F`` plus the samples that a running port would
+have consumed since the header, counted at the nominal rate. While the port was stalled its
+packets were written without a space check and the restart skips what arrived during the stop.
+
+Port in reset, packet arriving. While a port is stalled its streams' packets fit by definition
+and are written at once, and they never update the loop, because the port's count does not move.
+
+Buffer sizing
+-------------
+
+The buffer holds 2,048 samples, 66.7 us at 30.72 Msps. A 500-cycle ``pclk`` stop is 4.85 us, or
+149 samples of a stream. A restart re-centres the stream, so stops do not add up. In steady state
+a stream holds ``F`` samples at a header, ``F + L`` just after its packet, and up to
+``F + L + 149`` samples after a stop before the restart load lands. With ``F + L <= 1,536`` that
+stays below 2,048 with 363 samples to spare, which also covers the guard of 16 for late packets
+and a loop error of several hundred samples.
+
+Latencies
+---------
+
+=============================================  ==============================================
+Path                                           Cycles
+=============================================  ==============================================
+header beat at pins to arrival capture         2 ``pclk``, constant
+timestamp beat at pins to decision             2 ``pclk``
+payload beat at pins to macro write            3 ``pclk``
+write count to port's copy                     3 ``sclk`` edges after the ``pclk`` edge
+port read count to ``rcount``                  3 ``pclk`` edges after the ``sclk`` edge
+slot edge to output register                   7 ``sclk``
+message request to apply                       2 or 3 ``sclk``
+=============================================  ==============================================
+
+First valid sample after a stop. The clock returns at edge 1; the port leaves reset after edge 2
+and its count moves at edge 3. The packet domain sees the move about three ``pclk`` cycles
+later (or after the 16-cycle window of a stall request that had just risen), makes the load
+pending and sends it at the next edge. The port applies it after two or three ``sclk`` edges, the
+next slot edge of the stream reads, and the sample is at the output seven edges later. The
+budget is about 25 ``sclk`` edges in the worst case, well within the 64 required.
+
+Throughput
+----------
+
+The bus takes one beat per ``pclk``. A data packet costs three header beats, two cycles for the
+decision, and ``P`` payload beats. With 64-sample packets that is 37 cycles for 64 samples, or
+178 Msps over four streams against the 122.9 Msps that four streams at 30.72 Msps need. Each port
+emits one sample per ``sclk`` cycle, alternating streams, so each stream gets 30.72 Msps.
+``stream_msps``, the bench figure, is the lowest rate of valid output samples over the four
+streams in the steady window of the workload run.
