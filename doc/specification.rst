@@ -218,7 +218,8 @@ the stream's write count, ``Reff`` the read count that the writer uses (below) a
 #. Data packet of a stream that is not acquired, or with ``d(T, W) >= 2048`` (a jump forward
    beyond the buffer): acquire. The stream's pending load and ratio flags are cleared, a stop
    message is made pending, and the state becomes STOP.
-#. Data packet with ``d(T, Reff) < 0``: discard as older than the read count. The stream's
+#. Data packet with ``d(T, Reff) < 0`` while the port is not stalled: discard as older than
+   the read count. The stream's
    count of consecutive old packets rises by one. At four the stream's acquisition is dropped
    and the count returns to 0. State DROP.
 #. Data packet with ``d(T, W) < 0`` (and ``d(T, Reff) >= 0``): late. State PAYLOAD with the
@@ -237,11 +238,12 @@ unless an exclusion applies. Case 4 and case 1 never update the loop.
 OVERFLOW and FILL.
 
 STOP ends at the first edge at which the stream has no stop message pending or in flight, or the
-port's reset request is high, or the port is stalled. At that edge ``W``, the first written position and the write cursor
+port is stalled. At that edge ``W``, the first written position and the write cursor
 are all set to ``T``, ``tready`` becomes 1 and the state becomes PAYLOAD.
 
 OVERFLOW ends at the first edge at which the stream has no position load pending or in flight, or
-the port's reset request is high, or the port is stalled. The state then becomes FILL (if ``G > 0``, ``tready`` stays 0)
+the port is stalled. A configuration reset does not end either wait: the stop message or load stays
+pending through the request and is sent after it, or the port stalls. The state then becomes FILL (if ``G > 0``, ``tready`` stays 0)
 or PAYLOAD (``tready`` becomes 1).
 
 FILL registers one zero beat for writing at every edge while in FILL (starting at the edge after
@@ -261,8 +263,9 @@ registered.
 
 * In-order and gap beats (``d(n, W) >= 0``) are always written, and ``W`` becomes ``n + 2`` at
   the edge at which the macros write the beat.
-* A late beat (``d(n, W) < 0``) is written only if ``d(n, Reff) >= 16``, else skipped. ``W``
-  does not move. The guard of 16 samples covers the
+* A late beat (``d(n, W) < 0``) is written only if ``d(n, Reff) >= 16`` or the port is
+  stalled, else skipped. ``W`` does not move. While a port is stalled its read count is held at 0
+  by the reset, so the packet domain neither discards its packets as old nor guards late beats. The guard of 16 samples covers the
   synchroniser delay of the read count, the write pipeline and the port's read-ahead, so a late
   write never meets a read of the same word.
 
@@ -324,6 +327,12 @@ pending ratio. Every message carries the stream's ratio as it is before that edg
 the flag of its kind and the ratio flag, except that a ratio flag set at the same edge by the
 loop stays set.
 
+Where several rules write the same pending flag or load register at one edge, the later in this
+list wins: a send, a restart or port reset request, a loop update, a commit, a decision, a
+register write. A load made pending stores its position and its first written position at that
+edge (for an overflow load, the stream's present first written position). The packet domain's
+ratio and integrator reset to 0 and are set at acquisition.
+
 In the port a message is applied at the edge where the synchronised request first differs from
 the last request seen:
 
@@ -367,8 +376,10 @@ state before the edge:
 * If the port is disabled, the position valid flags of both streams are cleared at every edge,
   after any message.
 
-A message applied at a slot edge wins over that edge's update of the state; the slot's reads and
-output still use the state before the edge.
+A load applied at a slot edge wins over that edge's update of ``base``, ``frac``, ``primed`` and
+the extra step; a ratio or stop message writes only ``ratio`` (and the valid flag), and the
+edge's step still uses the ratio from before the edge. The slot's reads and output always use the
+state before the edge.
 
 Window. With ``E1, O1`` the words from the first reads and ``E2, O2`` from the second, the window
 is ``(E1, O1, E2, O2)`` if ``base`` is even and ``(O1, E1, O2, E2)`` if it is odd, oldest first.
@@ -460,9 +471,10 @@ domain sends the port what it needs when the port runs again.
 Port reset request. The packet domain holds a port's reset request high for 12 ``pclk`` cycles.
 At the edge where it rises, for each stream of the port, the message request bit is cleared and
 the message kind register is set to stop. A stall reset makes a message that was in flight (not
-yet acknowledged) pending again; a configuration reset drops the acquisition of both streams
-and clears their pending flags. While the request is high nothing is sent to the port, and
-waits in STOP and OVERFLOW for the port end.
+yet acknowledged, request and synchronised acknowledge differing before the edge) pending again;
+a configuration reset drops the acquisition of both streams and clears their stop, load and ratio
+flags. While the request is high nothing is sent to the port. Every write of the reset bit
+restarts the 12 cycles and repeats the actions of the rising edge.
 
 * Configuration reset (``PORT_CTRL`` bit 1). The request enters the port's reset synchroniser
   as data, so the port's reset asserts at an ``sclk`` edge, two or three edges after the request
@@ -479,8 +491,9 @@ Stall detection and restart
 ---------------------------
 
 For each port the packet domain registers the synchronised sample count at every edge; *moved* is
-high in a cycle where the synchronised count differs from that register. From the edge where a reset request rises and for
-the 16 cycles after it, moved is forced to 0, because the reset clears the sample count.
+high in a cycle where the synchronised count differs from that register. With ``r`` the edge at
+which a reset request rises, moved is forced to 0 in the 16 cycles that end at edges ``r + 1`` to
+``r + 16``, because the reset clears the sample count.
 
 A 6-bit stall timer counts cycles without a move and returns to 0 on a move. When it has counted
 64 cycles without a move, the stall reset request rises, the port is marked *stalled*, and the
@@ -524,13 +537,13 @@ payload beat at pins to macro write            3 ``pclk``
 write count to port's copy                     3 ``sclk`` edges after the ``pclk`` edge
 port read count to ``rcount``                  3 ``pclk`` edges after the ``sclk`` edge
 slot edge to output register                   7 ``sclk``
-message request to apply                       2 or 3 ``sclk``
+message request to apply                       3 ``sclk`` edges
 =============================================  ==============================================
 
 First valid sample after a stop. The clock returns at edge 1; the port leaves reset after edge 2
 and its count moves at edge 3. The packet domain sees the move about three ``pclk`` cycles
 later (or after the 16-cycle window of a stall request that had just risen), makes the load
-pending and sends it at the next edge. The port applies it after two or three ``sclk`` edges, the
+pending and sends it at the next edge. The port applies it three ``sclk`` edges later, the
 next slot edge of the stream reads, and the sample is at the output seven edges later. The
 budget is about 25 ``sclk`` edges in the worst case, well within the 64 required.
 

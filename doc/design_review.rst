@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it, working concrete cases
+through it. A second reading of the plan, also before the RTL, added the cases C1 to C6. Each row
+gives the failing case, its severity, the change made in the specification, and the bench run or
+flow run that covers it. Run names are the bench's ``+test=`` names.
+
+==  ========  ==========================================  ==========================================  ===========================
+ID  Severity  Failing case                                Fix in the specification                    Covered by
+==  ========  ==========================================  ==========================================  ===========================
+R1  high      A stall reset cleared the port's message    Both ends of each message channel are       ``reset_port_stall`` (a
+              receiver while the sender still held a      cleared together: at the rising edge of     message in flight at the
+              toggled request, so a message was lost or   the port reset request the sender's         stall pulse, both toggle
+              an old load was applied again.              request bit and message kind are reset,     parities), ``stopstart``
+                                                          and an unacknowledged message is sent
+                                                          again after the port runs.
+R2  high      Resuming a stopped port from its held       A restart re-centres every acquired         ``stopstart``
+              position left about 149 samples of          stream of the port. Stops no longer add
+              backlog per stop; twenty stops overflowed   up.
+              the buffer.
+R3  high      A packet that failed the space check was    The writer makes an overflow load of        ``overflow``
+              discarded without moving the write count,   ``T - F`` pending, holds ``tready`` low
+              so the following packets failed too.        until the port has taken it, then writes
+                                                          the packet.
+R4  medium    Two swapped packets made the later one      A packet behind the write count but ahead   ``errors``
+              look older than the write count and         of the read count is written in place.
+              re-acquired the stream.                     Only a jump of 2,048 or more re-acquires.
+R5  high      After acquisition the port played           A load carries the first written            every run from reset,
+              never-written SRAM words as valid.          position; slots stay invalid until the      ``config_from_reset``; the
+                                                          window is at or above it.                   model fails on an unknown
+                                                                                                      word in a valid slot
+R6  high      A configuration packet was discarded by     The class ID is decoded first, and a        ``config_from_reset``
+              the stream-ID check, so the block could     configuration packet skips the stream-ID
+              never be configured after reset.            lookup.
+R7  medium    A load's new read count and its             The port acknowledges one ``sclk`` cycle    ``stopstart``,
+              acknowledge crossed on the same edge, so    after applying a load, and the sender       ``overflow``; specification
+              the packet domain could read a half-        counts the channel busy one ``pclk`` cycle  crossing table
+              changed Gray count.                         after the acknowledge.
+R8  medium    The plan used best-case SRAM figures.       Read access 7.55 ns (7.93 ns derated) and   placement runs in runs/
+              Input hold reaches 1.4 ns.                  about 1,400 hold cells are budgeted, with
+                                                          room in the mid channel and column gaps.
+R9  medium    A scan clock entering at the east end       The clock muxes sit near the centre of      clock tree run (not yet
+              gave one mode's ``pclk`` tree about 2.7 ns  their sinks and ``scan_clk`` enters near    run)
+              of insertion.                               the middle of the north edge.
+C1  high      A restart loaded ``W - F``, which is ahead  The restart loads ``T - F`` plus the        ``stopstart``,
+              of the loop's ``R = T - F`` by the last     samples a running port would have           ``reset_port_stall``
+              packet, so the next packets looked old.     consumed since header ``T`` at the nominal
+                                                          rate; the overflow load is ``T - F``.
+C2  medium    A sample clock that stopped during an       The wait ends when the port is stalled or   ``overflow``
+              overflow wait held ``tready`` low until     its reset request is high, and the
+              the clock returned, blocking the other      packet is written at once without a loop
+              port.                                       update.
+C3  high      After a stall the port played from its old  A position valid flag per stream. The port  ``stopstart``,
+              position before the re-centring load        reset clears it and only a load sets it.    ``reset_port_stall``
+              arrived.
+C4  medium    After a delay step larger than ``F`` every  Discarded packets never update the loop.    ``errors``
+              later packet was older than the read count  After four consecutive old packets the
+              and was discarded for good.                 stream re-acquires on its next packet.
+C5  high      A late packet written in place could hit    Each late beat is written only if it is at  ``errors``
+              a word the port was reading.                least 16 samples ahead of the read count.
+C6  medium    A configuration port reset cleared the      The configuration reset enters the port's   ``reset_port_config``
+              outputs asynchronously at any phase of the  reset synchroniser as data, so the port's
+              sample clock.                               reset asserts at an ``sclk`` edge. The
+                                                          stall and chip resets stay asynchronous.
+==  ========  ==========================================  ==========================================  ===========================
+
+The reviewers also worked through and found sound: one bank write per beat, the Gray safety of
+read counts that move at most once per ``sclk`` edge, the input bus load of about 67 M beats/s
+against 103 M, the port budgets after the input delay, the floorplan against the macro LEF, and
+the static IR drop. The specification reads both banks of a stream at every edge of its port, two
+reads per output, where the plan read once per output and kept a sample history. Each output then
+comes from four fresh words, with no history to refill after a load.
