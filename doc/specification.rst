@@ -414,7 +414,9 @@ while the port runs. In reset all three outputs are 0.
 
 Clock gate. The coefficient and Horner registers of a port sit behind ``difrx_clock_gate``, enabled
 by the port's synchronised enable (and by ``scan_en`` in shift). The valid flags and the output
-register are on the free clock, so a disabled port shows ``valid`` = 0 and ``data`` = 0.
+register are on the free clock. At an edge where the synchronised enable is low, the valid flags
+that move into the coefficient and Horner stages are cleared, so slots in flight when the port is
+disabled come out invalid and a disabled port shows ``valid`` = 0 and ``data`` = 0.
 
 Sample count. Each port keeps a 4-bit Gray counter that advances at every edge while the port is
 out of reset. The packet domain watches it for stalls.

@@ -580,7 +580,7 @@ class PacketDomain:
             s = c.packet_stream
             p = s >> 1
             stop_flight = busy[s] and c.kind[s] == STOP
-            if (not c.stop_pending[s] and not stop_flight) or reset_request[p] or c.stalled[p]:
+            if (not c.stop_pending[s] and not stop_flight) or c.stalled[p]:
                 n.write_count[s] = c.packet_time
                 n.first[s] = c.packet_time
                 n.cursor = c.packet_time
@@ -588,7 +588,7 @@ class PacketDomain:
         elif state == OVERFLOW:
             s = c.packet_stream
             p = s >> 1
-            if (not c.load_pending[s] and not load_flight[s]) or reset_request[p] or c.stalled[p]:
+            if (not c.load_pending[s] and not load_flight[s]) or c.stalled[p]:
                 if c.packet_gap:
                     n.state = FILL
                     n.fill_left = c.packet_gap >> 1
@@ -654,7 +654,7 @@ class PacketDomain:
             n.stop_pending[s] = 1
             n.acquiring = 1
             n.state = STOPPING
-        elif d(time, read) < 0:
+        elif d(time, read) < 0 and not c.stalled[p]:
             count = c.old_count[s] + 1
             if count == 4:
                 n.acquired[s] = 0
@@ -714,7 +714,7 @@ class PacketDomain:
         if d(position, c.write_count[s]) >= 0:
             enable = advance = 1
         else:
-            enable = int(d(position, reff[s]) >= 16)
+            enable = int(d(position, reff[s]) >= 16 or c.stalled[s >> 1])
             advance = 0
         n.bank_write = (s, (position >> 1) & 1023, (data >> 32) & MASK32, data & MASK32,
                         enable, advance, (position + 2) & MASK16, commit)
@@ -907,8 +907,9 @@ class Port:
         # Farrow stages behind the clock gate
         if enable:
             self.farrow_stages(c, n)
+        # a disabled port drops the slots entering the gated stages
         window_valid = c.window_stage[0]
-        n.valid_pipe = (window_valid,) + c.valid_pipe[:3]
+        n.valid_pipe = tuple(int(v and enable) for v in (window_valid,) + c.valid_pipe[:3])
 
         # output register
         out_valid = c.valid_pipe[3]
