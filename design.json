@@ -16,25 +16,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pclk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "sclk_a", "period_ns": 16.276, "target_ns": 16.276},
-    {"port": "sclk_b", "period_ns": 16.276, "target_ns": 16.276},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "pclk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "sclk_a",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "sclk_b",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "difrx_tb",
-    "files": ["tb/difrx_tb.sv"],
+    "files": [
+      "tb/difrx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stopstart",
+      "+test=reset_chip",
+      "+test=reset_port_config",
+      "+test=reset_port_stall",
+      "+test=config_from_reset",
+      "+test=overflow",
+      "+test=errors",
+      "+test=lock",
+      "+test=port_disable",
+      "+test=sizes",
+      "+test=long_stop"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/difrx_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_stream_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stream_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

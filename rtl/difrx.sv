@@ -1,6 +1,6 @@
 // Digitized-IF packet receive engine with adaptive sample-clock recovery
 module difrx #(
-  parameter int FARROW_ORDER = 3
+  parameter int FARROW_ORDER = 2
 ) (
   input  logic        pclk,
   input  logic        sclk_a,

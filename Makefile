@@ -1,0 +1,131 @@
+# DIFRX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+
+# ---------------------------------------------------------------------------
+# Physical flow: yosys and OpenROAD, one script and one database a stage
+
+include flow/config.mk
+FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) *?*=.*/\1/p' flow/config.mk)
+export $(FLOW_SETTINGS)
+
+BUILD_DIR ?= build/flow
+FLOW_DIR = flow
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+export BUILD_DIR FLOW_DIR RTL_FILES SDC_FUNC SDC_SHIFT
+
+OPENROAD = openroad -exit -no_init
+STAGES = synth scan floorplan pdn place
+
+# Settings of one section of flow/config.mk, with their values
+settings_of = $(foreach name,$(shell awk '/^# [A-Za-z]+$$/{section=$$2} /^[A-Z_0-9]+ *\??=/{if (section=="$(1)") print $$1}' flow/config.mk),'$(name)=$($(name))')
+COMMON_SETTINGS = $(call settings_of,Design) $(call settings_of,Kit)
+
+# A stage reruns when the content of its inputs or its settings change, never on file dates alone:
+# its stamp is rewritten only when the digest differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(COMMON_SETTINGS) $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Run a tool into the stage's log and show the end of it on failure
+define run
+	@echo "$(@D): $(2)"
+	@cd $(CURDIR) && STAGE_DIR=$(@D) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 30 $(@D)/$(2).log; exit 1; }
+endef
+
+.PHONY: synth scan floorplan pdn place report ci-flow check-floorplan check-floorplan-bad FORCE
+synth scan floorplan pdn place: %: $(BUILD_DIR)/%/$(DESIGN).odb
+
+$(BUILD_DIR)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/synth_db.tcl flow/common.tcl $(SLOW_LIB) $(MACRO_SLOW_LIB),$(call settings_of,Synthesis))
+
+$(BUILD_DIR)/synth/$(DESIGN).odb: $(BUILD_DIR)/synth/inputs.sha256
+	$(call run,yosys -c flow/synth.tcl,yosys)
+	$(call run,$(OPENROAD) flow/synth_db.tcl,synth_db)
+	@cat $(@D)/cells.txt
+
+$(BUILD_DIR)/scan/inputs.sha256: $(BUILD_DIR)/synth/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/scan.tcl flow/common.tcl,$(call settings_of,Scan))
+
+$(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/scan/inputs.sha256
+	$(call run,$(OPENROAD) flow/scan.tcl,scan)
+
+$(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/scan/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/common.tcl,$(call settings_of,Floorplan))
+
+$(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/inputs.sha256
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+	@cat $(@D)/floorplan.txt
+
+$(BUILD_DIR)/pdn/inputs.sha256: $(BUILD_DIR)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/pdn.tcl flow/common.tcl,$(call settings_of,Power))
+
+$(BUILD_DIR)/pdn/$(DESIGN).odb: $(BUILD_DIR)/pdn/inputs.sha256
+	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/global_place.tcl flow/place.tcl flow/stitch.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,Placement) $(call settings_of,Scan))
+
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
+	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+
+# Slack by clock in both modes: setup and hold at the slow corner, hold at the fast one
+REPORT_STAGE ?= place
+TIMING_CASES = func_slow func_fast shift_slow shift_fast
+TIMING_REPORTS = $(foreach case,$(TIMING_CASES),$(BUILD_DIR)/$(REPORT_STAGE)/timing_$(case).txt)
+
+$(BUILD_DIR)/$(REPORT_STAGE)/report.sha256: $(BUILD_DIR)/$(REPORT_STAGE)/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/report.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC) $(SDC_SHIFT))
+
+$(TIMING_REPORTS): $(BUILD_DIR)/$(REPORT_STAGE)/timing_%.txt: $(BUILD_DIR)/$(REPORT_STAGE)/report.sha256
+	$(call run,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) flow/report.tcl,report_$*)
+
+report: $(TIMING_REPORTS)
+	@cat $^
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
+	openroad -python -exit scripts/check_floorplan.py $<
+
+# The same check must reject a floorplan that breaks the targets
+BAD_FLOORPLAN = $(BUILD_DIR)/bad/$(DESIGN).odb
+$(BAD_FLOORPLAN): $(BUILD_DIR)/place/$(DESIGN).odb tests/cases/bad_floorplan/damage.tcl
+	@mkdir -p $(@D)
+	cd $(CURDIR) && BAD_INPUT=$< BAD_OUTPUT=$@ $(OPENROAD) tests/cases/bad_floorplan/damage.tcl > $(@D)/bad_floorplan.log 2>&1
+
+check-floorplan-bad: $(BAD_FLOORPLAN)
+	@if openroad -python -exit scripts/check_floorplan.py $< > $(<D)/check.log 2>&1; then \
+	  cat $(<D)/check.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  grep -E '^(FAIL|ERROR)' $(<D)/check.log; echo "check_floorplan.py rejected the bad floorplan, as it must"; \
+	fi
+
+# CI: the flow through placement, early sign-off and the floorplan check
+ci-flow: place report
+	signoff run signoff/difrx.toml --early $(BUILD_DIR)/place/$(DESIGN).odb
+	openroad -python -exit scripts/check_floorplan.py $(BUILD_DIR)/place/$(DESIGN).odb
+	$(MAKE) check-floorplan-bad
+
+# ---------------------------------------------------------------------------
+# Model, cases and bench
+
+include tests/tests.mk
+
+.PHONY: model-test signoff-function ci
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Lock, design, bench, coverage and mutants, as signoff judges them
+signoff-function:
+	signoff run signoff/difrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# What CI runs on every landing
+ci: model-test cases-check signoff-function ci-flow

@@ -1,0 +1,78 @@
+# DIFRX flow settings, by stage
+
+# Design
+DESIGN = difrx
+FARROW_ORDER ?= 2
+THREADS = 4
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO = RM_IHPSG13_2P_1024x32_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEF = $(SRAM_DIR)/lef/$(MACRO).lef
+SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_SLOW_LIB = $(SRAM_DIR)/lib/$(MACRO)_slow_1p08V_125C.lib
+MACRO_FAST_LIB = $(SRAM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
+SET_RC = $(PLATFORM_DIR)/setRC.tcl
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+TIE_HI = sg13g2_tiehi L_HI
+TIE_LO = sg13g2_tielo L_LO
+
+# Synthesis
+ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
+ABC_PERIOD_PS = 9708
+ABC_DRIVER = sg13g2_buf_4
+ABC_LOAD_FF = 6.0
+
+# Scan
+# Chains per functional clock, named by the clock mux that drives the domain
+SCAN_CHAINS = u_pclk_mux:4 u_sclk_a_mux:2 u_sclk_b_mux:2
+SCAN_ENABLE = scan_en
+
+# Floorplan
+UTILIZATION = 53
+DIE_ASPECT = 2
+CORE_MARGIN_X = 15.36
+CORE_MARGIN_Y = 15.12
+MACRO_ORIENTATION = MX
+MACRO_COLUMN_GAP = 80
+MACRO_ROW_CHANNEL = 100
+MACRO_HALO = 10
+# Soft blockage over the mid channel and column gaps, kept free for hold buffers
+CHANNEL_SOFT_BLOCKAGE = 1
+# Partial blockage strip above the upper macros' pin edge, in um and percent
+PIN_EDGE_STRIP = 30
+PIN_EDGE_DENSITY = 50
+TRACK_PITCH_X = 0.48
+TRACK_PITCH_Y = 0.42
+SIGNAL_LAYERS = Metal2-Metal5
+PIN_LAYER = Metal4
+PIN_PITCH = 8.64
+# North edge, west to east; each group is centred at a fraction of the die width
+PIN_GROUP_PACKET = 0.14 s_axis_tdata[0:63] s_axis_tvalid s_axis_tlast s_axis_tready pclk rst_n
+PIN_GROUP_PORT_A = 0.38 sa_data[0:15] sclk_a sa_data[16:31] sa_valid sa_stream
+PIN_GROUP_SCAN_CONTROL = 0.50 scan_clk scan_mode scan_en
+PIN_GROUP_PORT_B = 0.68 sb_data[0:15] sclk_b sb_data[16:31] sb_valid sb_stream
+PIN_GROUP_SCAN_DATA = 0.93 scan_in[0:7] scan_out[0:7]
+
+# Power
+RAIL_WIDTH = 0.44
+TOPMETAL1_STRAP_WIDTH = 2.2
+TOPMETAL1_STRAP_PITCH = 75.6
+TOPMETAL1_STRAP_OFFSET = 13.6
+MACRO_STRAP_WIDTH = 2.2
+MACRO_STRAP_PITCH = 25.2
+MACRO_STRAP_OFFSET = 10
+
+# Placement
+PLACE_DENSITY = 0.60
+CELL_PAD = 1
+GPL_TIMING_DRIVEN = 1
+GPL_ROUTABILITY_DRIVEN = 0
+TNS_END_PERCENT = 100
+SETUP_MARGIN = 0.0

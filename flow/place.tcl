@@ -1,0 +1,39 @@
+# Scan stitching, repair and detailed placement on the global placement
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_db $stage_dir/global.odb
+read_constraints $::env(SDC_FUNC)
+set_layers
+set_dont_use $::env(DONT_USE)
+
+# Chains by location, then port buffers. scan_mode and scan_en are held by case analysis,
+# which buffer_ports skips, so they get theirs by hand.
+source $::env(FLOW_DIR)/stitch.tcl
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach port {scan_mode scan_en} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${port}_buffer
+}
+global_connect
+
+# Electrical repair, then timing
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+improve_placement
+optimize_mirroring
+global_connect
+
+# Checks
+strict {DPL-} { check_placement -verbose }
+estimate_parasitics -placement
+check_constraints
+check_supplies
+foreach net {VDD VSS} {
+  strict {WARNING PSM|ERROR PSM} { check_power_grid -net $net }
+}
+
+report_design_area
+write_stage
