@@ -517,6 +517,32 @@ packets were written without a space check and the restart skips what arrived du
 Port in reset, packet arriving. While a port is stalled its streams' packets fit by definition
 and are written at once, and they never update the loop, because the port's count does not move.
 
+Timing targets
+--------------
+
+The setup corner is slow (1.08 V, 125 C) with 5% on-chip variation on cells and nets, early and
+late. Hold is met at the slow and fast (1.32 V, -40 C) corners.
+
+=============  ========  ==================  ================  ==============
+Clock          Period    Setup uncertainty   Hold uncertainty  Modes
+=============  ========  ==================  ================  ==============
+``pclk``       9.708 ns  0.3 ns              0.05 ns           func
+``sclk_a``     16.276    0.5 ns              0.05 ns           func
+``sclk_b``     16.276    0.5 ns              0.05 ns           func
+``scan_clk``   40.0 ns   0.5 ns              0.05 ns           shift
+=============  ========  ==================  ================  ==============
+
+The statement of work gives no setup uncertainty for the scan clock, so we take the larger
+functional figure, 0.5 ns. In ``func`` the port budgets are those of the section Timing at the
+ports of the DIFRX interface. Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
+10 fF. In ``shift`` every clock root is driven from ``scan_clk``, ``scan_mode`` and ``scan_en``
+are held at 1 by case analysis, and every port is timed against ``scan_clk`` with 10 ns of
+input and output delay, a quarter of the period, for the tester's strobe. Skew within a domain
+is at most 0.6 ns and insertion delay at most 2.7 ns, in both modes. Crossings between
+``pclk`` and a sample clock are bounded to 9.0 ns, under one period of the faster clock, so the
+bits of a Gray count arrive within one ``pclk`` cycle of each other. Reset recovery and removal
+are met in every domain at both corners. The static IR drop is at most 3% on each rail.
+
 Buffer sizing
 -------------
 

@@ -5,6 +5,7 @@ module difrx_tb_port #(
   parameter string LETTER = "a"
 ) (
   output logic        sclk,
+  input  logic        rst_n,
   input  logic        valid,
   input  logic        stream,
   input  logic [31:0] data,
@@ -189,6 +190,30 @@ module difrx_tb_port #(
     end
   end
 
+  // Outputs change only at an edge of their own clock while it runs and rst_n is high.
+  // A configuration port reset must not clear them between edges. The chip reset asserts
+  // asynchronously, and so does a stall reset, which can fire within a few pclk cycles after
+  // a stopped clock returns, before the packet domain has seen it move; the port then holds no
+  // valid sample, so only sa_stream or sb_stream may fall to 0 between edges.
+  longint last_rise_ps;
+  logic [33:0] last_outputs;
+  initial last_rise_ps = -1;
+  initial last_outputs = '0;
+  always @(posedge sclk) last_rise_ps = longint'($realtime / 1ps);
+  always @(valid or stream or data) begin
+    longint now_ps;
+    logic idle_clear;
+    now_ps = longint'($realtime / 1ps);
+    idle_clear = !last_outputs[33] && last_outputs[31:0] == '0 && {valid, stream, data} == '0;
+    if (loaded && rst_n && last_rise_ps >= 0 && now_ps != last_rise_ps && now_ps - last_rise_ps < period
+        && !idle_clear) begin
+      mismatches++;
+      $display("MISMATCH %s: outputs changed at %0d ps, between the edges at %0d ps and the next", name,
+               now_ps, last_rise_ps);
+    end
+    last_outputs = {valid, stream, data};
+  end
+
   // End of run
   initial begin
     wait (loaded);
@@ -283,6 +308,7 @@ module difrx_tb;
 
   difrx_tb_port #(.LETTER("a")) u_port_a (
     .sclk(sclk_a),
+    .rst_n(rst_n),
     .valid(sa_valid),
     .stream(sa_stream),
     .data(sa_data),
@@ -297,6 +323,7 @@ module difrx_tb;
 
   difrx_tb_port #(.LETTER("b")) u_port_b (
     .sclk(sclk_b),
+    .rst_n(rst_n),
     .valid(sb_valid),
     .stream(sb_stream),
     .data(sb_data),
