@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 # ---------------------------------------------------------------------------
 # Physical flow: yosys and OpenROAD, one script and one database a stage
@@ -39,8 +40,8 @@ define run
 	@cd $(CURDIR) && STAGE_DIR=$(@D) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 30 $(@D)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth scan floorplan pdn place report ci-flow check-floorplan check-floorplan-bad FORCE
-synth scan floorplan pdn place: %: $(BUILD_DIR)/%/$(DESIGN).odb
+.PHONY: synth scan floorplan pdn place cts route gds report ci-flow check-floorplan check-floorplan-bad FORCE
+synth scan floorplan pdn place cts route: %: $(BUILD_DIR)/%/$(DESIGN).odb
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/synth_db.tcl flow/common.tcl $(SLOW_LIB) $(MACRO_SLOW_LIB),$(call settings_of,Synthesis))
@@ -75,6 +76,29 @@ $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/pdn/$(DESIGN).odb FORCE
 $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
 	$(call run,$(OPENROAD) flow/place.tcl,place)
+
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/cts_shift.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC) $(SDC_SHIFT),$(call settings_of,CTS))
+
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+	$(call run,$(OPENROAD) flow/cts_shift.tcl,cts_shift)
+
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/global_route.tcl flow/detail_route.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,Routing))
+
+$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/route/inputs.sha256
+	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
+	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/final.tcl flow/gds.py flow/common.tcl)
+
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/inputs.sha256
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+	$(call run,$(PYTHON_EXE) flow/gds.py,gds)
+
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 # Slack by clock in both modes: setup and hold at the slow corner, hold at the fast one
 REPORT_STAGE ?= place
@@ -118,7 +142,7 @@ ci-flow: place report
 
 include tests/tests.mk
 
-.PHONY: model-test signoff-function ci
+.PHONY: model-test signoff-function ci picture
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -129,3 +153,13 @@ signoff-function:
 
 # What CI runs on every landing
 ci: model-test cases-check signoff-function ci-flow
+
+# Layout picture of a stage's database, for runs/ and the README
+PICTURE_STAGE ?= place
+LEFS = $(TECH_LEF),$(CELL_LEF),$(MACRO_LEF)
+picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
+	@mkdir -p build/picture
+	echo 'read_db $<; write_def build/picture/$(PICTURE_STAGE).def' > build/picture/def.tcl
+	$(OPENROAD) build/picture/def.tcl > build/picture/def.log 2>&1
+	klayout -zz -rd def=build/picture/$(PICTURE_STAGE).def -rd lefs=$(LEFS) \
+	  -rd png=runs/difrx_$(PICTURE_STAGE).png -rd width=1000 -r scripts/layout_picture.py

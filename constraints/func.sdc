@@ -34,13 +34,14 @@ set sclk_b_ref [at_mean_arrival sclk_b]
 set_output_delay {*}$sclk_b_ref -max 6.5 [get_ports {sb_data[*] sb_valid sb_stream}]
 set_output_delay {*}$sclk_b_ref -min 0.0 [get_ports {sb_data[*] sb_valid sb_stream}]
 
-# Scan chains carry no data in this mode; each port is timed in its chain's domain
-# (chains 0 to 3 in pclk, 4 and 5 in sclk_a, 6 and 7 in sclk_b) so that no endpoint is left open
+# Scan data ports carry nothing in this mode. Each is timed in its chain's domain (chains 0 to 3
+# in pclk, 4 and 5 in sclk_a, 6 and 7 in sclk_b) with a loose 2 ns budget, so that no endpoint is
+# left open and a chain tail far from the east end still fits the pclk cycle.
 foreach {first last ref} [list 0 3 $pclk_ref 4 5 $sclk_a_ref 6 7 $sclk_b_ref] {
   for {set chain $first} {$chain <= $last} {incr chain} {
-    set_input_delay {*}$ref -max 0.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$ref -max 2.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$ref -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$ref -max 0.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$ref -max 2.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$ref -min 0.0 [get_ports "scan_out\[$chain\]"]
   }
 }

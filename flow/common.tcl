@@ -5,12 +5,17 @@ set design $::env(DESIGN)
 set stage_dir $::env(STAGE_DIR)
 
 proc read_libraries {{corner slow}} {
-  if {$corner eq "slow"} {
-    read_liberty $::env(SLOW_LIB)
-    read_liberty $::env(MACRO_SLOW_LIB)
+  if {$corner eq "both"} {
+    define_corners slow fast
+    foreach name {slow fast} {
+      set upper [string toupper $name]
+      read_liberty -corner $name $::env(${upper}_LIB)
+      read_liberty -corner $name $::env(MACRO_${upper}_LIB)
+    }
   } else {
-    read_liberty $::env(FAST_LIB)
-    read_liberty $::env(MACRO_FAST_LIB)
+    set upper [string toupper $corner]
+    read_liberty $::env(${upper}_LIB)
+    read_liberty $::env(MACRO_${upper}_LIB)
   }
 }
 

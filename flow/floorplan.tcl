@@ -87,6 +87,24 @@ foreach inst $macros {
 }
 set array_top [expr {$upper_y + $macro_height}]
 
+# Macros inside the core, on the grid, apart
+set core [$block getCoreArea]
+set grid [um 0.005]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro [$inst getName] is off the manufacturing grid" }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
 # Rows stop a halo short of every macro
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -148,24 +166,6 @@ if {[llength $unplaced]} { error "pins without a place: $unplaced" }
 set_layers
 repair_tie_fanout -separation 5 [lindex $::env(TIE_LO) 0]/[lindex $::env(TIE_LO) 1]
 repair_tie_fanout -separation 5 [lindex $::env(TIE_HI) 0]/[lindex $::env(TIE_HI) 1]
-
-# Macros inside the core, on the grid, apart
-set core [$block getCoreArea]
-set grid [um 0.005]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "macro [$inst getName] lies outside the core"
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro [$inst getName] is off the manufacturing grid" }
-  foreach other $macros {
-    if {$other eq $inst} continue
-    set obox [$other getBBox]
-    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
-      error "macros [$inst getName] and [$other getName] overlap"
-    }
-  }
-}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -9,6 +9,20 @@ set_dont_use $::env(DONT_USE)
 # Chains by location, then port buffers. scan_mode and scan_en are held by case analysis,
 # which buffer_ports skips, so they get theirs by hand.
 source $::env(FLOW_DIR)/stitch.tcl
+
+# Each clock mux goes to the centre of its registers, so that no branch of its tree is much longer
+# than the others (global placement leaves it beside the scan_clk pin)
+dict for {mux domain} $domains {
+  set flops [dict get $domain flops]
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    set x [expr {$x + [lindex $flop 1]}]
+    set y [expr {$y + [lindex $flop 2]}]
+  }
+  set inst [[ord::get_db_block] findInst $mux.u_mux]
+  $inst setLocation [expr {round($x / [llength $flops])}] [expr {round($y / [llength $flops])}]
+}
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 foreach port {scan_mode scan_en} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]

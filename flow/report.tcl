@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 read_stage $::env(REPORT_STAGE) $corner
+if {$::env(REPORT_STAGE) ni {floorplan pdn place}} { set ::clock_tree_built 1 }
 read_constraints $::env(SDC_[string toupper $mode])
 set_layers
 if {$::env(REPORT_STAGE) in {route final}} {

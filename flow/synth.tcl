@@ -13,6 +13,10 @@ read_liberty -lib $::env(MACRO_SLOW_LIB)
 read_slang --top $top -G FARROW_ORDER=$::env(FARROW_ORDER) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Assertions and prints are for simulation only
+chformal -remove
+delete {t:$print}
+
 # Generic synthesis
 synth -top $top -flatten -booth -run :fine
 synth -top $top -run fine:check

@@ -31,12 +31,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Scan data ports carry nothing in func and are timed at the edge of their chain's clock
+# Scan data ports carry nothing in func and get a loose budget in their chain's clock
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # Scan flops replace plain ones before the floorplan and chains are stitched after placement
 [[inserted]]

@@ -1,0 +1,28 @@
+# Clock trees, then setup and hold repair in func mode at both corners
+source $::env(FLOW_DIR)/common.tcl
+read_stage place both
+read_constraints $::env(SDC_FUNC)
+set_layers
+set_dont_use $::env(DONT_USE)
+
+# Liberty's fanout limit of 8 binds the tree too
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
+
+# Port budgets move to the tree's mean arrival once it exists
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+detailed_placement
+
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_connect
+
+strict {DPL-} { check_placement -verbose }
+check_supplies
+report_clock_skew
+write_stage

@@ -1,0 +1,8 @@
+# Final database and DEF for streaming
+source $::env(FLOW_DIR)/common.tcl
+read_stage route
+global_connect
+check_supplies
+write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
+write_stage

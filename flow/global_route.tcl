@@ -1,0 +1,32 @@
+# Global routing and repair on its parasitics
+source $::env(FLOW_DIR)/common.tcl
+read_stage cts both
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_layers
+set_dont_use $::env(DONT_USE)
+
+# The tracks sit on the cells' grid, so less capacity needs holding back
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $stage_dir/congestion.rpt \
+  -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+
+# Repair on routed parasitics, then route what moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
+
+strict {DPL-} { check_placement -verbose }
+check_supplies
+write_db $stage_dir/global_route.odb
+write_guides $stage_dir/route.guide

@@ -1,0 +1,6 @@
+run,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2
+flow_pdn_channels trial top Metal5 core straps,pdn (PDN-0179),,,,,,109811
+flow_global_placement order 3 routability,place,-0.061,-0.273,-0.580,0.188,,732669
+flow_global_placement order 3 timing only,global placement,,,,0.100,,
+flow_first_placement order 2 first,place,0.052,0.000,-0.574,0.100,,561461
+flow_first_placement order 2 port budgets,place,0.203,0.000,-0.487,0.100,,560430
