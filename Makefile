@@ -141,6 +141,7 @@ ci-flow: place report
 # Model, cases and bench
 
 include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: model-test signoff-function ci picture
 

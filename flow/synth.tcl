@@ -10,7 +10,7 @@ foreach cell $::env(DONT_USE) { lappend dont_use -dont_use $cell }
 read_liberty -lib $::env(SLOW_LIB)
 read_liberty -lib $::env(MACRO_SLOW_LIB)
 
-read_slang --top $top -G FARROW_ORDER=$::env(FARROW_ORDER) {*}$::env(RTL_FILES)
+read_slang --ignore-assertions --top $top -G FARROW_ORDER=$::env(FARROW_ORDER) {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Assertions and prints are for simulation only

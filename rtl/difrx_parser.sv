@@ -200,15 +200,36 @@ module difrx_parser (
   end
 
   // Arrival capture
+  logic capture_load;
+
+  assign capture_load = header_beat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_rcount <= '0;
       arrival_usable <= '0;
       arrival_moved <= '0;
-    end else if (header_beat) begin
+    end else if (capture_load) begin
       arrival_rcount <= rcount;
       arrival_usable <= ~load_active;
       arrival_moved <= moved_recent;
+    end
+  end
+
+  // Capture latency, two edges from the header beat at the pins
+  // The header transfers are recorded apart from the stage registers, so that a slip in the
+  // pipeline shows. Only the assertions read the record, and synthesis ignores assertions.
+  logic [1:0] header_transfer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_transfer <= '0;
+    end else begin
+      header_transfer <= {header_transfer[0], pin_accept & (beat_count == 9'd0)};
+      assert (!capture_load || header_transfer[1])
+        else $error("arrival capture loads with no header beat transferred two edges earlier");
+      assert (!header_transfer[1] || capture_load)
+        else $error("header beat transferred two edges earlier but the arrival capture does not load");
     end
   end
 

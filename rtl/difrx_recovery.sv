@@ -157,14 +157,18 @@ module difrx_recovery (
   );
 
   // Read count decode
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    for (int i = 0; i < 16; i++) begin
+      gray_to_binary[i] = ^(gray >> i);
+    end
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rcount <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        for (int i = 0; i < 16; i++) begin
-          rcount[s][i] <= ^(rcount_sync[s] >> i);
-        end
+        rcount[s] <= gray_to_binary(rcount_sync[s]);
       end
     end
   end
@@ -188,7 +192,7 @@ module difrx_recovery (
     end else begin
       count_last <= count_sync;
       for (int p = 0; p < 2; p++) begin
-        moved_history[p] <= {moved_history[p][2:0], moved[p]};
+        moved_history[p] <= (moved_history[p] << 1) | 4'(moved[p]);
         if (moved[p]) begin
           stall_timer[p] <= 6'd0;
         end else begin

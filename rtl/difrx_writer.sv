@@ -196,7 +196,7 @@ module difrx_writer (
 
         DECIDE: begin
           if (discard) begin
-            state <= beat_last ? HEADER : DROP;
+            state <= state_t'(beat_last ? HEADER : DROP);
             s_axis_tready <= 1'b1;
           end else if (class_config) begin
             state <= CONFIG;
@@ -246,7 +246,7 @@ module difrx_writer (
 
         PAYLOAD, CONFIG: begin
           if (pin_accept && (pin_last || (pin_number == end_number))) begin
-            state <= pin_last ? HEADER : DROP;
+            state <= state_t'(pin_last ? HEADER : DROP);
           end
         end
 
