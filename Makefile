@@ -20,7 +20,6 @@ SDC_SHIFT = constraints/shift.sdc
 export BUILD_DIR FLOW_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 
 OPENROAD = openroad -exit -no_init
-STAGES = synth scan floorplan pdn place
 
 # Settings of one section of flow/config.mk, with their values
 settings_of = $(foreach name,$(shell awk '/^# [A-Za-z]+$$/{section=$$2} /^[A-Z_0-9]+ *\??=/{if (section=="$(1)") print $$1}' flow/config.mk),'$(name)=$($(name))')
@@ -142,6 +141,7 @@ ci-flow: place report
 
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/clock.mk
 
 .PHONY: model-test signoff-function ci picture
 
