@@ -150,7 +150,8 @@ class Source:
 # Cases
 
 class Entry:
-    """One packet on the bus, presented from pclk edge `cycle` on."""
+    """One packet on the bus, presented from pclk edge `cycle` on. `hold` (beat index, pclk edge)
+    keeps that beat back until the edge."""
 
     def __init__(self, cycle, order, beats, stream=None, timestamp=None, length=None):
         self.cycle = cycle
@@ -162,6 +163,7 @@ class Entry:
         self.followers = 0
         self.first_beat = None
         self.bubbles = None
+        self.hold = None
 
 
 class Case:
@@ -278,6 +280,8 @@ class Case:
                     if bubbles.random() < self.bubbles:
                         delay += bubbles.randint(1, 4)
                     earliest = max(earliest, start + index + (2 if index >= 3 else 0) + delay)
+                if entry.hold and entry.hold[0] == index:
+                    earliest = max(earliest, entry.hold[1])
                 self.beats.append((earliest, last, data))
 
     # Clocks and resets
@@ -684,10 +688,87 @@ def stop_near_header(case, port, cycle, distance, length, returning=False):
     return after_edge
 
 
+def pause_in_header(case, port, cycle, length, pause=80):
+    """Stop a sample clock at a header of its port and hold the header's second beat until the
+    port has stalled, so that the decision finds the port stalled although the capture saw its
+    count move."""
+    result = case.simulate(n_pclk=min(case.n_pclk, cycle + 600))
+    entry = min((case.next_entry(stream, cycle) for stream in (2 * port, 2 * port + 1)),
+                key=lambda entry: (entry.cycle, entry.order))
+    header = result["transferred"][entry.first_beat]
+    case.stop(port, header, length)
+    entry.hold = (1, header + pause)
+    return entry
+
+
+def acquire_with_load_in_flight(case, port, stream, cycle):
+    """Stop a sample clock as a load of `stream` is sent, and rebind the stream while the port is
+    stalled. A stall request sends the load again to the stopped port, the stream's next packet
+    acquires and commits a new load behind it, and the clock returns just before the commit, so
+    that the port applies the old load a few cycles after the commit and before the next stall
+    request."""
+    result = case.simulate(n_pclk=min(case.n_pclk, cycle + 600))
+    send = min(message["edge"] for message in result["messages"][stream]
+               if message["edge"] >= cycle and message["kind"] == "load")
+    after_edge = len(case.sclk_edges(port, pclk_time(send)))
+    case.stop(port, after_edge=after_edge, cycles=400)
+    result = case.simulate(n_pclk=min(case.n_pclk, send + 800))
+
+    # The acquisition must come after the load has been sent again, and commit before the next
+    # request would put it back, so the packet and its rebinding are held to match a request
+    entry = min((entry for entry in case.plan if entry.stream == stream
+                 and (result["transferred"][entry.first_beat] or case.n_pclk) > send),
+                key=lambda entry: (entry.cycle, entry.order))
+    stall = min(event["edge"] for event in port_events(result, port, "stall")
+                if event["edge"] > send and event["edge"] + 8 >= entry.cycle)
+    rebind = case.configure(None, [(STREAM_ID + stream, case.stream_ids[stream])], before=entry)
+    rebind.hold = (0, stall + 8)
+    entry.hold = (0, stall + 14)
+    result = case.simulate(n_pclk=min(case.n_pclk, send + 800))
+    commit = min(record["edge"] for record in outcomes(result, "commit", stream=stream) if record["edge"] > stall)
+
+    last = case.sclk_edges(port, pclk_time(send))[-1]
+    gap = pclk_time(commit - 2) - PCLK_PS // 2 - last - case.sclk_ps[port]
+    case.stops[port] = sorted([stop for stop in case.stops[port] if stop[0] != after_edge]
+                              + [(after_edge, gap - gap % 4)])
+    return after_edge, commit
+
+
+def reset_across_stop(case, port, cycle):
+    """Write a configuration reset of a port whose clock gives exactly one edge inside the
+    request and then stops, so that the port's reset lands after the 16-cycle mask, at the edge
+    that ends the stop. That edge is placed three cycles before the stall request."""
+    case.configure(cycle, [(PORT_CTRL + port, 3)])
+    result = case.simulate(n_pclk=min(case.n_pclk, cycle + 400), trace=["count"])
+    write = min(event["edge"] for event in port_events(result, port, "config_reset") if event["edge"] >= cycle)
+    counts = {step["edge"]: step["state"]["count"] for step in result["trace"]
+              if step["clock"] == "sclk_" + "ab"[port]}
+    edges = case.sclk_edges(port, pclk_time(cycle + 400))
+
+    # The edge inside the request must leave the count at 0, so that the reset does not change
+    # it and the stall timer runs on until the count moves after the reset. A short stop before
+    # the write brings the last such edge into the request.
+    inside = next(edge for edge in range(1, len(edges) + 1) if edges[edge - 1] > pclk_time(write))
+    if counts[inside]:
+        inside = max(edge for edge in range(inside - 16, inside) if counts[edge] == 0)
+        gap = pclk_time(write + 6) - PCLK_PS // 2 - edges[inside - 1]
+        case.stop(port, after_edge=inside - 1, gap_ps=gap - gap % 4)
+    case.stop(port, after_edge=inside, cycles=200)
+    result = case.simulate(n_pclk=min(case.n_pclk, cycle + 400))
+    stall = min(event["edge"] for event in port_events(result, port, "stall") if event["edge"] > write)
+
+    edges = case.sclk_edges(port, pclk_time(cycle + 400))
+    assert pclk_time(write) < edges[inside - 1] < pclk_time(write + 12)
+    gap = pclk_time(stall - 3) - PCLK_PS // 2 - edges[inside - 1] - case.sclk_ps[port]
+    assert pclk_time(write + 12) < edges[inside - 1] + case.sclk_ps[port] + gap
+    case.stops[port] = sorted([stop for stop in case.stops[port] if stop[0] != inside] + [(inside, gap - gap % 4)])
+    return inside, stall
+
+
 def reset_port_stall():
     case = Case("reset_port_stall", 5)
     case.setup()
-    case.n_pclk = 19000
+    case.n_pclk = 21500
     case.traffic(40, case.n_pclk - 40)
     for port in range(2):
         stream = 2 * port + case.rng.randint(0, 1)
@@ -721,6 +802,13 @@ def reset_port_stall():
             stop_near_header(case, port, 15400 + 500 * index + 250 * port, distance, case.rng.randint(10, 40),
                              returning=returning)
 
+    # Port B: a header that waits inside itself until the port stalls, a stream that acquires
+    # while a load is still on its way to the stalled port, and a configuration reset that the
+    # stopped clock delays past the mask
+    paused = pause_in_header(case, 1, 19100, 150)
+    acquiring = acquire_with_load_in_flight(case, 1, 3, 19300)
+    crossing = reset_across_stop(case, 1, 20400)
+
     def stalls(result):
         for port, wait, after_edge, stall in returns:
             returned = case.stop_span(port, after_edge)[1]
@@ -731,6 +819,26 @@ def reset_port_stall():
             print(f"reset_port_stall: stream {stream} {kind} message, request {parity}, sent at pclk {send}")
         for port in range(2):
             check_stops(case, result, port, held=False)
+
+        record = next(record for record in result["packets"] if record["beat"] == paused.first_beat)
+        assert record["exclusion"] == "stalled", f"paused header: {record['exclusion']}"
+
+        # The old load is applied after the commit, and only its own first written position
+        # lets the port read from it
+        after_edge, commit = acquiring
+        applied = next(apply for apply in result["applied"][3] if apply["edge"] > after_edge)
+        old = [message for message in result["messages"][3] if message["edge"] < commit][-1]
+        assert applied["kind"] == old["kind"] == "load", "no load on its way at the commit"
+        assert pclk_time(commit + 1) < result["edge_times"]["sclk_b"][applied["edge"] - 1], (
+            "the old load was applied before the commit")
+        acquire = [record for record in outcomes(result, "acquire", stream=3) if record["edge"] < commit][-1]
+        assert d16(old["position"], old["first"]) >= 0 > d16(old["position"], acquire["time"]), (
+            "the old load's position does not tell the two first written positions apart")
+
+        inside, stall = crossing
+        returned = case.stop_span(1, inside)[1]
+        assert [event["edge"] for event in port_events(result, 1, "stall") if event["edge"] > returned - 64] == [stall]
+        assert 0 < stall - returned <= 4, f"stall {stall - returned} cycles after the clock returned"
 
     case.checks.append(stalls)
     return case
