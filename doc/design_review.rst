@@ -37,12 +37,13 @@ R7  medium    A load's new read count and its             The port acknowledges 
               acknowledge crossed on the same edge, so    after applying a load, and the sender       ``overflow``; specification
               the packet domain could read a half-        counts the channel busy one ``pclk`` cycle  crossing table
               changed Gray count.                         after the acknowledge.
-R8  medium    The plan used best-case SRAM figures.       Read access 7.55 ns (7.93 ns derated) and   placement runs in runs/
-              Input hold reaches 1.4 ns.                  about 1,400 hold cells are budgeted, with
-                                                          room in the mid channel and column gaps.
-R9  medium    A scan clock entering at the east end       The clock muxes sit near the centre of      clock tree run (not yet
-              gave one mode's ``pclk`` tree about 2.7 ns  their sinks and ``scan_clk`` enters near    run)
-              of insertion.                               the middle of the north edge.
+R8  medium    The plan used best-case SRAM figures.       Read access 7.55 ns (7.93 ns derated) and   clock tree run (runs,
+              Input hold reaches 1.4 ns.                  about 1,400 hold cells are budgeted, with   Clock trees: 349 hold
+                                                          room in the mid channel and column gaps.    buffers, hold met)
+R9  medium    A scan clock entering at the east end       The clock muxes sit near the centre of      ``make clock-report``: pclk
+              gave one mode's ``pclk`` tree about 2.7 ns  their sinks and ``scan_clk`` enters near    2.88 ns and shift 3.08 ns
+              of insertion.                               the middle of the north edge.               at the clock tree, still
+                                                                                                      open
 C1  high      A restart loaded ``W - F``, which is ahead  The restart loads ``T - F`` plus the        ``stopstart``,
               of the loop's ``R = T - F`` by the last     samples a running port would have           ``reset_port_stall``
               packet, so the next packets looked old.     consumed since header ``T`` at the nominal
