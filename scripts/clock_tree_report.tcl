@@ -67,6 +67,28 @@ if {[info exists ::env(CLOCK_MODE)]} {
     if {!$reached} { lappend unclocked [get_full_name $pin] }
   }
 
+  # Insertion delay counts from the block's clock pin. The arrival there is the outside driver
+  # that the SDC models (set_driving_cell), which belongs to the clock's source, not to the tree.
+  set pin_arrival {}
+  foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    utl::redirectStringBegin
+    report_arrival -digits 4 $port
+    set text [string trim [utl::redirectStringEnd]]
+    foreach line [split $text \n] {
+      if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> source edge \
+          rise_early rise_late fall_early fall_late]} {
+        error "unparsed arrival at clock pin [get_full_name $port]: '$line'"
+      }
+      if {$edge eq "^" && $source eq [get_full_name $clock]} {
+        dict set pin_arrival $source $rise_late
+      }
+    }
+    if {![dict exists $pin_arrival [get_full_name $clock]]} {
+      error "no arrival at the clock pin of [get_full_name $clock]"
+    }
+  }
+
   # Per domain: sinks, least, mean and largest insertion delay, skew, earliest and latest sink
   set result [open $::env(STAGE_DIR)/clock_${mode}_${corner}.txt w]
   foreach clock [all_clocks] {
@@ -75,7 +97,12 @@ if {[info exists ::env(CLOCK_MODE)]} {
       puts $result "domain $name 0"
       continue
     }
-    set sinks [lsort -real -index 0 [dict get $arrivals $name]]
+    set offset [dict get $pin_arrival $name]
+    set sinks {}
+    foreach sink [dict get $arrivals $name] {
+      lappend sinks [list [expr {[lindex $sink 0] - $offset}] [lindex $sink 1]]
+    }
+    set sinks [lsort -real -index 0 $sinks]
     lassign [lindex $sinks 0] least earliest
     lassign [lindex $sinks end] largest latest
     set total 0.0
@@ -199,7 +226,7 @@ dict for {case channel} $sessions {
 
 # Table and verdict
 puts "Clock trees of $stage ($odb), parasitics: $parasitics"
-puts "Late arrival of the rising edge with the SDC's derates, in ns."
+puts "Late arrival of the rising edge with the SDC's derates, from the block's clock pin, in ns."
 puts "Limits: insertion delay $insertion_limit ns, skew $skew_limit ns."
 puts [format "%-5s %-6s %-8s %5s %7s %7s %7s %7s" Mode Corner Clock Sinks Min Mean Max Skew]
 foreach row $rows {
