@@ -164,3 +164,23 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 	$(OPENROAD) build/picture/def.tcl > build/picture/def.log 2>&1
 	klayout -zz -rd def=build/picture/$(PICTURE_STAGE).def -rd lefs=$(LEFS) \
 	  -rd png=runs/difrx_$(PICTURE_STAGE).png -rd width=1000 -r scripts/layout_picture.py
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level rebuilt to GDS, the signoff command on all checks, and the project's own
+# checks. Each step runs even when an earlier one failed; the target fails if any did.
+
+SIGNOFF_OUT = build/signoff/difrx
+OWN_CHECKS = fourstate fourstate-bad capture-latency-bad scan-sim scan-sim-bad clock-report \
+             clock-report-bad reset-report reset-report-bad check-floorplan check-floorplan-bad
+.PHONY: signoff
+
+signoff: gds
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/difrx.toml -j 8 --out $(SIGNOFF_OUT) > build/signoff/difrx.log 2>&1 || status=1; \
+	tail -n 40 build/signoff/difrx.log; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; else echo "FAIL  $$check (build/signoff/$$check.log)"; status=1; fi; \
+	done; \
+	exit $$status

@@ -46,30 +46,30 @@ foreach {first last ref} [list 0 3 $pclk_ref 4 5 $sclk_a_ref 6 7 $sclk_b_ref] {
   }
 }
 
-# Crossings between pclk and the sample clocks. Every one goes through a two-flop
-# synchroniser (Gray counts, enables, toggles) or is held stable while a toggle handshake
-# settles, so the timer must not treat it as a single-cycle path. Each gets a bound of
-# 9.0 ns, under one pclk period, so that all bits of a Gray count arrive within one cycle
-# of the faster clock; hold is meaningless across unrelated clocks.
+# Crossings between pclk and the sample clocks. Each goes through a two-flop synchroniser (Gray
+# counts, enables, toggles, reset requests) or is a message held stable under a toggle
+# handshake, so none is a single-cycle path. The 9.0 ns bound, under one pclk period, makes all
+# bits of a Gray count arrive within one cycle of the faster clock.
+
+# Write counts, handshakes, enables and reset requests to port A, bounded as above
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk_a]
-# Unrelated clocks, see above
+# No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk_a]
 # Write counts, handshakes, enables and reset requests to port B, bounded as above
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk_b]
-# Unrelated clocks, see above
+# No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk_b]
-# Read counts, sample counts and acknowledges from port A, Gray-coded or toggles
+# Read counts, sample counts and acknowledges from port A, bounded as above
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks sclk_a] -to [get_clocks pclk]
-# Unrelated clocks, see above
+# No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks sclk_a] -to [get_clocks pclk]
-# Read counts, sample counts and acknowledges from port B, Gray-coded or toggles
+# Read counts, sample counts and acknowledges from port B, bounded as above
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks sclk_b] -to [get_clocks pclk]
-# Unrelated clocks, see above
+# No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks sclk_b] -to [get_clocks pclk]
 
-# Chip reset
-# rst_n is asynchronous and only asserts directly; its release is synchronised in each
-# domain, so it gets a bound rather than a clocked budget
+# Chip reset. rst_n is asynchronous and its release is synchronised in each domain, so it gets
+# a bound rather than a clocked budget.
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so there is no hold relation to check
 set_false_path -hold -from [get_ports rst_n]

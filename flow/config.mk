@@ -19,6 +19,7 @@ FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_SLOW_LIB = $(SRAM_DIR)/lib/$(MACRO)_slow_1p08V_125C.lib
 MACRO_FAST_LIB = $(SRAM_DIR)/lib/$(MACRO)_fast_1p32V_m55C.lib
 SET_RC = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 TIE_HI = sg13g2_tiehi L_HI
 TIE_LO = sg13g2_tielo L_LO
@@ -71,6 +72,8 @@ MACRO_STRAP_OFFSET = 10
 
 # Placement
 PLACE_DENSITY = 0.60
+SLEW_MARGIN = 20
+CAP_MARGIN = 20
 CELL_PAD = 1
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 0
@@ -82,7 +85,7 @@ CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_BUFFER_DISTANCE = 100
+CTS_BUFFER_DISTANCE = 200
 HOLD_MARGIN = 0.05
 HOLD_BUFFER_PERCENT = 20
 

@@ -11,6 +11,27 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
 
+# A strong buffer at each clock pin drives the long wire to its mux, which sits at the centre
+# of its registers. Without it the port's own driver and the mux took 1.2 ns of the pclk insertion.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach spec $::env(SCAN_CHAINS) {
+  set mux [$block findInst [lindex [split $spec :] 0].u_mux]
+  foreach input {A0 A1} {
+    foreach bterm [[[$mux findITerm $input] getNet] getBTerms] {
+      if {[$bterm getName] ni $clock_ports} { lappend clock_ports [$bterm getName] }
+    }
+  }
+}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron]) - 10.0}]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[$bterm getNet] getName] \
+    -location [list $x $y] -buffer_name ${port}_pin_buffer
+}
+
 # Port budgets move to the tree's mean arrival once it exists
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

@@ -9,7 +9,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_supplies
 
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end] \
-  -droute_end_iter $::env(DRT_END_ITERATION) -or_seed 1 -verbose 1
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+  -or_seed 1 -verbose 1
 write_stage

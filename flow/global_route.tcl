@@ -10,11 +10,11 @@ set_dont_use $::env(DONT_USE)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_LAYER_ADJUSTMENT)
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt \
-  -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+  -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -verbose
 
 # Repair on routed parasitics, then route what moved
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -7,7 +7,8 @@ if {$::env(REPORT_STAGE) ni {floorplan pdn place}} { set ::clock_tree_built 1 }
 read_constraints $::env(SDC_[string toupper $mode])
 set_layers
 if {$::env(REPORT_STAGE) in {route final}} {
-  estimate_parasitics -global_routing
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

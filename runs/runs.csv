@@ -4,3 +4,7 @@ flow_global_placement order 3 routability,place,-0.061,-0.273,-0.580,0.188,,7326
 flow_global_placement order 3 timing only,global placement,,,,0.100,,
 flow_first_placement order 2 first,place,0.052,0.000,-0.574,0.100,,561461
 flow_first_placement order 2 port budgets,place,0.203,0.000,-0.487,0.100,,560430
+flow_clock_tree muxes at centre and pin buffers,cts,-0.038,-0.190,0.037,,,
+flow_placement_repair ties scan_en margins,place,0.045,0.000,-0.580,0.100,,578516
+flow_global_route first pass,global route,-0.494,-102.4,,0,,
+flow_detailed_route first GDS,detailed route,1.891,0.000,-0.348,0,0,615234

@@ -5,7 +5,6 @@ The floorplan database beside the placed one (../floorplan/difrx.odb) gives the 
 """
 
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
@@ -83,7 +82,7 @@ def cell_area(block, master):
     return um(block, master.getWidth()) * um(block, master.getHeight())
 
 
-# Pin order -------------------------------------------------------------------
+# Pin order
 
 def pin_group(name):
     if name.startswith("s_axis_") or name in ("pclk", "rst_n"):
@@ -126,7 +125,7 @@ def check_pin_order(order, where, die_width=None, positions=None):
               f"{where}: scan_clk, scan_mode and scan_en near the middle of the edge ({', '.join(f'{share:.2f}' for share in middle)})")
 
 
-# Settings --------------------------------------------------------------------
+# Settings
 
 def check_settings(settings):
     check(float(settings["UTILIZATION"]) == UTILIZATION_PCT, f"settings: UTILIZATION is {UTILIZATION_PCT:g}")
@@ -150,7 +149,7 @@ def check_settings(settings):
     check_pin_order(order, "settings")
 
 
-# Floorplan -------------------------------------------------------------------
+# Floorplan
 
 def check_start(path):
     db, block = read_block(path)
@@ -292,7 +291,7 @@ def check_layers(block):
     check(not high, f"layers: no wires above the allowed layers ({', '.join(sorted(high)) or 'none'})")
 
 
-# Scan chains -----------------------------------------------------------------
+# Scan chains
 
 def driver(net):
     for iterm in net.getITerms():

@@ -2,10 +2,13 @@ include = "signoff/difrx.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/difrx.v"
-odb = "build/flow/final/difrx.odb"
-gds = "build/flow/final/difrx.gds"
+synth = "$flow/synth/difrx.v"
+odb = "$flow/final/difrx.odb"
+gds = "$flow/final/difrx.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
