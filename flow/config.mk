@@ -3,7 +3,7 @@
 # Design
 DESIGN = difrx
 FARROW_ORDER ?= 2
-THREADS = 4
+THREADS = 8
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -72,8 +72,8 @@ MACRO_STRAP_OFFSET = 10
 
 # Placement
 PLACE_DENSITY = 0.60
-SLEW_MARGIN = 20
-CAP_MARGIN = 20
+SLEW_MARGIN = 35
+CAP_MARGIN = 35
 CELL_PAD = 1
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 0
@@ -94,3 +94,7 @@ ROUTING_LAYER_ADJUSTMENT = 0.3
 GRT_CONGESTION_ITERATIONS = 50
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 DRT_END_ITERATION = 64
+# Sign-off's slow corner reads 12% more wire capacitance than the flow's extraction, which left a
+# quarter of a nanosecond of pclk setup on the first routed layout
+ROUTE_SETUP_MARGIN = 0.3
+ANTENNA_MARGIN = 30

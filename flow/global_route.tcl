@@ -19,11 +19,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Diodes where a long wire ends on a gate, SRAM inputs included
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
 
 strict {DPL-} { check_placement -verbose }

@@ -27,6 +27,19 @@ splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 opt -purge
 
+# An output register would now carry its port's name, which the extracted parasitics then read as
+# the port's own node: give those registers a name of their own
+foreach port [tee -q -s result.string select -list o:*] {
+  set name [lindex [split $port /] end]
+  foreach cell [tee -q -s result.string select -list "c:$name\[*\]" "c:$name"] {
+    set old [lindex [split $cell /] end]
+    regsub {^([^\[]+)} $old {\1_reg} new
+    yosys cd $top
+    yosys rename $old $new
+    yosys cd ..
+  }
+}
+
 # Mapping
 dfflibmap -liberty $::env(SLOW_LIB) {*}$dont_use
 opt
