@@ -97,4 +97,7 @@ DRT_END_ITERATION = 64
 # Sign-off's slow corner reads 12% more wire capacitance than the flow's extraction, which left a
 # quarter of a nanosecond of pclk setup on the first routed layout
 ROUTE_SETUP_MARGIN = 0.3
-ANTENNA_MARGIN = 30
+ANTENNA_MARGIN = 60
+# The lower banks' read addresses came out 60% slower after detailed routing than the
+# global-route estimate, so repair aims lower here than at placement
+ROUTE_SLEW_MARGIN = 50

@@ -14,12 +14,14 @@ global_route -congestion_report_file $stage_dir/congestion.rpt \
 
 # Repair on routed parasitics, then route what moved
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# No new buffers here: on the first two layouts this step strung up to 50 sg13g2_buf_1 in series on
+# the integrator's carry path and left it 0.25 to 0.39 ns short at sign-off's slow corner
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement

@@ -7,30 +7,39 @@ stream's playout rate with a shared second-order loop, and plays the streams out
 asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one flat block,
 `difrx`, of about 30,000 logic cells and eight macros.
 
-![Placed layout: eight banks in two mirrored rows along the south edge, logic in the band above](runs/difrx_place.png)
+![Routed layout: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells](runs/difrx_final.png)
 
-The design is **not signed off**. It is placed with setup met at the slow corner; the clock tree,
-routing, GDS and the full sign-off run are the next milestone.
+The design is **not signed off**. It is routed with no router violation and streamed to GDS, and
+a full `signoff` run on that layout passes LVS, gate-level simulation, equivalence, crossings,
+hold at both corners and the power grid, but fails on pclk setup, antennas and three slew pins
+(`signoff/pending`, `runs/signoff_first_layout.rst`).
 
 ## Targets and results
 
+Figures are from the full `signoff` run on the layout of commit 8b438d8 (run `full2` in
+`runs/signoff_first_layout.rst`) unless the last column names another run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | +0.052 ns slack, placed, ideal clocks | `runs/flow_place.rst` |
-| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | +4.27 / +4.15 ns, placed | `runs/flow_place.rst` |
-| scan_clk setup (shift) | 40 ns | +26.3 ns, placed | `runs/flow_place.rst` |
-| Hold, slow and fast corners, 50 ps | 0 ns | -0.57 ns before the clock tree (repair follows the tree) | `runs/flow_place.rst` |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | **-0.391 ns on 5 endpoints** (open) | sign-off `slack` |
+| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met | sign-off `slack` |
+| scan_clk setup (shift) | 40 ns | met | sign-off `slack` |
+| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes | sign-off `slack` |
+| Port budgets (4.4, 4.9, 6.5 ns) | | met | sign-off `slack`, `clocks` |
+| Skew within a domain | 0.6 ns | 0.49 ns (pclk, slow) | `make clock-report`, `runs/reports/clock_report_final.txt` |
+| Clock insertion delay | 2.7 ns | 2.26 ns func, 2.63 ns shift (slow) | same |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.47 ns | `make reset-report`, `runs/reports/reset_report_final.txt` |
+| Static IR drop per rail | 3% | 0.18% on VSS | sign-off `ir` |
 | Stream throughput | 30.72 Msps | 30.72 Msps | bench `workload` |
 | First valid sample after a sample-clock stop | 64 sclk | 26 sclk | bench `stopstart` |
 | Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass | bench `stopstart` |
-| Arrival capture latency | constant, <= 4 pclk | 2 pclk by design | specification, Parser |
-| Logic cells | 64,000 ceiling | 29,934 | `runs/synth_farrow_order.rst` |
-| Starting utilization | 53% | 53% (cells and macros over the core) | `runs/flow_place.rst` |
-| Skew 0.6 ns, insertion 2.7 ns | | not measured yet | |
-| Recovery and removal, every domain | met | not measured yet | |
-| Static IR drop per rail | 3% | not measured yet | |
-
-Figures come from commit e1f3ea8.
+| Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
+| Logic cells | 64,000 ceiling | 29,920 | sign-off `size` |
+| Starting utilization | 53% | 53% (cells and macros over the core) | `make check-floorplan` |
+| Antennas | none | **19 nets** (open) | sign-off `antenna` |
+| Slew, capacitance, fanout | kit limits | **3 slew pins** at one bank (open) | sign-off `electrical` |
+| DRC | no marker | see the run record | sign-off `drc` |
+| LVS | clean | clean | sign-off `lvs` |
 
 ## Using the repository
 
@@ -65,6 +74,10 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure. Gate-level simulation, equivalence,
-crossings, timing with extracted parasitics, layout, power, DRC and LVS have not been run by
-`signoff` yet, because the design is not routed.
+Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
+say what was tried. The layout was made by the flow in `build/` from the committed scripts, not
+yet by one `make signoff` from a clean checkout.
+
+`signoff` is the sign-off command that this project needs; only its SIGNOFF PASS counts as signed
+off. The project's own checks (`make fourstate`, `scan-sim`, `clock-report`, `reset-report`,
+`check-floorplan` and their `-bad` twins) cover what it does not measure.
