@@ -40,10 +40,9 @@ R7  medium    A load's new read count and its             The port acknowledges 
 R8  medium    The plan used best-case SRAM figures.       Read access 7.55 ns (7.93 ns derated) and   clock tree run (runs,
               Input hold reaches 1.4 ns.                  about 1,400 hold cells are budgeted, with   Clock trees: 349 hold
                                                           room in the mid channel and column gaps.    buffers, hold met)
-R9  medium    A scan clock entering at the east end       The clock muxes sit near the centre of      ``make clock-report``: pclk
-              gave one mode's ``pclk`` tree about 2.7 ns  their sinks and ``scan_clk`` enters near    2.88 ns and shift 3.08 ns
-              of insertion.                               the middle of the north edge.               at the clock tree, still
-                                                                                                      open
+R9  medium    A scan clock entering at the east end       The clock muxes sit near the centre of      ``make clock-report`` on the
+              gave one mode's ``pclk`` tree about 2.7 ns  their sinks and ``scan_clk`` enters near    routed layout: pclk 2.26 ns,
+              of insertion.                               the middle of the north edge.               shift 2.63 ns
 C1  high      A restart loaded ``W - F``, which is ahead  The restart loads ``T - F`` plus the        ``stopstart``,
               of the loop's ``R = T - F`` by the last     samples a running port would have           ``reset_port_stall``
               packet, so the next packets looked old.     consumed since header ``T`` at the nominal

@@ -584,3 +584,11 @@ decision, and ``P`` payload beats. With 64-sample packets that is 37 cycles for 
 emits one sample per ``sclk`` cycle, alternating streams, so each stream gets 30.72 Msps.
 ``stream_msps``, the bench figure, is the lowest rate of valid output samples over the four
 streams in the steady window of the workload run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 133c3c6. The first two sign-off runs on routed layouts called for no
+RTL change: their setup miss sits on a carry path that the timing repair had lengthened with a
+chain of buffers, not in the logic. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded with it.

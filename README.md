@@ -41,6 +41,8 @@ Figures are from the full `signoff` run on the layout of commit 8b438d8 (run `fu
 | DRC | no marker | see the run record | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 
+The RTL is frozen at commit 133c3c6 (see the specification, RTL freeze).
+
 ## Using the repository
 
 The tools are the ones installed on the project's machines: Yosys with `read_slang`, OpenROAD,
