@@ -1,14 +1,14 @@
 Outline from the synthesised area
 =================================
 
-The floorplan script sizes the core from the area of the scan-inserted netlist, so that
+The floorplan script sizes the core from the standard-cell area of the netlist it reads, so that
 standard cells and macros fill 53% of it, and makes the die twice as wide as it is high. From the
 synthesis of commit 8b438d8 (``FARROW_ORDER`` = 2, Booth multipliers):
 
 ==================================  ==========================
 Figure                              Value
 ==================================  ==========================
-standard-cell area after scan       531,227 um2
+standard-cell area at the floorplan 531,227 um2
 eight SRAM macros                   2,113,338 um2
 core, 53% utilization               3,173.76 x 1,572.48 um
 die, 2:1                            3,204.48 x 1,602.72 um
