@@ -70,7 +70,7 @@ Address  Name             Bits    Reset  Meaning
                           12:8    16     integral shift ``ki``
 0x0C+s   ``TARGET_FILL``  10:0    256    target fill ``F`` in samples (even, 64 to 1,024)
 0x10+p   ``PORT_CTRL``    0       0      port enabled (p = 0 for A, 1 for B)
-                          1       --     write 1 to reset the port
+                          1       none   write 1 to reset the port
 =======  ===============  ======  =====  ====================================================
 
 Normal operation

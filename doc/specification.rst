@@ -126,7 +126,7 @@ Address  Name             Bits    Reset      Meaning
                           12:8    16         integral shift ``ki`` of stream ``s``
 0x0C+s   ``TARGET_FILL``  10:0    256        target fill ``F`` of stream ``s``, in samples
 0x10+p   ``PORT_CTRL``    0       0          port ``p`` enabled (p = 0 for A, 1 for B)
-                          1       --         writing 1 resets port ``p``; not stored
+                          1       none       writing 1 resets port ``p``; not stored
 =======  ===============  ======  =========  ====================================================
 
 ``F`` must be even and between 64 and 1,024, and ``F + L`` at most 1,536 for the largest packet

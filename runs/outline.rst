@@ -8,7 +8,7 @@ synthesis of commit 8b438d8 (``FARROW_ORDER`` = 2, Booth multipliers):
 ==================================  ==========================
 Figure                              Value
 ==================================  ==========================
-standard-cell area at the floorplan 531,227 um2
+cell area at the floorplan          531,227 um2
 eight SRAM macros                   2,113,338 um2
 core, 53% utilization               3,173.76 x 1,572.48 um
 die, 2:1                            3,204.48 x 1,602.72 um
