@@ -8,3 +8,5 @@ flow_clock_tree muxes at centre and pin buffers,cts,-0.038,-0.190,0.037,,,
 flow_placement_repair ties scan_en margins,place,0.045,0.000,-0.580,0.100,,578516
 flow_global_route first pass,global route,-0.494,-102.4,,0,,
 flow_detailed_route first GDS,detailed route,1.891,0.000,-0.348,0,0,615234
+signoff_first_layout full1 (commit effcdd8),GDS and sign-off,-0.251,-1.223,met,0,0,615234
+signoff_first_layout full2 (commit 8b438d8),GDS and sign-off,-0.391,-1.912,met,0,0,
