@@ -10,3 +10,4 @@ flow_global_route first pass,global route,-0.494,-102.4,,0,,
 flow_detailed_route first GDS,detailed route,1.891,0.000,-0.348,0,0,615234
 signoff_first_layout full1 (commit effcdd8),GDS and sign-off,-0.251,-1.223,met,0,0,615234
 signoff_first_layout full2 (commit 8b438d8),GDS and sign-off,-0.391,-1.912,met,0,0,
+signoff_first_layout full3 (commit 8a6141f),GDS and partial sign-off,-0.018,-0.018,met,0,0,

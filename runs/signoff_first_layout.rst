@@ -94,7 +94,37 @@ The antenna repair after global routing cleared its own count (72 violations, th
 and 11 diodes, then none), but detailed routing lengthened 19 nets past the limit again.
 
 The flow now repairs setup at global routing without buffering (``-skip_buffering``), repairs
-antennas with a 60% ratio margin and slew with a 50% margin there. That layout is the next run.
+antennas with a 60% ratio margin and slew with a 50% margin there.
+
+DRC in both runs: the main deck (front and back end), the well deck and four of the six extra
+decks found no marker. The other two extra decks were still running after about 50 minutes of
+processor time each when the runs were stopped, so DRC has no verdict yet.
+
+Third layout
+------------
+
+With those changes (commit 8a6141f) the flow routed a third layout with no router violations. A
+partial run (``full3``: slack, electrical, antenna, routing, parasitics, placement, macros, grid,
+clocks, sdc, constrained, exceptions, corners) gave::
+
+    FAIL  electrical   fail pending/slew/*: nothing fails under the pending row difrx:electrical:slew/*: remove the row
+    FAIL  slack        fail setup/func/slow_1p08V_125C: -0.017986 ns (at least 0), u_recovery.step_integral[1]/Q
+                       to u_recovery.integral[60]/D; 1 of 8683 endpoints miss, by 0.01799 ns in all
+    FAIL  antenna      fail nets: 15 nets break an antenna rule: net17911 on Metal3 at
+                       u_port_a.u_farrow.u_clock_gate.u_gate/SCE (ratio 350.88, at most 200.00), ...
+
+=============  ==========================  ==========================
+Check          Second layout (``full2``)   Third layout (``full3``)
+=============  ==========================  ==========================
+pclk setup     -0.391 ns, 5 endpoints      -0.018 ns, 1 endpoint
+slew           3 pins over                 none
+antenna        19 nets                     15 nets
+=============  ==========================  ==========================
+
+The slew row left ``signoff/pending``. The last 18 ps on the integrator and the antenna nets are
+the next work: an ECO stage on the routed database (timing repair on extracted parasitics and
+antenna repair after detailed routing, then an incremental route), as a scripted stage of the
+flow.
 
 Checks that the project runs itself, on the second layout:
 

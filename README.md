@@ -9,19 +9,21 @@ asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one fl
 
 ![Routed layout: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells](runs/difrx_final.png)
 
-The design is **not signed off**. It is routed with no router violation and streamed to GDS, and
-a full `signoff` run on that layout passes LVS, gate-level simulation, equivalence, crossings,
-hold at both corners and the power grid, but fails on pclk setup, antennas and three slew pins
-(`signoff/pending`, `runs/signoff_first_layout.rst`).
+The design is **not signed off**. It is routed with no router violation and streamed to GDS. A
+full `signoff` run on the second layout passed LVS, gate-level simulation, equivalence,
+crossings, hold at both corners, power and IR drop; on the third layout pclk setup misses by
+18 ps on one endpoint and 15 nets break the antenna rule (`signoff/pending`,
+`runs/signoff_first_layout.rst`).
 
 ## Targets and results
 
-Figures are from the full `signoff` run on the layout of commit 8b438d8 (run `full2` in
-`runs/signoff_first_layout.rst`) unless the last column names another run.
+Figures are from the full `signoff` run on the second layout (commit 8b438d8, run `full2` in
+`runs/signoff_first_layout.rst`), or from the partial run `full3` on the third layout
+(commit 8a6141f) where the last column says so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | **-0.391 ns on 5 endpoints** (open) | sign-off `slack` |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | **-0.018 ns on 1 endpoint** (open) | `full3` `slack` |
 | sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met | sign-off `slack` |
 | scan_clk setup (shift) | 40 ns | met | sign-off `slack` |
 | Hold, slow and fast corners, 50 ps | 0 ns | met in both modes | sign-off `slack` |
@@ -36,9 +38,9 @@ Figures are from the full `signoff` run on the layout of commit 8b438d8 (run `fu
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
 | Logic cells | 64,000 ceiling | 29,920 | sign-off `size` |
 | Starting utilization | 53% | 53% (cells and macros over the core) | `make check-floorplan` |
-| Antennas | none | **19 nets** (open) | sign-off `antenna` |
-| Slew, capacitance, fanout | kit limits | **3 slew pins** at one bank (open) | sign-off `electrical` |
-| DRC | no marker | see the run record | sign-off `drc` |
+| Antennas | none | **15 nets** (open) | `full3` `antenna` |
+| Slew, capacitance, fanout | kit limits | met | `full3` `electrical` |
+| DRC | no marker | no marker in the main, well and four of six extra decks (`full2`); two extra decks had not finished after 50 minutes | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 
 The RTL is frozen at commit 133c3c6 (see the specification, RTL freeze).
