@@ -7,7 +7,7 @@ stream's playout rate with a shared second-order loop, and plays the streams out
 asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one flat block,
 `difrx`, of about 30,000 logic cells and eight macros.
 
-![Routed layout: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells](runs/difrx_final.png)
+![Third routed layout: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells](runs/difrx_final.png)
 
 The design is **not signed off**. It is routed with no router violation and streamed to GDS. A
 full `signoff` run on the second layout passed LVS, gate-level simulation, equivalence,
@@ -28,9 +28,9 @@ Figures are from the full `signoff` run on the second layout (commit 8b438d8, ru
 | scan_clk setup (shift) | 40 ns | met | sign-off `slack` |
 | Hold, slow and fast corners, 50 ps | 0 ns | met in both modes | sign-off `slack` |
 | Port budgets (4.4, 4.9, 6.5 ns) | | met | sign-off `slack`, `clocks` |
-| Skew within a domain | 0.6 ns | 0.49 ns (pclk, slow) | `make clock-report`, `runs/reports/clock_report_final.txt` |
-| Clock insertion delay | 2.7 ns | 2.26 ns func, 2.63 ns shift (slow) | same |
-| Recovery and removal, every domain, both corners | met | met, worst removal +0.47 ns | `make reset-report`, `runs/reports/reset_report_final.txt` |
+| Skew within a domain | 0.6 ns | 0.48 ns (pclk, slow) | third layout, `make clock-report`, `runs/reports/clock_report_final.txt` |
+| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.62 ns shift (slow) | same |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.31 ns | third layout, `make reset-report`, `runs/reports/reset_report_final.txt` |
 | Static IR drop per rail | 3% | 0.18% on VSS | sign-off `ir` |
 | Stream throughput | 30.72 Msps | 30.72 Msps | bench `workload` |
 | First valid sample after a sample-clock stop | 64 sclk | 26 sclk | bench `stopstart` |
