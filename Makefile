@@ -39,8 +39,8 @@ define run
 	@cd $(CURDIR) && STAGE_DIR=$(@D) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 30 $(@D)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth scan floorplan pdn place cts route gds report ci-flow check-floorplan check-floorplan-bad FORCE
-synth scan floorplan pdn place cts route: %: $(BUILD_DIR)/%/$(DESIGN).odb
+.PHONY: synth scan floorplan pdn place cts route eco gds report ci-flow check-floorplan check-floorplan-bad FORCE
+synth scan floorplan pdn place cts route eco: %: $(BUILD_DIR)/%/$(DESIGN).odb
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/synth_db.tcl flow/common.tcl $(SLOW_LIB) $(MACRO_SLOW_LIB),$(call settings_of,Synthesis))
@@ -90,7 +90,15 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/route/inputs.sha256
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
 
-$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
+# Last timing and antenna repairs on the routed database, on extracted parasitics
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,ECO) $(call settings_of,Routing) $(call settings_of,CTS) $(call settings_of,Placement))
+
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	@cat $(@D)/eco.txt
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py flow/common.tcl)
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/inputs.sha256
@@ -105,7 +113,7 @@ TIMING_CASES = func_slow func_fast shift_slow shift_fast
 TIMING_REPORTS = $(foreach case,$(TIMING_CASES),$(BUILD_DIR)/$(REPORT_STAGE)/timing_$(case).txt)
 
 $(BUILD_DIR)/$(REPORT_STAGE)/report.sha256: $(BUILD_DIR)/$(REPORT_STAGE)/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/report.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,$< flow/report.tcl flow/extract.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 $(TIMING_REPORTS): $(BUILD_DIR)/$(REPORT_STAGE)/timing_%.txt: $(BUILD_DIR)/$(REPORT_STAGE)/report.sha256
 	$(call run,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD) flow/report.tcl,report_$*)

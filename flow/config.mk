@@ -101,3 +101,14 @@ ANTENNA_MARGIN = 60
 # The lower banks' read addresses came out 60% slower after detailed routing than the
 # global-route estimate, so repair aims lower here than at placement
 ROUTE_SLEW_MARGIN = 50
+
+# ECO
+# Wire capacitance of the slow and fast corners against the nominal extraction, as sign-off reads it
+WIRE_CAP_SLOW = 1.12
+WIRE_CAP_FAST = 0.88
+# Setup is repaired on extracted parasitics, so a small margin covers the rerouted nets
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.05
+# Rounds of diodes and rerouting on the detailed wires, with the ratio margin of each
+ECO_ANTENNA_ROUNDS = 3
+ECO_ANTENNA_MARGIN = 10

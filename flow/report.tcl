@@ -6,9 +6,9 @@ read_stage $::env(REPORT_STAGE) $corner
 if {$::env(REPORT_STAGE) ni {floorplan pdn place}} { set ::clock_tree_built 1 }
 read_constraints $::env(SDC_[string toupper $mode])
 set_layers
-if {$::env(REPORT_STAGE) in {route final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {$::env(REPORT_STAGE) in {route eco final}} {
+  source $::env(FLOW_DIR)/extract.tcl
+  extract_routed $corner
 } else {
   estimate_parasitics -placement
 }

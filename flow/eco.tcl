@@ -1,0 +1,162 @@
+# ECO on the routed database: timing repair on extracted parasitics, then antenna repair on the
+# detailed wires. Only new and resized cells move, and only the nets whose pins changed or moved
+# lose their wires and are routed again.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/extract.tcl
+read_stage route both
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_layers
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# Worst slack over every path group
+proc worst_slack {check corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $check -corner $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Worst setup slack at the slow corner and hold slack at the fast one, with their counts
+set summary [open $stage_dir/eco.txt w]
+proc record {label} {
+  set setup [worst_slack max slow]
+  set hold [worst_slack min fast]
+  set setup_count [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]]
+  set hold_count [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]]
+  set line [format "%-16s setup slow %7.3f ns (%d below 0)  hold fast %7.3f ns (%d below 0)" \
+    $label $setup $setup_count $hold $hold_count]
+  puts $line
+  puts $::summary $line
+  flush $::summary
+}
+
+# Master, place and pin connections of every cell, to find what an edit touched
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+# Nets joined to a macro pin. The detailed router misreads the stored wires of some of them (their
+# pins lie off the routing tracks; DRT-1010, a non-orthogonal wire that is not there) and stops, so
+# these nets are routed afresh from their guides at each detailed routing of this stage.
+proc macro_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc route_details {} {
+  foreach net [macro_nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+    -or_seed 1 -verbose 1
+}
+
+extract_routed both
+record "routed"
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 3 \
+  > $stage_dir/paths_before.txt
+
+# Timing repair: sizing, pin swaps and cloning only, since new buffers strung on the integrator's
+# carry path at global route lengthened it
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffering
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Legalise with every untouched cell locked, so that only new and resized cells move
+set edited [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || \
+      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set edited $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $edited [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Wires go on every net of a cell that was added, removed, resized, moved or whose pins were swapped
+set after [cell_states]
+set changed {}
+set touched [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  lappend changed $name
+  foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+  }
+}
+dict for {name state} $before {
+  if {[dict exists $after $name]} continue
+  lappend changed $name
+  foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+set line "cells added or resized [dict size $edited], cells changed [llength $changed], nets rerouted $rerouted"
+puts $line
+puts $summary $line
+global_route -end_incremental
+route_details
+
+# Antenna repair on the detailed wires: diodes, then the router again, until none is left
+set round 0
+while {[set violations [check_antennas]] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas -iterations 1 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  route_details
+}
+set line "antenna rounds $round, nets left over the ratio [check_antennas -report_file $stage_dir/antenna.rpt]"
+puts $line
+puts $summary $line
+
+# Plain fillers back in the gaps, supplies joined
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supplies
+strict {DPL-} { check_placement -verbose }
+
+extract_routed both
+record "after ECO"
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 3 \
+  > $stage_dir/paths_after.txt
+close $summary
+write_stage
