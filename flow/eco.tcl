@@ -1,6 +1,6 @@
 # ECO on the routed database: timing repair on extracted parasitics, then antenna repair on the
-# detailed wires. Only new and resized cells move, and only the nets whose pins changed or moved
-# lose their wires and are routed again.
+# detailed wires. Only new and resized cells move; every signal net is routed again (see
+# route_details).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/extract.tcl
 read_stage route both
@@ -50,24 +50,20 @@ proc cell_states {} {
   return $states
 }
 
-# Nets joined to a macro pin. The detailed router misreads the stored wires of some of them (their
-# pins lie off the routing tracks; DRT-1010, a non-orthogonal wire that is not there) and stops, so
-# these nets are routed afresh from their guides at each detailed routing of this stage.
-proc macro_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
+# Detailed routing of this stage. The router, started on a database that already holds wires,
+# does not route incrementally here: it routes every net from its guides again over the stored
+# wires (about 365,000 shorts and spacing markers in a first try) and stops some macro nets with a
+# false non-orthogonal wire (DRT-1010, pins off the routing tracks). So the first call takes every
+# signal wire away and routes the whole block from the incremental global route's guides; later
+# calls in the same session, after antenna repair, reuse the router's state and redo only what
+# changed.
+set ::routed_once 0
 proc route_details {} {
-  foreach net [macro_nets] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {!$::routed_once} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set ::routed_once 1
   }
   detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
     -or_seed 1 -verbose 1
@@ -106,32 +102,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Wires go on every net of a cell that was added, removed, resized, moved or whose pins were swapped
+# Cells that were added, removed, resized, moved or had their pins swapped
 set after [cell_states]
-set changed {}
-set touched [dict create]
+set changed 0
 dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  lappend changed $name
-  foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 3] { dict set touched $net 1 }
-  }
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr changed }
 }
 dict for {name state} $before {
-  if {[dict exists $after $name]} continue
-  lappend changed $name
-  foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+  if {![dict exists $after $name]} { incr changed }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-set line "cells added or resized [dict size $edited], cells changed [llength $changed], nets rerouted $rerouted"
+set line "cells added or resized [dict size $edited], cells changed $changed"
 puts $line
 puts $summary $line
 global_route -end_incremental
