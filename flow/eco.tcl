@@ -10,31 +10,8 @@ set_layers
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-# Worst slack over every path group
-proc worst_slack {check corner} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $check -corner $corner] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
-# Worst setup slack at the slow corner and hold slack at the fast one, with their counts
+source $::env(FLOW_DIR)/slack.tcl
 set summary [open $stage_dir/eco.txt w]
-proc record {label} {
-  set setup [worst_slack max slow]
-  set hold [worst_slack min fast]
-  set setup_count [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0.0]]
-  set hold_count [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0.0]]
-  set line [format "%-16s setup slow %7.3f ns (%d below 0)  hold fast %7.3f ns (%d below 0)" \
-    $label $setup $setup_count $hold $hold_count]
-  puts $line
-  puts $::summary $line
-  flush $::summary
-}
 
 # Master, place and pin connections of every cell, to find what an edit touched
 proc cell_states {} {
@@ -70,7 +47,7 @@ proc route_details {} {
 }
 
 extract_routed both
-record "routed"
+record_slack "routed" $summary
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $stage_dir/paths_before.txt
 
@@ -134,9 +111,5 @@ global_connect
 check_supplies
 strict {DPL-} { check_placement -verbose }
 
-extract_routed both
-record "after ECO"
-report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 3 \
-  > $stage_dir/paths_after.txt
 close $summary
 write_stage
