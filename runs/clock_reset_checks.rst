@@ -97,3 +97,23 @@ session code, gave the same arrivals and slacks to the last digit, and the annot
 flagged the 128 drivers of port nets, whose nodes that writer names ``sa_data[0]:1``, which ``read_spef``
 does not find. On a routed database such a mismatch stops the check instead of timing nets
 without wires.
+
+On the ECO layout
+-----------------
+
+Both checks ran again on the final database of the clean checkout of commit 93a220a (sign-off
+run ``clean2``), with OpenRCX extraction. ``runs/reports/clock_report_final.txt`` and
+``runs/reports/reset_report_final.txt`` hold their tables. The worst figures:
+
+=========================================  ==========  ==========
+Figure                                     Measured    Limit
+=========================================  ==========  ==========
+Insertion delay, func, slow (pclk)         2.253 ns    2.7 ns
+Insertion delay, shift, slow (scan_clk)    2.621 ns    2.7 ns
+Skew, func, slow (pclk)                    0.488 ns    0.6 ns
+Skew, shift, slow (scan_clk)               0.488 ns    0.6 ns
+Recovery slack, worst (pclk, slow)         4.714 ns    0 ns
+Removal slack, worst (sclk_a, fast)        0.311 ns    0 ns
+=========================================  ==========  ==========
+
+Both printed PASS, and their ``-bad`` twins each saw their check fail, in the same checkout.

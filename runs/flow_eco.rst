@@ -1,0 +1,77 @@
+ECO stage on the routed database
+================================
+
+The third layout missed pclk setup at sign-off by 18 ps on one endpoint of the loop integrator,
+and 15 nets broke the antenna rule after detailed routing. ``flow/eco.tcl`` (``make eco``) now
+sits between the routed database and the final one: it extracts both corners with the kit's
+rules at the sign-off wire factors (``flow/extract.tcl``: 1.12 and 0.88 times the nominal
+capacitance), repairs setup by sizing and pin swaps only and hold with delay cells, legalises with
+every untouched cell locked, routes, and then repairs antennas with diodes on the detailed wires,
+up to three rounds. ``flow/eco_timing.tcl`` then measures the result in a session of its own.
+All figures below come from runs at eight threads on the database that the clean checkout's
+``make route`` made at commit 368f91a; stages up to routing are the same in every later commit.
+
+Extraction against sign-off
+---------------------------
+
+On the routed database the flow's extraction read the same worst setup slack as sign-off's
+``slack`` check, to the picosecond: -0.018 ns on the third layout (sign-off run ``full3``) and
+-0.0267 ns on the ECO result of commit 256d8d4 (sign-off run ``clean1``, 3 endpoints). A
+second extraction in the same OpenROAD session read setup 0.6 ns worse (-0.621 ns, 420
+endpoints), as if the wire factor were applied twice; ``extract_routed`` now stops with an error
+when it is called twice in a session, and was seen to do so.
+
+First try: incremental detailed routing (commit 368f91a)
+--------------------------------------------------------
+
+Three pin swaps took the integrator path from -0.018 to +0.085 ns in the repair's view. Only the
+five nets on the swapped pins lost their wires. The detailed router, started on a database that
+already held wires, did not route incrementally: it took every net's guide and laid new wires
+over the stored ones::
+
+    [INFO DRT-0199]   Number of violations = 365268.
+    Short                0  20898      3 219558   2746      2   1870
+
+It stopped after three iterations on 862 broken nets (``checkConnectivity break``). An earlier
+try on the third layout had stopped at once on DRT-1010 (a non-orthogonal wire that is not there)
+at SRAM pins that lie off the routing tracks.
+
+Second try: every signal net routed again (commit 256d8d4)
+----------------------------------------------------------
+
+The ECO now takes every signal wire away before its first detailed routing and routes the
+block from the guides of the incremental global route; the antenna rounds after it reuse the
+router's state and redo only what changed. Routing converged in seven iterations (11,786
+markers in the first, none in the last), 17 nets broke the antenna rule, 23 diodes cleared them
+all in one round, and the stage took 29 minutes.
+
+Sign-off on it (run ``clean1``) showed two new faults:
+
+- Setup: -0.0267 ns on 3 endpoints of the integrator, worse than before the ECO. The swaps'
+  gain in the repair's view did not survive routing every net again.
+- Routing: 9,261 Min_Area markers on Metal2, 488 on Metal3 and 111 on Metal4, 7 Metal2 spacing
+  markers and one notch. The stage extracted parasitics after routing and before writing the
+  database, and ``extract_parasitics`` drops the router's patches (sign-off's note: "no wire has
+  a patch: extract_parasitics drops them").
+
+Both are mended in the stage: the slack after the ECO is measured in ``flow/eco_timing.tcl``,
+which writes no database, and the repair aims at a 0.15 ns setup margin instead of 0.05 ns.
+
+Third try (commit 93a220a)
+--------------------------
+
+The repair found 83 pclk endpoints under the 0.15 ns margin and reached +0.177 ns in its view
+with one cell sized up and five pin swaps. Routing every net again converged as before (11,809
+markers in the first iteration, none in the sixth), 16 nets broke the antenna rule and one round
+of diodes cleared them. From ``build/flow/eco/eco.txt``::
+
+    routed           setup slow  -0.018 ns (1 below 0)  hold fast   0.064 ns (0 below 0)
+    cells added or resized 1, cells changed 6
+    antenna rounds 1, nets left over the ratio 0
+    after ECO        setup slow   0.032 ns (0 below 0)  hold fast   0.064 ns (0 below 0)
+
+So 0.145 ns of the repair's gain went in routing the block again, where the first try lost
+0.11 ns: routing every net from the guides costs about a tenth of a nanosecond on this path. A
+run of the same stage at six threads gave the same markers per iteration and the same slack.
+``signoff run --only routing`` on that six-thread result passed (6 of 6 items, no Min_Area
+marker). The stage took 35 minutes at eight threads.
