@@ -11,3 +11,7 @@ flow_detailed_route first GDS,detailed route,1.891,0.000,-0.348,0,0,615234
 signoff_first_layout full1 (commit effcdd8),GDS and sign-off,-0.251,-1.223,met,0,0,615234
 signoff_first_layout full2 (commit 8b438d8),GDS and sign-off,-0.391,-1.912,met,0,0,
 signoff_first_layout full3 (commit 8a6141f),GDS and partial sign-off,-0.018,-0.018,met,0,0,
+flow_eco second try (commit 256d8d4),ECO,-0.027,-0.051,0.064,0,9868,620340
+signoff_clean_checkout clean1 (commit 256d8d4),GDS and sign-off,-0.027,-0.051,met,0,9868,620340
+flow_eco third try (commit 93a220a),ECO,0.032,0.000,0.064,0,0,620349
+signoff_clean_checkout clean2 (commit 93a220a),GDS and sign-off,0.032,0.000,met,0,0,620349

@@ -125,6 +125,8 @@ The slew row left ``signoff/pending``. The last 18 ps on the integrator and the 
 the next work: an ECO stage on the routed database (timing repair on extracted parasitics and
 antenna repair after detailed routing, then an incremental route), as a scripted stage of the
 flow.
+That stage and the sign-off runs on its results are in ``runs/flow_eco.rst`` and
+``runs/signoff_clean_checkout.rst``.
 
 Checks that the project runs itself, on the second layout:
 
