@@ -15,3 +15,4 @@ flow_eco second try (commit 256d8d4),ECO,-0.027,-0.051,0.064,0,9868,620340
 signoff_clean_checkout clean1 (commit 256d8d4),GDS and sign-off,-0.027,-0.051,met,0,9868,620340
 flow_eco third try (commit 93a220a),ECO,0.032,0.000,0.064,0,0,620349
 signoff_clean_checkout clean2 (commit 93a220a),GDS and sign-off,0.032,0.000,met,0,0,620349
+signoff_clean_checkout confirm (commit cbf5b1a),sign-off on the clean2 build,0.032,0.000,met,0,0,620349

@@ -124,4 +124,11 @@ The antenna, setup and DRC rows left ``signoff/pending``, which is now empty, an
 ``signoff run --only bench,size,placement,slack,routing,exceptions,constrained,sdc,antenna
 --record`` and ``--only power --record`` on the ``clean2`` build renewed ``runs/signoff.csv``
 (setup slack +0.0317 ns, hold +0.0681 ns, 620,349 um2 of cells, 2.369 m of wire, 58.6 mW).
-No full run has finished yet with the empty pending list and the renewed figures.
+Then ``signoff run signoff/difrx.toml -j 8`` ran in full once more on the ``clean2`` build, from
+the working checkout at commit cbf5b1a (run ``confirm``, 1 h 20 min; its flow files are those of
+93a220a). Every check passed, the lock compare and the record of figures included, DRC in
+4,770 s, and it printed::
+
+    SIGNOFF PASS difrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``runs/reports/signoff_confirm.txt`` holds its summary lines.

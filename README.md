@@ -9,15 +9,15 @@ asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one fl
 
 ![Routed layout after the ECO stage: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells](runs/difrx_final.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout (commit 93a220a, run
-`clean2` in `runs/signoff_clean_checkout.rst`) built it to GDS and ran every check: timing in
-both modes at every corner, antennas, routing, electrical rules, LVS, gate-level simulation,
-equivalence, crossings, power and IR drop passed. DRC found no marker in
-the main, well and all six extra decks. The run failed only where `signoff/pending` still listed
-the antenna, setup and DRC misses of earlier layouts, which it no longer found, and on the
-figures of `runs/signoff.csv`, which were then renewed. Those rows are gone and the pending list
-is empty. No full sign-off run has finished yet with the empty pending list and the renewed
-figures, so the block has no SIGNOFF PASS.
+The design is **signed off**: `signoff run
+signoff/difrx.toml` printed **SIGNOFF PASS** (30 checks passed, none open; run `confirm` in
+`runs/signoff_clean_checkout.rst`) on the layout that one `make signoff` from a clean checkout
+built to GDS (commit 93a220a, run `clean2`). That clean run passed timing in both modes at every
+corner, antennas, routing, electrical rules, LVS, gate-level simulation, equivalence, crossings,
+power and IR drop, and DRC found no marker in the main, well and all six extra decks; it failed
+only where `signoff/pending` still listed misses of earlier layouts and on the old figures of
+`runs/signoff.csv`. With those rows gone (the pending list is empty) and the figures renewed, the
+run `confirm` on the same build passed every check.
 
 ## Targets and results
 
