@@ -58,3 +58,8 @@ output_ns = [0.0, 6.5]
 [[goal]]
 figure = "bench_stream_msps"
 min = 30.72
+
+# Outline at RTL freeze: 2:1 at 53% starting utilization, 3,204.48 x 1,602.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 5136000
