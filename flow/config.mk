@@ -36,8 +36,14 @@ SCAN_CHAINS = u_pclk_mux:4 u_sclk_a_mux:2 u_sclk_b_mux:2
 SCAN_ENABLE = scan_en
 
 # Floorplan
-UTILIZATION = 53
+# The outline agreed with the die's floorplan: 2:1, sized at RTL freeze so that cells and macros
+# fill 53% of the core (derivation in DIFRX physical design, Outline). The flow takes it as
+# given and reports the utilization of the netlist it reads.
+DIE_WIDTH = 3204.48
+DIE_HEIGHT = 1602.72
 DIE_ASPECT = 2
+UTILIZATION = 53
+UTILIZATION_TOLERANCE = 1.0
 CORE_MARGIN_X = 15.36
 CORE_MARGIN_Y = 15.12
 MACRO_ORIENTATION = MX

@@ -10,7 +10,7 @@ proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 # Buffers from ABC go before the area is counted
 remove_buffers
 
-# Outline from the synthesized area
+# Cell and macro area of the netlist, for the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -35,23 +35,30 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + max(0, $loads - 1) * $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 
-# Solve (a*h - 2*mx) * (h - 2*my) = core_area for the die height h
-set aspect $::env(DIE_ASPECT)
-set qa $aspect
-set qb [expr {-2.0 * ($aspect * $margin_y + $margin_x)}]
-set qc [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
+# The die is the outline agreed with the die's floorplan; the core is the die less the margins and
+# must fall on whole rows and sites
 set row_height 3.78
 set site_width 0.48
-set core_height [snap [expr {$height - 2 * $margin_y}] $row_height]
-set core_width [snap [expr {$aspect * $height - 2 * $margin_x}] $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {size grid what} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+  if {abs($size - [snap $size $grid]) > 1e-6} { error "$what $size um is not a multiple of $grid um" }
+}
+if {abs($die_width / $die_height - $::env(DIE_ASPECT)) > 1e-3} {
+  error "die $die_width x $die_height um is not $::env(DIE_ASPECT):1"
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $die_width $die_height $utilization]
+if {abs($utilization - $::env(UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
+  puts [format "WARNING starting utilization %.2f%% is off the %s%% target by more than %s points" \
+    $utilization $::env(UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

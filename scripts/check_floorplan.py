@@ -12,8 +12,10 @@ from pathlib import Path
 import odb
 
 # Targets from the specification
+DIE_UM = (3204.48, 1602.72)
+DIE_AREA_MAX_UM2 = 5136000.0
 UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE = 0.5
+UTILIZATION_TOLERANCE = 1.0
 DIE_ASPECT = 2.0
 MACRO = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 MACRO_ORIENTATION = "MX"
@@ -129,6 +131,10 @@ def check_pin_order(order, where, die_width=None, positions=None):
 
 def check_settings(settings):
     check(float(settings["UTILIZATION"]) == UTILIZATION_PCT, f"settings: UTILIZATION is {UTILIZATION_PCT:g}")
+    check(float(settings["UTILIZATION_TOLERANCE"]) <= UTILIZATION_TOLERANCE,
+          f"settings: UTILIZATION_TOLERANCE within {UTILIZATION_TOLERANCE:g} points")
+    check((float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"])) == DIE_UM,
+          f"settings: die {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um")
     check(float(settings["DIE_ASPECT"]) == DIE_ASPECT, f"settings: DIE_ASPECT is {DIE_ASPECT:g}")
     check(settings["MACRO"] == MACRO, f"settings: MACRO is {MACRO}")
     check(settings["MACRO_ORIENTATION"] == MACRO_ORIENTATION, f"settings: macros mirrored {MACRO_ORIENTATION}")
@@ -163,8 +169,11 @@ def check_start(path):
 def check_outline(block):
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
-    check(abs(aspect - DIE_ASPECT) / DIE_ASPECT < 0.005,
-          f"outline: die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, aspect {aspect:.3f}")
+    width, height = um(block, die.dx()), um(block, die.dy())
+    check(die.xMin() == 0 and die.yMin() == 0 and abs(width - DIE_UM[0]) < 1e-3 and abs(height - DIE_UM[1]) < 1e-3,
+          f"outline: die {width:.2f} x {height:.2f} um at the origin (agreed {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um)")
+    check(width * height <= DIE_AREA_MAX_UM2, f"outline: die area {width * height:,.0f} um2 (at most {DIE_AREA_MAX_UM2:,.0f})")
+    check(abs(aspect - DIE_ASPECT) / DIE_ASPECT < 0.005, f"outline: aspect {aspect:.3f}")
     core = block.getCoreArea()
     area = sum(cell_area(block, inst.getMaster()) for inst in block.getInsts())
     print(f"INFO placed utilization {100.0 * area / (um(block, core.dx()) * um(block, core.dy())):.2f}%")

@@ -1,4 +1,4 @@
-# A placed database that breaks the floorplan and scan targets in four ways
+# A placed database that breaks the floorplan and scan targets in five ways
 read_db $::env(BAD_INPUT)
 set block [ord::get_db_block]
 
@@ -51,5 +51,9 @@ foreach inst [$block getInsts] {
   }
   if {[$scd getNet] eq "NULL"} break
 }
+
+# Die grown 48 um to the east
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 48000}] [$die yMax]]
 
 write_db $::env(BAD_OUTPUT)
