@@ -25,6 +25,9 @@ TIE_HI = sg13g2_tiehi L_HI
 TIE_LO = sg13g2_tielo L_LO
 
 # Synthesis
+# Carry look-ahead of the wide adders: Yosys's Brent-Kung when empty, else one of its parallel-prefix
+# maps (+/choices/kogge-stone.v, sklansky.v, han-carlson.v)
+ADDER_MAP = +/choices/kogge-stone.v
 ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
 ABC_PERIOD_PS = 9708
 ABC_DRIVER = sg13g2_buf_4

@@ -19,7 +19,9 @@ delete {t:$print}
 
 # Generic synthesis
 synth -top $top -flatten -booth -run :fine
-synth -top $top -run fine:check
+set extra_map {}
+if {$::env(ADDER_MAP) ne ""} { set extra_map [list -extra-map $::env(ADDER_MAP)] }
+synth -top $top -run fine:check {*}$extra_map
 opt_clean -purge
 
 # Flops take the name of the register they hold, so equivalence can pair them
