@@ -13,13 +13,25 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 
 # A strong buffer at each clock pin drives the long wire to its mux, which sits at the centre
 # of its registers. Without it the port's own driver and the mux took 1.2 ns of the pclk insertion.
+# scan_clk is no clock in func mode, so it already has an input buffer from placement: that one is
+# sized up instead.
 set block [ord::get_db_block]
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set clock_ports {}
 foreach spec $::env(SCAN_CHAINS) {
   set mux [$block findInst [lindex [split $spec :] 0].u_mux]
   foreach input {A0 A1} {
-    foreach bterm [[[$mux findITerm $input] getNet] getBTerms] {
+    set net [[$mux findITerm $input] getNet]
+    foreach bterm [$net getBTerms] {
       if {[$bterm getName] ni $clock_ports} { lappend clock_ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set source [[$driver findITerm A] getNet]
+      if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [llength [$source getBTerms]]} {
+        $driver swapMaster $root_master
+      }
     }
   }
 }
