@@ -92,9 +92,10 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/route/inputs.sha256
 
 # Last timing and antenna repairs on the routed database, on extracted parasitics
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_timing.tcl flow/slack.tcl flow/extract.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,ECO) $(call settings_of,Routing) $(call settings_of,CTS) $(call settings_of,Placement))
+	$(call stamp,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_timing.tcl flow/slack.tcl flow/extract.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,ECO) $(call settings_of,Routing) $(call settings_of,CTS) $(call settings_of,Placement))
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco_extract.tcl,eco_extract)
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	$(call run,$(OPENROAD) flow/eco_timing.tcl,eco_timing)
 	@cat $(@D)/eco.txt

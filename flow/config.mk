@@ -115,8 +115,8 @@ ROUTE_SLEW_MARGIN = 50
 # Wire capacitance of the slow and fast corners against the nominal extraction, as sign-off reads it
 WIRE_CAP_SLOW = 1.12
 WIRE_CAP_FAST = 0.88
-# Setup is repaired on extracted parasitics, but every net is routed again afterwards: three pin
-# swaps that reached +0.085 ns in the repair's view measured -0.027 ns once routed
+# Setup is repaired on extracted parasitics, but the touched nets are routed again afterwards and
+# read slower than the repair's estimate: a repair to +0.177 ns measured +0.013 ns once routed
 ECO_SETUP_MARGIN = 0.15
 ECO_HOLD_MARGIN = 0.05
 # Rounds of diodes and rerouting on the detailed wires, with the ratio margin of each

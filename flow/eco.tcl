@@ -1,8 +1,7 @@
-# ECO on the routed database: timing repair on extracted parasitics, then antenna repair on the
-# detailed wires. Only new and resized cells move; every signal net is routed again (see
-# route_details).
+# ECO on the routed database: timing repair on the parasitics that eco_extract.tcl wrote, then
+# routing of the touched nets alone, then antenna repair on the detailed wires. Only new and
+# resized cells move, and only nets whose pins changed lose their wires.
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/extract.tcl
 read_stage route both
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -27,26 +26,12 @@ proc cell_states {} {
   return $states
 }
 
-# Detailed routing of this stage. The router, started on a database that already holds wires,
-# does not route incrementally here: it routes every net from its guides again over the stored
-# wires (about 365,000 shorts and spacing markers in a first try) and stops some macro nets with a
-# false non-orthogonal wire (DRT-1010, pins off the routing tracks). So the first call takes every
-# signal wire away and routes the whole block from the incremental global route's guides; later
-# calls in the same session, after antenna repair, reuse the router's state and redo only what
-# changed.
-set ::routed_once 0
 proc route_details {} {
-  if {!$::routed_once} {
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set ::routed_once 1
-  }
   detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
     -or_seed 1 -verbose 1
 }
 
-extract_routed both
+foreach corner {slow fast} { read_spef -corner $corner $stage_dir/$corner.spef }
 record_slack "routed" $summary
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $stage_dir/paths_before.txt
@@ -89,6 +74,31 @@ dict for {name state} $before {
   if {![dict exists $after $name]} { incr changed }
 }
 set line "cells added or resized [dict size $edited], cells changed $changed"
+puts $line
+puts $summary $line
+
+# Nets on the pins of every changed cell, before and after the edits, lose their wires; every
+# other wire stays, and the router, finding routed nets in the database, leaves them alone in its
+# first passes and routes only the nets without wires
+set touched [dict create]
+foreach states [list $before $after] {
+  dict for {name state} $states {
+    if {[dict exists $before $name] && [dict exists $after $name] && \
+        [dict get $before $name] eq [dict get $after $name]} continue
+    foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+set rerouted {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend rerouted $name
+}
+set list [open $stage_dir/rerouted_nets.txt w]
+puts $list [join $rerouted \n]
+close $list
+set line "nets rerouted [llength $rerouted]"
 puts $line
 puts $summary $line
 global_route -end_incremental

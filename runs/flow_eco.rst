@@ -75,3 +75,52 @@ So 0.145 ns of the repair's gain went in routing the block again, where the firs
 run of the same stage at six threads gave the same markers per iteration and the same slack.
 ``signoff run --only routing`` on that six-thread result passed (6 of 6 items, no Min_Area
 marker). The stage took 35 minutes at eight threads.
+
+Fourth try: only the touched nets routed again
+----------------------------------------------
+
+The router reads every wire of the database, and in its first three iterations it leaves alone
+each net that already holds wires, so that an ECO can route the edited nets alone. We don't know
+why the first try did not behave so, since its log went with the old build. This try differs from
+it in one way that we know matters: ``extract_parasitics`` drops the router's patch wires from the
+database it reads, so the stage now extracts in a session of its own (``flow/eco_extract.tcl``,
+which writes the slow and fast SPEF) and the ECO session reads the SPEF back. After the repair,
+only the nets on the pins of a changed cell lose their wires (their names go to
+``rerouted_nets.txt``), and the incremental global route gives them new guides.
+
+On the same routed database (clean checkout of 368f91a, six threads), the repair made the same
+edits as in the third try, one cell sized up and five pin swaps, and 20 nets lost their wires.
+From ``eco.log``::
+
+    [INFO DRT-0199]   Number of violations = 198.
+    Metal Spacing      147     29      0      0
+    [INFO DRT-0199]   Number of violations = 172.        (iteration 2, last one in incremental mode)
+    [INFO DRT-0199]   Number of violations = 1.          (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.          (iteration 4)
+
+The 15 nets that broke the antenna rule on the routed database needed two rounds of diodes. From
+``eco.txt``::
+
+    routed           setup slow  -0.018 ns (1 below 0)  hold fast   0.064 ns (0 below 0)
+    cells added or resized 1, cells changed 6
+    nets rerouted 20
+    antenna rounds 2, nets left over the ratio 0
+    after ECO        setup slow   0.013 ns (0 below 0)  hold fast   0.066 ns (0 below 0)
+
+=============================  ======================  =====================
+                               Every net routed again  Touched nets only
+=============================  ======================  =====================
+Nets routed again              all signal nets         20, plus antenna nets
+Markers, first iteration       11,809                  198
+Setup after ECO, slow corner   +0.032 ns               +0.013 ns
+Hold after ECO, fast corner    +0.064 ns               +0.066 ns
+Stage time                     35 min (8 threads)      36 min (6 threads)
+=============================  ======================  =====================
+
+The wires of every untouched net now stay as they were, which is what a metal-only change on the
+released block needs. The stage is not faster, because each detailed routing call spends about
+three minutes on pin access and its optimisation passes still sweep the whole die, and the two
+antenna rounds are two more calls. The slack is 19 ps lower than with the full reroute on this
+endpoint (``integral[68]``), which the repair did not improve in either try. The rerouted nets
+are short and the antenna diodes add little load, so we read the difference as the repair's
+estimate of the touched nets, not the routing. We kept this stage.
