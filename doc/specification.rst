@@ -532,7 +532,7 @@ Clock          Period    Setup uncertainty   Hold uncertainty  Modes
 ``scan_clk``   40.0 ns   0.5 ns              0.05 ns           shift
 =============  ========  ==================  ================  ==============
 
-The statement of work gives no setup uncertainty for the scan clock, so we take the larger
+The requirements give no setup uncertainty for the scan clock, so we take the larger
 functional figure, 0.5 ns. In ``func`` the port budgets are those of the section Timing at the
 ports of the DIFRX interface. Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 10 fF. In ``shift`` every clock root is driven from ``scan_clk``, ``scan_mode`` and ``scan_en``
@@ -541,7 +541,9 @@ input and output delay, a quarter of the period, for the tester's strobe. Skew w
 is at most 0.6 ns and insertion delay at most 2.7 ns, in both modes. Crossings between
 ``pclk`` and a sample clock are bounded to 9.0 ns, under one period of the faster clock, so the
 bits of a Gray count arrive within one ``pclk`` cycle of each other. Reset recovery and removal
-are met in every domain at both corners. The static IR drop is at most 3% on each rail.
+are met in every domain at both corners. The static IR drop is at most 3% on each rail. The
+floorplan, power grid and clock trees that meet these targets are described in DIFRX physical
+design.
 
 Buffer sizing
 -------------

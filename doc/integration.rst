@@ -1,0 +1,332 @@
+DIFRX integration notes
+=======================
+
+DIFRX goes on the die as a hard block of 3,204.48 x 1,602.72 um, with all its signal pins on the
+north edge and its supply on TopMetal1 straps. Its layout is that of sign-off run ``clean2`` (commit
+93a220a), on whose build the run ``confirm`` printed SIGNOFF PASS, and the figures here come from
+run ``clean2`` unless stated. What the pins do is in DIFRX interface, and how the block is laid out
+in DIFRX physical design.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Views
+-----
+
+``make views`` builds the views into ``build/views/``.
+
+============  ===================================================  ===================================
+View          Contents                                             Use on the die
+============  ===================================================  ===================================
+GDS           the block with the kit's standard-cell and SRAM      merged into the die's GDS at
+              layouts merged in, no metal fill                     stream-out
+LEF           abstract with the outline, the signal pins on the    placement and routing
+              north edge, VDD and VSS pins on the TopMetal1
+              straps, nothing on TopMetal2
+Liberty       the block as one cell in ``func``, at the slow       the die's timing with the block as
+              (1.08 V, 125 C) and fast (1.32 V, -40 C) corners     a cell
+Verilog       gate netlist, plain and with supply pins             simulation and flat timing (plain),
+                                                                   LVS and supply checks (with pins)
+SPEF          slow and fast, extracted at the sign-off wire        flat timing with the netlist
+              factors (1.12 and 0.88 times the nominal
+              capacitance)
+SDC           ``func`` and ``shift``, stand-alone, with the        flat timing, and the reference for
+              clock arrival that the port budgets count from       the port budgets below
+              written in
+DEF           placed and routed block                              pin and strap positions for the
+                                                                   die's floorplan
+============  ===================================================  ===================================
+
+Each corner's model is written in a session of its own that loads only that corner's libraries, so
+that no figure of the other corner enters it. The SDC files stand alone. The project's constraints
+source the sign-off tool's SDC procedures (``at_mean_arrival``), which find the reference register of each port budget when
+the file is read, and the written files carry the result instead. The Liberty models cover ``func``
+only, so scan shift is timed on the netlist.
+
+For timing, the die can read the Liberty models and treat the block as one cell, or read the netlist
+with the SPEF and the SDC of the mode and time it flat. No view was compared with the layout by
+sign-off (see Not checked at this level).
+
+Outline and pins
+----------------
+
+===========================  =============================================================
+Item                         Value
+===========================  =============================================================
+outline                      3,204.48 x 1,602.72 um, origin at the lower left corner
+signal pins                  158, all on the north edge, Metal4, 0.28 x 1.0 um, centred
+                             0.5 um inside the edge, 8.64 um apart within a group
+groups, west to east         packet bus, port A, scan control, port B, scan data
+supply pins                  VDD and VSS on the TopMetal1 straps (see Supply)
+other edges                  no pins
+===========================  =============================================================
+
+The span and order of each group are in DIFRX physical design, Pins, and the abstract carries the
+exact places. Within a group, buses run LSB first from the west. ``sclk_a`` and ``sclk_b`` sit in
+the middle of their ports' groups, between bits 15 and 16 of the data.
+
+What the block occupies
+-----------------------
+
+=================  ============================================================================
+Layer              Over the block
+=================  ============================================================================
+Metal1             cells and their rails everywhere, and the banks
+Metal2 to Metal4   signal routing, and the banks, which obstruct Metal1 to Metal3 whole and
+                   94% of Metal4
+Metal5             signal routing over the logic, and over each bank its supply straps (2.2 um
+                   wide, VDD and VSS alternating every 12.6 um)
+TopMetal1          the supply straps, 2.2 um wide, VDD and VSS alternating every 37.8 um
+TopMetal2          nothing
+=================  ============================================================================
+
+The die must not route on Metal1 to TopMetal1 inside the outline, over the banks included. The banks
+carry almost no signal wire above them (about 330 um of Metal5 in run ``clean2``), but Metal5 there
+holds their supply straps and TopMetal1 the block's. TopMetal2 is free over the whole block
+(sign-off found no net above TopMetal1), and the die's TopMetal2 grid is what feeds the block.
+
+Supply
+------
+
+The supply pins are the block's TopMetal1 straps, 2.2 um wide, from y = 14.90 to 1,587.82 um. There
+are 42 of each net. The first VSS strap is at x = 28.96 um (its centre) and the others follow every
+75.6 um, and each VDD strap is 37.8 um east of a VSS strap. VDD has two short pieces more, at x =
+2,352.14 um in the gap between streams 2 and 3, so its pin has 44 shapes and VSS 42. The die
+connects with TopVia2 from TopMetal2 straps that cross them.
+
+The block's limit is a static drop of 3% on each rail, counted from its TopMetal1 straps down to the
+cells and banks. That is the block's share of the die's budget, and the block uses 0.19% of it on
+VDD (2.27 mV) and 0.18% on VSS (2.19 mV), at 58.6 mW on the workload at the typical corner, 1.2 V.
+The analysis treats each strap as an ideal source along its whole length. The drop along the straps
+and in the die's grid is the die's, and it depends on how often the die feeds them.
+
+=====================================  ===========================================
+Step                                   Value
+=====================================  ===========================================
+current per strap                      58.6 mW / 1.2 V / 42 = 1.16 mA
+one strap, 0.021 ohm/sq, 1,573 um      15.0 ohm
+fed at one end only                    8.7 mV at the far end, 0.73%
+fed at both ends                       2.2 mV in the middle, 0.18%
+fed every 100 um along its length      under 0.01 mV
+=====================================  ===========================================
+
+So the die's TopMetal2 straps of both nets should cross the block at close pitch from its south edge
+to its north edge, and each crossing with a strap of the same net should carry vias.
+
+Clocks
+------
+
+The die's clock tree should treat each clock pin of the block as a sink with the block's insertion
+delay, so that the block's registers see the same edge as the die's. The figures are the late
+arrival at the register and bank clock pins, from the block's clock pin, with the 5% derate and
+extracted parasitics (``make clock-report`` on run ``clean2``). The derate puts them about 5% above
+the nominal tree.
+
+=====  ============  ======  =====  ========  ======  ======  =====
+Mode   Clock         Corner  Sinks  Earliest  Mean    Latest  Skew
+=====  ============  ======  =====  ========  ======  ======  =====
+func   ``pclk``      slow    2,139  1.765     2.203   2.253   0.488
+func   ``sclk_a``    slow    997    1.763     1.958   2.050   0.287
+func   ``sclk_b``    slow    997    1.735     1.919   1.976   0.241
+func   ``pclk``      fast    2,139  0.806     0.992   1.020   0.214
+func   ``sclk_a``    fast    997    0.788     0.871   0.912   0.124
+func   ``sclk_b``    fast    997    0.760     0.841   0.875   0.115
+shift  ``scan_clk``  slow    4,133  2.133     2.487   2.621   0.488
+shift  ``scan_clk``  fast    4,133  0.960     1.113   1.174   0.214
+=====  ============  ======  =====  ========  ======  ======  =====
+
+Times are in ns. In ``shift``, ``scan_clk`` reaches all registers and banks through the three clock
+muxes, so it is one domain of 4,133 sinks. In ``func`` its path ends at the unselected mux inputs.
+
+Port budgets
+------------
+
+===============================================  ============  =========  =========
+Ports                                            Clock         Max (ns)   Min (ns)
+===============================================  ============  =========  =========
+``s_axis_tdata``, ``s_axis_tvalid``,             ``pclk``      4.4 in     0
+``s_axis_tlast``
+``s_axis_tready``                                ``pclk``      4.9 out    0
+``sa_data``, ``sa_valid``, ``sa_stream``         ``sclk_a``    6.5 out    0
+``sb_data``, ``sb_valid``, ``sb_stream``         ``sclk_b``    6.5 out    0
+``scan_in``, ``scan_out`` 0 to 3 (func)          ``pclk``      2.0        0
+``scan_in``, ``scan_out`` 4 and 5 (func)         ``sclk_a``    2.0        0
+``scan_in``, ``scan_out`` 6 and 7 (func)         ``sclk_b``    2.0        0
+every port (shift)                               ``scan_clk``  10.0       0
+===============================================  ============  =========  =========
+
+Each budget counts from the clock's mean arrival at the block's registers. The SDC refers each delay
+to the clock pin of the register whose arrival is nearest the mean of all the clock's registers, at
+each corner, taking each register midway between its early and late arrival and leaving the banks
+and clock gates out. So an input budget of 4.4 ns is the time the die may take from that edge to the
+pin, and the block keeps the rest of the 9.708 ns period, less 0.3 ns of uncertainty, from the pin
+to its register. An output budget is the time the die keeps from the pin to the register that
+captures it. A min delay of 0 ns means the die's inputs must not change before that edge, and the
+block's outputs do not change before it.
+
+The SDC drives each input from an ``sg13g2_buf_4`` and loads each output with 10 fF, which stands
+for short wires to the neighbouring MAC and modem front ends. Longer wires on the die must be timed
+with the die's loads, which the Liberty models allow. All budgets were met in run ``clean2`` at both
+corners in both modes. The scan budgets in ``func`` only keep those ports from being unconstrained,
+because the ports carry nothing in that mode.
+
+Scan settings
+-------------
+
+``scan_mode`` and ``scan_en`` are static in each mode, and the SDC holds them by case analysis.
+
+=================  ============================  ==================================
+Signal             ``func``                      ``shift``
+=================  ============================  ==================================
+``scan_mode``      0                             1
+``scan_en``        0                             1
+``scan_clk``       not used                      40 ns, into all three clock muxes
+``scan_in[7:0]``   carry nothing, tie them       chain inputs
+``scan_out[7:0]``  toggle with the chain tails   chain outputs
+=================  ============================  ==================================
+
+``scan_mode`` = 1 selects ``scan_clk`` at the clock muxes and holds all resets inactive. ``scan_en``
+= 1 makes the scan flops load its scan input and opens both Farrow clock gates. The muxes are plain
+``sg13g2_mux2_2`` cells, so ``scan_mode`` should change only while the functional clocks are stopped
+or the block is in reset, to avoid a short pulse on a clock. The chains are eight, 496 to 533 flops
+long, so a full shift is 533 cycles (DIFRX physical design, Scan chains). Only ``shift`` is signed
+off. Capture with ``scan_mode`` = 1 and ``scan_en`` = 0 is not constrained.
+
+Reset
+-----
+
+``rst_n`` is the block's only reset pin, active low and asynchronous. Its fall clears all registers
+that have a reset, in all domains at once. ``s_axis_tready`` drops to 0, and the sample port outputs
+go to 0. Its rise is synchronised in each domain by a two-flop reset synchroniser of that domain, so
+each domain leaves reset at the second rising edge of its clock after ``rst_n`` rises. A port whose
+sample clock is stopped stays in reset until the clock runs again.
+
+``rst_n`` has no clocked budget at the pin. The SDC bounds its path to the synchronisers' clears to
+9.0 ns, and run ``clean2`` met that bound with at least 7.715 ns to spare. Recovery and removal from
+the synchronisers were met in all domains at both corners, worst recovery slack 4.714 ns (``pclk``,
+slow) and worst removal slack 0.311 ns (``sclk_a``, fast). In ``shift``, ``scan_mode`` keeps the
+resets inactive.
+
+192 ``pclk`` flops have no reset. The four-state check of run ``clean2`` found all outputs known
+within 500 cycles of each domain after reset.
+
+Sample clock stops
+------------------
+
+Either sample clock may stop low at any time and for any time. The packet domain and the other port
+go on. What the die sees at the stopped port:
+
+* A stop of fewer than 64 ``pclk`` cycles (0.62 us). The port's outputs hold their last values
+  and the port resumes where it stopped.
+* A longer stop. After 64 ``pclk`` cycles without a move of the port's sample count, a stall
+  reset asserts the port's reset asynchronously, and ``sa_data``, ``sa_valid`` and ``sa_stream``
+  (or the ``sb_`` outputs) drop to 0 with no edge of the sample clock.
+* The clock returns. The port leaves reset after two edges, the packet domain re-centres its
+  streams, and valid samples start within 64 edges (26 at most in the bench's ``stopstart`` run
+  of run ``clean2``).
+
+For a few cycles after the clock returns, a stall reset may still clear ``sa_stream`` or
+``sb_stream`` between edges while no valid sample is shown (DIFRX verification, Known weaknesses).
+The die should take the port outputs only at sample clock edges and use ``valid``. A packet that
+waits for space in a stopped port's buffer holds ``s_axis_tready`` low until that port stalls, 64
+``pclk`` cycles after its clock stopped (DIFRX interface, Where requests meet). A clock that stops
+high was neither specified nor simulated.
+
+SRAM pins tied inside the block
+-------------------------------
+
+Each bank wrapper uses port A of its macro for writes and port B for reads, and ties the rest.
+
+=====================================================  ==========  ==========================
+Pins of each macro                                     Connection  Note
+=====================================================  ==========  ==========================
+``A_MEN``, ``A_WEN``                                   write       one net
+                                                       enable
+``B_MEN``, ``B_REN``                                   read        one net
+                                                       enable
+``A_REN``, ``B_WEN``                                   0
+``A_BM[31:0]``                                         1           whole words written
+``B_DIN[31:0]``, ``B_BM[31:0]``                        0
+``A_DLY``, ``B_DLY``                                   1
+``A_BIST_*``, ``B_BIST_*`` (clock, enables, address,   0           BIST off
+data and mask)
+``A_DOUT[31:0]``                                       open
+=====================================================  ==========  ==========================
+
+Each tied pin has a tie cell beside it, 224 ``sg13g2_tielo`` and 34 ``sg13g2_tiehi`` per bank, 2,064
+in all. The BIST ports of the macros cannot be reached from the die, and the scan chains cover the
+flops only, so the SRAM arrays have no test access at this level.
+
+Antennas at the pins
+--------------------
+
+Run ``clean2`` found no net over the antenna rules. The flow repairs antennas after global routing
+(78 violations, cleared with 66 jumpers and 17 diodes in run ``clean2``) and again on the detailed
+wires in the ECO stage (16 nets, one round of diodes). The block holds 39 ``sg13g2_antennanp``
+diodes, none of them on a port net.
+
+That check counted only the block's wires. Behind each input pin is a gate:
+
+==================================================  ===============================
+Inputs                                              First gate
+==================================================  ===============================
+``pclk``, ``sclk_a``, ``sclk_b``                    ``sg13g2_buf_16``
+``s_axis_tdata[63:0]``, ``s_axis_tlast``            ``sg13g2_dlygate4sd3_1`` (hold)
+``s_axis_tvalid``, ``rst_n``, ``scan_clk``,         ``sg13g2_buf_4``
+``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+==================================================  ===============================
+
+Each output is driven by an ``sg13g2_buf_4``. The die's wire into an input adds to the antenna ratio
+of that gate, so the die's antenna check must count the die's wire together with the block's.
+
+Fill and density
+----------------
+
+The block carries no metal fill. The fill is the die's, placed over the whole die with the block in
+it, and the die must then meet the kit's density rules over the block, banks included. The rules
+below are those of the kit's KLayout density deck (IHP SG13G2). The global rules take the whole chip
+area, and the window rules each 800 x 800 um window, stepped by 400 um.
+
+=====================  ===========================================  ===========  ===========
+Layer                  Rules                                        Min          Max
+=====================  ===========================================  ===========  ===========
+Activ                  AFil.g, AFil.g1 (global)                     35%          55%
+Activ                  AFil.g2, AFil.g3 (800 x 800 um window)       25%          65%
+GatPoly                GFil.g (global)                              15%
+Metal1                 M1.j, M1.k (global)                          35%          60%
+Metal1                 M1Fil.h, M1Fil.k (window)                    25%          75%
+Metal2 to Metal5       M2.j to M5.j, M2.k to M5.k (global)          35%          60%
+Metal2 to Metal5       M2Fil.h to M5Fil.h, M2Fil.k to M5Fil.k       25%          75%
+                       (window)
+TopMetal1              TM1.c, TM1.d (global)                        25%          70%
+TopMetal2              TM2.c, TM2.d (global)                        25%          70%
+=====================  ===========================================  ===========  ===========
+
+Both kinds of rule count a layer's drawing and its filler together. The banks take 41% of the
+block's area. The kit's layout of a bank covers 39% of its area with Activ, 19% with GatPoly and 37%
+to 48% with Metal1 to Metal4, and has nothing on Metal5, TopMetal1 or TopMetal2. Over the banks the
+block adds Metal5 straps on 17.5% of the area and almost no Metal5 signal wire, so a window over the
+bank rows falls short of the 25% of M5Fil.h unless the die fills Metal5 over or between the banks.
+The block's TopMetal1 straps cover 5.7% of its area, and it has no TopMetal2.
+
+The density deck was not run at this level, and sign-off's DRC of run ``clean2`` notes that density
+was not checked. The rules belong to the chip. The global figures are taken over the die, the
+windows are stepped across it, and the fill that meets them is placed by the die. Run on the block
+alone, without fill, the deck would fail TopMetal1 and TopMetal2 by design, and its verdict would
+say nothing about the die.
+
+Not checked at this level
+-------------------------
+
+* The kit's density rules (see Fill and density).
+* The inside of the banks. Sign-off's DRC treats the kit's macro as a black box.
+* The die's wires in the antenna check (see Antennas at the pins).
+* Dynamic IR drop and electromigration. Only the static drop from ideal TopMetal1 straps was
+  judged.
+* Scan capture, and any test of the SRAM arrays.
+* A sample clock that stops high.
+* Gate-level simulation with delays. The gate-level runs use the netlists without delays (DIFRX
+  verification, Known weaknesses).
+* The views. Sign-off's rebuilt check compares committed views with the layout, and the
+  configuration lists none, so the check did not apply in run ``clean2``.

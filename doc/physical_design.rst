@@ -1,0 +1,377 @@
+DIFRX physical design
+=====================
+
+DIFRX is laid out as one flat block of 39,111 standard cells (fillers aside) and eight SRAM banks
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist``). The banks stand in two mirrored rows along the south edge,
+one column per stream, and the logic fills the band above them. All signal pins are on the north
+edge. The supply reaches the block on upright TopMetal1 straps, and TopMetal2 is left to the die.
+Figures below come from sign-off run ``clean2`` (commit 93a220a) unless a row names another run.
+
+.. figure:: ../runs/difrx_final.png
+   :width: 100%
+
+   Routed layout of run ``clean2``. Eight banks in two rows along the south edge and the logic in
+   the band above them. Clock buffers are red and hold cells orange. The row of small cells along
+   the top of each lower bank is its tie cells in the mid channel.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Outline
+-------
+
+The die is 3,204.48 x 1,602.72 um (5,135,884 um2). We sized it at RTL freeze from the synthesised
+netlist (commit 8b438d8), so that cells and banks fill 53% of the core at the floorplan on a die
+twice as wide as it is high. The 2:1 shape fits the banks four across with room between them and
+leaves a band of about 700 um above them for the logic.
+
+=======================================  ===================
+Figure                                   Value
+=======================================  ===================
+cell area at the floorplan               531,227 um2
+eight banks, 685.49 x 385.37 um each     2,113,338 um2
+core area at 53%                         4,989,745 um2
+core margins, left and right             15.36 um (32 sites)
+core margins, top and bottom             15.12 um (4 rows)
+core                                     3,173.76 x 1,572.48 um
+die                                      3,204.48 x 1,602.72 um
+starting utilization                     52.99%
+=======================================  ===================
+
+The core area is (531,227 + 2,113,338) / 0.53 = 4,989,745 um2. For a die of height ``h`` and width
+``2h``, the core is ``(2h - 30.72) x (h - 30.24)``, which gives ``h`` = 1,602.33 um. The core edges
+are then rounded to whole rows of 3.78 um and sites of 0.48 um, 416 rows (1,572.48 um) and 6,612
+sites (3,173.76 um), so the die comes out 3,204.48 x 1,602.72 um with an aspect of 1.9994. The cell
+area counts one tie cell per tie load, as the floorplan places them, and leaves out the buffers that
+ABC inserted, which the floorplan removes. The run record Outline from the synthesised area lists
+the same figures.
+
+The outline is now agreed with the die, and the block's limits hold its area to 5,136,000 um2 at
+most. The floorplan stage takes ``DIE_WIDTH`` and ``DIE_HEIGHT`` as given, stops if the core is not
+a whole number of rows and sites or the die is not 2:1, and prints the starting utilization of the
+netlist it reads, with a warning when that is more than 1.0 point off 53%. ``make check-floorplan``
+fails unless the die is that outline at the origin, the aspect is 2, and the starting utilization is
+53% within ``UTILIZATION_TOLERANCE`` (1.0 point). One point is about 50,000 um2 of cells, so a
+netlist that grows by more than that needs a new outline agreed with the die.
+
+Run ``clean2`` started at 52.99%, placed at 53.99%, and ended with 620,349 um2 of cells, which with
+the banks is 54.8% of the core.
+
+Banks
+-----
+
+Data flow
+^^^^^^^^^
+
+Each stream has an even bank and an odd bank. The packet domain writes all eight through the macros'
+port A on ``pclk``, and each output port reads the banks of its two streams through port B on its
+sample clock. Column ``s`` holds stream ``s``, the even bank above the odd bank, so the west half of
+the array is read by port A and the east half by port B. Each port's logic sits in the band above
+its half, under its pins.
+
+======  ===========  ======  ======================
+Column  West edge    Stream  Read by
+======  ===========  ======  ======================
+0       111.36 um    0       port A (``sclk_a``)
+1       876.85 um    1       port A (``sclk_a``)
+2       1,642.34 um  2       port B (``sclk_b``)
+3       2,407.83 um  3       port B (``sclk_b``)
+======  ===========  ======  ======================
+
+The odd banks sit on the south core edge (y = 15.12 um) and the even banks 100 um above them (y =
+500.49 um), so the array ends at y = 885.86 um. The array is 2,981.96 um wide and centred, which
+leaves 96.00 um of core west of column 0 and 95.80 um east of column 3. The logic band above it is
+701.74 um high.
+
+Orientation
+^^^^^^^^^^^
+
+The macro has all 380 of its signal pins on one long edge, on Metal2, which faces south in its LEF
+orientation. Its supply pins are upright Metal4 stripes over its full height, and with them its
+obstructions cover Metal1 to Metal3 whole and 94% of Metal4. Both rows are mirrored about the x axis
+(``MX``, ``FS`` in the DEF), which turns the pin edges north, towards the logic and the block's
+pins. The upper row faces the logic band directly. The lower row faces the mid channel, which the
+column gaps join to the band. Without the mirror the lower banks' pins would face the south edge of
+the die, with 15 um of margin and no way out.
+
+Column gaps and mid channel
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No signal crosses a bank from north to south. Metal2 to Metal4 are blocked over it, and Metal5, the
+top signal layer, runs east to west. Each wire to a lower bank therefore goes down a column gap or a
+side margin and then along the mid channel to its pin. The bank wrapper connects 90 of the 380 pins,
+on 88 nets, ties 258 to constants, and leaves the 32 ``A_DOUT`` pins open (see DIFRX integration
+notes, SRAM pins tied inside the block).
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+nets to one lower bank                 88 (address, data, clock and enable of
+                                       each port)
+Metal2, Metal4 (vertical)              0.48 um pitch, 2.08 tracks per um each
+Metal3, Metal5 (horizontal)            0.42 um pitch, 2.38 tracks per um each
+=====================================  ==========================================
+
+Column gap, 80 um. A gap is the way down for the lower banks on both sides of it, so it carries at
+most 2 x 88 = 176 wires. At 80 um it has 333 vertical tracks on Metal2 and Metal4, and 176 wires
+take 53% of them, which leaves nearly half for the cells that stand in the gap and need Metal2 for
+their pins. In run ``clean2`` the three gaps carried 104, 72 and 91 nets across the middle of the
+upper row (west to east) and the side margins 34 and 14, so the busiest gap used 31% of its tracks.
+Fewer nets than the worst case come down, because the write address and the odd banks' write data
+are shared by all the lower banks.
+
+Mid channel, 100 um. It is 10 um of halo on each side and 80 um of rows (20 rows across the core).
+Along the channel, a cut above a lower bank carries at most that bank's 88 nets and the shared write
+bus passing on to the next bank (10 address and 32 data nets), 130 wires against 476 horizontal
+tracks on Metal3 and Metal5, or 27%. The rows take the lower banks' tie cells, one beside each tied
+pin (1,032 cells of 1.92 um, about 2,000 um of row out of 63,000 um), their input buffers, and the
+hold cells that the plan budgeted at the bank inputs (about 1,400 cells of 4.32 um, some 6,000 um of
+row, see Design review, R8). So rows rather than tracks set the channel, and both are generous. In
+run ``clean2`` the channel held 1,361 cells, 1,032 of them ties, at most 31 wires crossed the middle
+of a lower bank, and none of the hold cells went there. We keep the room as margin for repairs on
+the agreed outline.
+
+Keep-outs
+^^^^^^^^^
+
+=====================  ========================================  ===================================
+Keep-out               Extent                                    Purpose
+=====================  ========================================  ===================================
+halo                   rows cut 10 um short of every bank        keeps cells off the banks' edges,
+                       (``MACRO_HALO``)                          where their pins escape
+soft blockages         the mid channel across the core, and      keep global placement out, so that
+                       each gap and side margin from the south   ties, buffers and hold cells placed
+                       core edge to the top of the upper row     later find room
+pin-edge strip         30 um above the upper row's halo, at      thins the logic where the upper
+                       most 50% full (``PIN_EDGE_STRIP``,        banks' pins escape and the gap
+                       ``PIN_EDGE_DENSITY``)                     wires turn down
+=====================  ========================================  ===================================
+
+A soft blockage binds global placement only. Tie placement, repair buffers, hold cells and detailed
+placement may still use the space, and the ties of the lower banks must. In run ``clean2`` no cell
+stood within 10 um of a bank at placement, and the final layout has 285 cells in the gaps and side
+margins and 72 in the strip.
+
+Pins
+----
+
+All 158 signal pins are on the north edge, on Metal4, 0.28 x 1.0 um, 8.64 um apart (18 Metal4
+tracks). Metal4 runs north to south, so the die reaches each pin straight from above. The pins are
+in five groups, each centred at a fixed share of the die width (``PIN_GROUP_*``) and placed in the
+order listed.
+
+=============  ======  ====  ======================  =============================================
+Group          Centre  Pins  Span (um)               Order, west to east
+=============  ======  ====  ======================  =============================================
+packet         0.14    69    155.04 to 742.56        ``s_axis_tdata[0]`` to ``[63]``,
+                                                     ``s_axis_tvalid``, ``s_axis_tlast``,
+                                                     ``s_axis_tready``, ``pclk``, ``rst_n``
+port A         0.38    35    1,070.88 to 1,364.64    ``sa_data[0]`` to ``[15]``, ``sclk_a``,
+                                                     ``sa_data[16]`` to ``[31]``, ``sa_valid``,
+                                                     ``sa_stream``
+scan control   0.50    3     1,593.60 to 1,610.88    ``scan_clk``, ``scan_mode``, ``scan_en``
+port B         0.68    35    2,032.32 to 2,326.08    as port A, with ``sb_`` and ``sclk_b``
+scan data      0.93    16    2,915.52 to 3,045.12    ``scan_in[0]`` to ``[7]``, ``scan_out[0]``
+                                                     to ``[7]``
+=============  ======  ====  ======================  =============================================
+
+West to east the order is the one that the DIFRX interface, Ports, gives, with the packet bus first
+and its LSB at the west end. It keeps the die's baseband channels in their order, channel A (port A,
+streams 0 and 1, modem front end A) west of channel B (port B, streams 2 and 3, front end B), so the
+die routes neither across the other. Each port's group sits over the half of the array that holds
+its streams, and its clock pin sits between the Q half (bits 15:0) and the I half (bits 31:16) of
+its data. ``scan_clk`` enters at the middle of the edge because it feeds all three clock muxes, and
+an entry at the east end had given one tree about 2.7 ns of insertion (Design review, R9). The scan
+data pins sit at the east end.
+
+Power grid
+----------
+
+======================  ==========  ========================  ====================================
+Layer                   Width       Pitch                     Use
+======================  ==========  ========================  ====================================
+Metal1 rails            0.44 um     every row (3.78 um)       cell supply, VDD and VSS alternate
+TopMetal1 straps        2.2 um      75.6 um per net, VDD      upright, full core height, 42 per
+                                    37.8 um after VSS         net, the block's supply pins
+Metal5 straps           2.2 um      25.2 um per net           east to west over each bank and its
+                                                              halo only, 15 per net and bank
+TopMetal2               none                                  left to the die
+======================  ==========  ========================  ====================================
+
+The first VSS strap is 13.6 um inside the core (x = 28.96 um) and the first VDD strap 37.8 um after
+it. Where a rail crosses a strap of the same net, a via stack joins Metal1 to TopMetal1, with five
+cuts on each of Via1 to Via4 and two TopVia1 cuts. There are no Metal5 straps over the logic. They
+would run parallel to the rails and feed none of them, and pdngen could not repair its channels
+beside the banks with them (the run record Power grid: Metal5 straps only over the banks). Leaving
+them out also keeps Metal5 for signals in the band.
+
+Each bank has upright Metal4 supply stripes, 4.42 um wide, one every 8.84 um, alternating VDD and
+VSS. Most of its VDD stripes are split, ``VDD!`` along the pin edge and ``VDDARRAY!`` over the
+array, and both are tied to VDD. The bank grid lays Metal5 straps across those stripes, with an
+array of Via4 cuts at each crossing, and joins the Metal5 straps to the TopMetal1 straps that pass
+over the bank. A bank is thus fed through the same TopMetal1 straps as the cells around it.
+
+IR drop
+^^^^^^^
+
+The limit is 3% of 1.2 V, 36 mV, on each rail. We estimate the drop from the TopMetal1 straps down,
+with the workload's power of run ``clean2`` (58.6 mW at the typical corner, 21.1 mW of it in the
+banks).
+
+=============================================  =========================================
+Step                                           Value
+=============================================  =========================================
+cell current, (58.6 - 21.1) mW at 1.2 V        31.3 mA
+over the rows of the logic band, 2.20 mm2      14.3 nA per um2
+one rail between two straps of its net         75.6 x 3.78 um, 4.1 uA
+rail, 0.135 ohm/sq, 0.44 um wide               23.2 ohm, drop at its middle 12 uV
+via stack, Via1 to Via4 at 20 ohm per cut      18 ohm, 73 uV
+over 5 cuts, TopVia1 at 4 ohm over 2 cuts
+typical drop in the band                       about 0.09 mV, 0.007%
+=============================================  =========================================
+
+The worst point is not in the band. In the middle column gap the rails are only 60 um long and reach
+one strap of each net, and the banks' write clock runs down that gap through strong repeaters. Two
+``sg13g2_buf_16`` of that branch stand side by side there, at y = 163 um, and draw about 57 uW each.
+Their 96 uA through one via stack is 1.7 mV, and 47 um of rail to the farther one adds 0.7 mV, about
+2.4 mV or 0.2% in all.
+
+Sign-off's static analysis of run ``clean2`` found 0.19% on VDD (2.27 mV, at that repeater,
+``wire18387``) and 0.18% on VSS (2.19 mV, at its neighbour ``wire18389``). It treats each TopMetal1
+strap as an ideal source along its whole length, so the drop along the straps and in the die's grid
+above is not in these figures (see DIFRX integration notes, Supply).
+
+Clocks
+------
+
+Trees
+^^^^^
+
+Each functional clock enters at its pin, passes an ``sg13g2_buf_16`` placed just below the pin, and
+runs to its clock mux (``difrx_clock_mux``, an ``sg13g2_mux2_2``), which selects ``scan_clk`` when
+``scan_mode`` is 1. The buffer drives the long wire to the mux, which the flow first places at the
+centroid of its registers. Without it the port's driver and the mux took 1.2 ns of the ``pclk``
+insertion (the run record Clock trees: first trial). ``scan_clk`` reaches all three muxes through
+its ordinary input buffer (``sg13g2_buf_4``) under its pin.
+
+==========  ======================  ===========================  =================================
+Clock       Mux in run ``clean2``   Register tree root           Bank clock pins
+==========  ======================  ===========================  =================================
+``pclk``    1,393 x 987 um          ``clkbuf_regs_0_pclk``       ``A_CLK`` of all eight banks
+``sclk_a``  1,163 x 990 um          ``clkbuf_regs_1_sclk_a``     ``B_CLK`` of streams 0 and 1
+``sclk_b``  2,057 x 987 um          ``clkbuf_regs_2_sclk_b``     ``B_CLK`` of streams 2 and 3
+==========  ======================  ===========================  =================================
+
+Behind each mux the tree builder makes two trees, a register tree and a bank tree, each rooted in an
+``sg13g2_buf_16`` (``CTS_ROOT_BUFFER``), with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` levels below. A
+``pclk`` register is about nine buffers from the mux. The bank clock pins join at the mux output, on
+a branch of their own that runs down a column gap through ``sg13g2_buf_16`` repeaters, the middle
+gap for the ``pclk`` write clocks and the gap between its two columns for each sample clock. The
+builder balances the two trees of each clock with delay buffers (``sg13g2_buf_16``), one on ``pclk``
+and 20 on each sample clock. Each Farrow clock gate (``sg13g2_slgcp_1``) drives a subtree of its
+own.
+
+The bank write clocks are the earliest ``pclk`` sinks, 1.765 ns against 2.253 ns for the latest
+register (slow corner), and that spread is the whole skew of ``pclk``. An early write clock takes
+setup time from the bank inputs and gives it to their hold, which is long in the macro's library
+(0.8 ns, see the run record Detailed routing and the first GDS).
+
+Budgets against run ``clean2``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification allows 0.6 ns of skew within a domain and 2.7 ns of insertion delay, in both
+modes. ``make clock-report`` measures the late arrival at the register and bank clock pins from the
+block's clock pin, with the 5% derate and extracted parasitics. The worst figures:
+
+=====  ============  =======  ==============  ======  =========  ======
+Mode   Clock         Corner   Insertion (ns)  Margin  Skew (ns)  Margin
+=====  ============  =======  ==============  ======  =========  ======
+func   ``pclk``      slow     2.253           0.447   0.488      0.112
+func   ``sclk_a``    slow     2.050           0.650   0.287      0.313
+func   ``sclk_b``    slow     1.976           0.724   0.241      0.359
+func   ``pclk``      fast     1.020           1.680   0.214      0.386
+shift  ``scan_clk``  slow     2.621           0.079   0.488      0.112
+shift  ``scan_clk``  fast     1.174           1.526   0.214      0.386
+=====  ============  =======  ==============  ======  =========  ======
+
+In ``shift`` all register and bank clock pins form one domain behind ``scan_clk``. Its insertion is
+0.37 ns above that of ``pclk`` and leaves 79 ps to the limit. The latest sink is the same register
+(``first_written[60]``) in both modes, so the difference lies between the pins and the ``pclk`` mux,
+where ``scan_clk`` has an ``sg13g2_buf_4`` and ``pclk`` an ``sg13g2_buf_16``. Each mode's and
+corner's full figures are in DIFRX integration notes, Clocks.
+
+Hold cells
+^^^^^^^^^^
+
+Hold is repaired in func at both corners after the clock trees, in shift after that, again after
+global routing, and once more in the ECO stage. ``HOLD_BUFFER_PERCENT`` (20) caps each repair at 20%
+of the instances, about 7,700 cells, and the plan budgeted about 1,400 hold cells (Design review,
+R8).
+
+=========================  ==================================  ===========
+Repair                     Worst before                        Hold cells
+=========================  ==================================  ===========
+clock trees, func          -0.840 ns, ``u_bank_s0_even``       254
+                           ``A_DIN[31]``
+clock trees, shift         -0.094 ns, a read-count             111
+                           synchroniser
+global routing, func       -0.381 ns, ``u_bank_s3_even``       38
+                           ``A_DIN[8]``
+ECO                        no violation                        0
+total                                                          403
+=========================  ==================================  ===========
+
+The final netlist holds the 403 as 402 ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_4``. All but
+one stand in the logic band, many at the packet pins, where 65 inputs (``s_axis_tdata`` and
+``s_axis_tlast``) each enter through a delay cell. None went into the mid channel or the gaps.
+
+Scan chains
+^^^^^^^^^^^
+
+All 4,117 flops are scan flops, in eight chains, four in ``pclk`` and two in each sample clock
+(``SCAN_CHAINS``), so no chain mixes clocks. The chains are threaded after global placement. The
+flops of a domain are sorted west to east and cut into as many strips as the domain has chains, and
+each strip is threaded in 50 um bands, east and west in turn, from south to north. A synchroniser's
+first stage never ends a chain, and the last flop drives its ``scan_out`` through an
+``sg13g2_buf_2``. ``scan_en`` reaches all scan flops and the ``SCE`` pin of both Farrow clock gates,
+so that shift clocks all registers.
+
+=====  ==========  =====  =====================================  =========================================
+Chain  Domain      Flops  First flop                             Last flop
+=====  ==========  =====  =====================================  =========================================
+0      ``pclk``    533    ``bank_data_even[12]``                 ``u_parser.in_data[16]``
+1      ``pclk``    533    ``bank_addr[7]``                       ``gain_p[0]``
+2      ``pclk``    533    ``u_port_b.u_wcount_sync.d[5]``        ``u_recovery.stall_timer[6]``
+3      ``pclk``    532    ``u_recovery.nominal_count[2]``        ``u_recovery.integral[69]``
+4      ``sclk_a``  497    ``u_port_a.first_older[18]``           ``u_port_a.u_farrow.g_channel[0].h2[10]``
+5      ``sclk_a``  496    ``u_port_a.second_even[5]``            ``u_port_a.u_farrow.g_channel[0].h3[4]``
+6      ``sclk_b``  497    ``u_port_b.u_wcount_sync.meta[15]``    ``sb_data_reg[2]``
+7      ``sclk_b``  496    ``u_port_b.first_older[21]``           ``sb_data_reg[31]``
+=====  ==========  =====  =====================================  =========================================
+
+The longest chain sets the shift to 533 cycles, 21.3 us at 40 ns. ``make scan-sim`` shifts all eight
+chains through the netlist of run ``clean2`` and finds these lengths.
+
+Sizes and margins
+-----------------
+
+Each size is derived once, in the section named, and measured in run ``clean2``.
+
+=========================  ========================  ===========  ======================================
+Size                       Value                     Section      Run ``clean2``
+=========================  ========================  ===========  ======================================
+die                        3,204.48 x 1,602.72 um    Outline      5,135,884 um2, goal 5,136,000 um2
+starting utilization       53% within 1.0 point      Outline      52.99%, placed 53.99%
+column gap                 80 um                     Banks        busiest gap 104 nets, 31% of tracks
+mid channel                100 um                    Banks        at most 31 wires across, 1,361 cells
+halo                       10 um                     Banks        no cell within it
+pin-edge strip             30 um at 50%              Banks        72 cells
+pin pitch                  8.64 um                   Pins         158 pins in five groups
+TopMetal1 straps           2.2 um, 75.6 um per net   Power grid
+static IR drop             3% per rail               Power grid   0.19% VDD, 0.18% VSS
+skew                       0.6 ns                    Clocks       0.488 ns
+insertion delay            2.7 ns                    Clocks       2.253 ns func, 2.621 ns shift
+hold cells                 about 1,400 budgeted      Clocks       403
+scan chains                8                         Clocks       496 to 533 flops
+=========================  ========================  ===========  ======================================
