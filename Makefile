@@ -152,6 +152,7 @@ ci-flow: place report
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include scripts/views.mk
 include scripts/records.mk
 
 .PHONY: model-test signoff-function ci picture

@@ -31,21 +31,23 @@ Verilog       gate netlist, plain and with supply pins             simulation an
 SPEF          slow and fast, extracted at the sign-off wire        flat timing with the netlist
               factors (1.12 and 0.88 times the nominal
               capacitance)
-SDC           ``func`` and ``shift``, stand-alone, with the        flat timing, and the reference for
-              clock arrival that the port budgets count from       the port budgets below
-              written in
+SDC           ``func`` and ``shift`` at each corner, stand-alone,  flat timing, and the reference for
+              with the clock arrival that the port budgets count   the port budgets below
+              from written in
 DEF           placed and routed block                              pin and strap positions for the
                                                                    die's floorplan
 ============  ===================================================  ===================================
 
 Each corner's model is written in a session of its own that loads only that corner's libraries, so
 that no figure of the other corner enters it. The SDC files stand alone. The project's constraints
-source the sign-off tool's SDC procedures (``at_mean_arrival``), which find the reference register of each port budget when
-the file is read, and the written files carry the result instead. The Liberty models cover ``func``
+source the sign-off tool's SDC procedures (``at_mean_arrival``), which find the reference arrival of
+each port budget when the file is read. The written files carry that arrival as a number instead,
+one file for each mode and corner, since the arrival differs by more than a nanosecond between the
+corners. The Liberty models cover ``func``
 only, so scan shift is timed on the netlist.
 
 For timing, the die can read the Liberty models and treat the block as one cell, or read the netlist
-with the SPEF and the SDC of the mode and time it flat. No view was compared with the layout by
+with the SPEF and the SDC of the mode and corner and time it flat. No view was compared with the layout by
 sign-off (see Not checked at this level).
 
 Outline and pins
