@@ -2,10 +2,11 @@ DIFRX integration notes
 =======================
 
 DIFRX goes on the die as a hard block of 3,204.48 x 1,602.72 um, with all its signal pins on the
-north edge and its supply on TopMetal1 straps. Its layout is that of sign-off run ``clean2`` (commit
-93a220a), on whose build the run ``confirm`` printed SIGNOFF PASS, and the figures here come from
-run ``clean2`` unless stated. What the pins do is in DIFRX interface, and how the block is laid out
-in DIFRX physical design.
+north edge and its supply on TopMetal1 straps. Its layout is that of run ``clean3`` (commit 675fff3,
+built from an empty build folder), and the figures here come from run ``clean3`` unless stated. Its
+sign-off runs, and that of release 1.0 on the same build, are recorded in the run record Sign-off
+of release 1.0. What the pins do is in DIFRX interface, and how the block is laid out in DIFRX physical
+design.
 
 .. contents::
    :local:
@@ -84,9 +85,10 @@ TopMetal2          nothing
 =================  ============================================================================
 
 The die must not route on Metal1 to TopMetal1 inside the outline, over the banks included. The banks
-carry almost no signal wire above them (about 330 um of Metal5 in run ``clean2``), but Metal5 there
-holds their supply straps and TopMetal1 the block's. TopMetal2 is free over the whole block
-(sign-off found no net above TopMetal1), and the die's TopMetal2 grid is what feeds the block.
+carry almost no signal wire above them (about 1,000 um of Metal5 in run ``clean3``), but Metal5
+there holds their supply straps and TopMetal1 the block's. TopMetal2 is free over the whole block
+(sign-off of run ``clean3`` found no net above TopMetal1), and the die's TopMetal2 grid is what feeds
+the block.
 
 Supply
 ------
@@ -98,17 +100,17 @@ are 42 of each net. The first VSS strap is at x = 28.96 um (its centre) and the 
 connects with TopVia2 from TopMetal2 straps that cross them.
 
 The block's limit is a static drop of 3% on each rail, counted from its TopMetal1 straps down to the
-cells and banks. That is the block's share of the die's budget, and the block uses 0.19% of it on
-VDD (2.27 mV) and 0.18% on VSS (2.19 mV), at 58.6 mW on the workload at the typical corner, 1.2 V.
+cells and banks. That is the block's share of the die's budget, and the block uses 0.16% of it on
+VDD (1.97 mV) and 0.16% on VSS (1.89 mV), at 58.3 mW on the workload at the typical corner, 1.2 V.
 The analysis treats each strap as an ideal source along its whole length. The drop along the straps
 and in the die's grid is the die's, and it depends on how often the die feeds them.
 
 =====================================  ===========================================
 Step                                   Value
 =====================================  ===========================================
-current per strap                      58.6 mW / 1.2 V / 42 = 1.16 mA
+current per strap                      58.3 mW / 1.2 V / 42 = 1.16 mA
 one strap, 0.021 ohm/sq, 1,573 um      15.0 ohm
-fed at one end only                    8.7 mV at the far end, 0.73%
+fed at one end only                    8.7 mV at the far end, 0.72%
 fed at both ends                       2.2 mV in the middle, 0.18%
 fed every 100 um along its length      under 0.01 mV
 =====================================  ===========================================
@@ -122,20 +124,20 @@ Clocks
 The die's clock tree should treat each clock pin of the block as a sink with the block's insertion
 delay, so that the block's registers see the same edge as the die's. The figures are the late
 arrival at the register and bank clock pins, from the block's clock pin, with the 5% derate and
-extracted parasitics (``make clock-report`` on run ``clean2``). The derate puts them about 5% above
+extracted parasitics (``make clock-report`` on run ``clean3``). The derate puts them about 5% above
 the nominal tree.
 
 =====  ============  ======  =====  ========  ======  ======  =====
 Mode   Clock         Corner  Sinks  Earliest  Mean    Latest  Skew
 =====  ============  ======  =====  ========  ======  ======  =====
-func   ``pclk``      slow    2,139  1.765     2.203   2.253   0.488
-func   ``sclk_a``    slow    997    1.763     1.958   2.050   0.287
-func   ``sclk_b``    slow    997    1.735     1.919   1.976   0.241
-func   ``pclk``      fast    2,139  0.806     0.992   1.020   0.214
-func   ``sclk_a``    fast    997    0.788     0.871   0.912   0.124
-func   ``sclk_b``    fast    997    0.760     0.841   0.875   0.115
-shift  ``scan_clk``  slow    4,133  2.133     2.487   2.621   0.488
-shift  ``scan_clk``  fast    4,133  0.960     1.113   1.174   0.214
+func   ``pclk``      slow    2,139  1.823     2.207   2.248   0.425
+func   ``sclk_a``    slow    997    1.758     1.995   2.135   0.377
+func   ``sclk_b``    slow    997    1.679     1.825   2.001   0.322
+func   ``pclk``      fast    2,139  0.849     1.008   1.053   0.204
+func   ``sclk_a``    fast    997    0.768     0.871   0.938   0.169
+func   ``sclk_b``    fast    997    0.734     0.801   0.877   0.143
+shift  ``scan_clk``  slow    4,133  1.778     2.097   2.241   0.463
+shift  ``scan_clk``  fast    4,133  0.816     0.951   1.020   0.204
 =====  ============  ======  =====  ========  ======  ======  =====
 
 Times are in ns. In ``shift``, ``scan_clk`` reaches all registers and banks through the three clock
@@ -169,7 +171,7 @@ block's outputs do not change before it.
 
 The SDC drives each input from an ``sg13g2_buf_4`` and loads each output with 10 fF, which stands
 for short wires to the neighbouring MAC and modem front ends. Longer wires on the die must be timed
-with the die's loads, which the Liberty models allow. All budgets were met in run ``clean2`` at both
+with the die's loads, which the Liberty models allow. All budgets were met in run ``clean3`` at both
 corners in both modes. The scan budgets in ``func`` only keep those ports from being unconstrained,
 because the ports carry nothing in that mode.
 
@@ -205,13 +207,13 @@ each domain leaves reset at the second rising edge of its clock after ``rst_n`` 
 sample clock is stopped stays in reset until the clock runs again.
 
 ``rst_n`` has no clocked budget at the pin. The SDC bounds its path to the synchronisers' clears to
-9.0 ns, and run ``clean2`` met that bound with at least 7.715 ns to spare. Recovery and removal from
-the synchronisers were met in all domains at both corners, worst recovery slack 4.714 ns (``pclk``,
-slow) and worst removal slack 0.311 ns (``sclk_a``, fast). In ``shift``, ``scan_mode`` keeps the
-resets inactive.
+9.0 ns, and run ``clean3`` met that bound with at least 7.740 ns to spare (``make reset-report``).
+Recovery and removal from the synchronisers were met in all domains at both corners, worst recovery
+slack 5.140 ns (``pclk``, slow) and worst removal slack 0.369 ns (``sclk_b``, fast). In ``shift``,
+``scan_mode`` keeps the resets inactive.
 
-192 ``pclk`` flops have no reset. The four-state check of run ``clean2`` found all outputs known
-within 500 cycles of each domain after reset.
+In run ``clean3``, 192 ``pclk`` flops have no reset, and the four-state check found all outputs
+known within 500 cycles of each domain after reset.
 
 Sample clock stops
 ------------------
@@ -226,7 +228,7 @@ go on. What the die sees at the stopped port:
   (or the ``sb_`` outputs) drop to 0 with no edge of the sample clock.
 * The clock returns. The port leaves reset after two edges, the packet domain re-centres its
   streams, and valid samples start within 64 edges (26 at most in the bench's ``stopstart`` run
-  of run ``clean2``).
+  of run ``clean3``).
 
 For a few cycles after the clock returns, a stall reset may still clear ``sa_stream`` or
 ``sb_stream`` between edges while no valid sample is shown (DIFRX verification, Known weaknesses).
@@ -263,20 +265,22 @@ flops only, so the SRAM arrays have no test access at this level.
 Antennas at the pins
 --------------------
 
-Run ``clean2`` found no net over the antenna rules. The flow repairs antennas after global routing
-(78 violations, cleared with 66 jumpers and 17 diodes in run ``clean2``) and again on the detailed
-wires in the ECO stage (16 nets, one round of diodes). The block holds 39 ``sg13g2_antennanp``
-diodes, none of them on a port net.
+Sign-off's antenna check of run ``clean3`` found no net over the antenna rules. The flow repairs
+antennas after global routing (65 violations, cleared with 61 jumpers and 8 diodes in run
+``clean3``) and again on the detailed wires in the ECO stage, which reroutes only the nets it
+touched. In run ``clean3`` 20 nets broke the rule after detailed routing, and three rounds of diodes
+(25, 2 and 1 diodes) cleared them. The block holds 36 ``sg13g2_antennanp`` diodes, none of them on a
+port net.
 
 That check counted only the block's wires. Behind each input pin is a gate:
 
 ==================================================  ===============================
 Inputs                                              First gate
 ==================================================  ===============================
-``pclk``, ``sclk_a``, ``sclk_b``                    ``sg13g2_buf_16``
+``pclk``, ``sclk_a``, ``sclk_b``, ``scan_clk``      ``sg13g2_buf_16``
 ``s_axis_tdata[63:0]``, ``s_axis_tlast``            ``sg13g2_dlygate4sd3_1`` (hold)
-``s_axis_tvalid``, ``rst_n``, ``scan_clk``,         ``sg13g2_buf_4``
-``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+``s_axis_tvalid``, ``rst_n``, ``scan_mode``,        ``sg13g2_buf_4``
+``scan_en``, ``scan_in[7:0]``
 ==================================================  ===============================
 
 Each output is driven by an ``sg13g2_buf_4``. The die's wire into an input adds to the antenna ratio
@@ -312,7 +316,7 @@ block adds Metal5 straps on 17.5% of the area and almost no Metal5 signal wire, 
 bank rows falls short of the 25% of M5Fil.h unless the die fills Metal5 over or between the banks.
 The block's TopMetal1 straps cover 5.7% of its area, and it has no TopMetal2.
 
-The density deck was not run at this level, and sign-off's DRC of run ``clean2`` notes that density
+The density deck was not run at this level, and sign-off's DRC of run ``clean3`` notes that density
 was not checked. The rules belong to the chip. The global figures are taken over the die, the
 windows are stepped across it, and the fill that meets them is placed by the die. Run on the block
 alone, without fill, the deck would fail TopMetal1 and TopMetal2 by design, and its verdict would
@@ -331,4 +335,4 @@ Not checked at this level
 * Gate-level simulation with delays. The gate-level runs use the netlists without delays (DIFRX
   verification, Known weaknesses).
 * The views. Sign-off's rebuilt check compares committed views with the layout, and the
-  configuration lists none, so the check did not apply in run ``clean2``.
+  configuration lists none, so the check did not apply in run ``clean3``.

@@ -1,16 +1,17 @@
 DIFRX physical design
 =====================
 
-DIFRX is laid out as one flat block of 39,111 standard cells (fillers aside) and eight SRAM banks
+DIFRX is laid out as one flat block of 42,029 standard cells (fillers aside) and eight SRAM banks
 (``RM_IHPSG13_2P_1024x32_c2_bm_bist``). The banks stand in two mirrored rows along the south edge,
 one column per stream, and the logic fills the band above them. All signal pins are on the north
 edge. The supply reaches the block on upright TopMetal1 straps, and TopMetal2 is left to the die.
-Figures below come from sign-off run ``clean2`` (commit 93a220a) unless a row names another run.
+Figures below come from run ``clean3`` (commit 675fff3, built from an empty build folder) unless a
+row or sentence names another run.
 
 .. figure:: ../runs/difrx_final.png
    :width: 100%
 
-   Routed layout of run ``clean2``. Eight banks in two rows along the south edge and the logic in
+   Routed layout of run ``clean3``. Eight banks in two rows along the south edge and the logic in
    the band above them. Clock buffers are red and hold cells orange. The row of small cells along
    the top of each lower bank is its tie cells in the mid channel.
 
@@ -21,23 +22,24 @@ Figures below come from sign-off run ``clean2`` (commit 93a220a) unless a row na
 Outline
 -------
 
-The die is 3,204.48 x 1,602.72 um (5,135,884 um2). We sized it at RTL freeze from the synthesised
-netlist (commit 8b438d8), so that cells and banks fill 53% of the core at the floorplan on a die
-twice as wide as it is high. The 2:1 shape fits the banks four across with room between them and
-leaves a band of about 700 um above them for the logic.
+The die is 3,204.48 x 1,602.72 um (5,135,884 um2), and the flow settings fix it (``DIE_WIDTH``,
+``DIE_HEIGHT``). We sized it at RTL freeze from the synthesised netlist of commit 8b438d8, so that
+cells and banks filled 53% of the core at the floorplan on a die twice as wide as it is high. The
+2:1 shape fits the banks four across with room between them and leaves a band of about 700 um above
+them for the logic.
 
-=======================================  ===================
-Figure                                   Value
-=======================================  ===================
-cell area at the floorplan               531,227 um2
-eight banks, 685.49 x 385.37 um each     2,113,338 um2
+=======================================  ===========================  ======================
+Figure                                   At RTL freeze (8b438d8)      Run ``clean3``
+=======================================  ===========================  ======================
+cell area at the floorplan               531,227 um2                  550,977 um2
+eight banks, 685.49 x 385.37 um each     2,113,338 um2                2,113,338 um2
 core area at 53%                         4,989,745 um2
-core margins, left and right             15.36 um (32 sites)
-core margins, top and bottom             15.12 um (4 rows)
-core                                     3,173.76 x 1,572.48 um
-die                                      3,204.48 x 1,602.72 um
-starting utilization                     52.99%
-=======================================  ===================
+core margins, left and right             15.36 um (32 sites)          the same
+core margins, top and bottom             15.12 um (4 rows)            the same
+core                                     3,173.76 x 1,572.48 um       the same (4,990,674 um2)
+die                                      3,204.48 x 1,602.72 um       the same
+starting utilization                     52.99%                       53.39%
+=======================================  ===========================  ======================
 
 The core area is (531,227 + 2,113,338) / 0.53 = 4,989,745 um2. For a die of height ``h`` and width
 ``2h``, the core is ``(2h - 30.72) x (h - 30.24)``, which gives ``h`` = 1,602.33 um. The core edges
@@ -45,18 +47,21 @@ are then rounded to whole rows of 3.78 um and sites of 0.48 um, 416 rows (1,572.
 sites (3,173.76 um), so the die comes out 3,204.48 x 1,602.72 um with an aspect of 1.9994. The cell
 area counts one tie cell per tie load, as the floorplan places them, and leaves out the buffers that
 ABC inserted, which the floorplan removes. The run record Outline from the synthesised area lists
-the same figures.
+the same figures. Synthesis has since mapped the wide adders as Kogge-Stone trees, which added
+19,750 um2 of cells at the floorplan (the run record pclk setup margin: Kogge-Stone adders, Global
+route), so the netlist of run ``clean3`` starts at 53.39% on the same die.
 
 The outline is now agreed with the die, and the block's limits hold its area to 5,136,000 um2 at
 most. The floorplan stage takes ``DIE_WIDTH`` and ``DIE_HEIGHT`` as given, stops if the core is not
 a whole number of rows and sites or the die is not 2:1, and prints the starting utilization of the
 netlist it reads, with a warning when that is more than 1.0 point off 53%. ``make check-floorplan``
 fails unless the die is that outline at the origin, the aspect is 2, and the starting utilization is
-53% within ``UTILIZATION_TOLERANCE`` (1.0 point). One point is about 50,000 um2 of cells, so a
-netlist that grows by more than that needs a new outline agreed with the die.
+53% within ``UTILIZATION_TOLERANCE`` (1.0 point). One point is about 50,000 um2 of cells. The
+netlist of run ``clean3`` leaves 0.61 points, about 30,000 um2, so a netlist that grows by more than
+that needs a new outline agreed with the die.
 
-Run ``clean2`` started at 52.99%, placed at 53.99%, and ended with 620,349 um2 of cells, which with
-the banks is 54.8% of the core.
+Run ``clean3`` started at 53.39%, placed at 54.31%, and ended with 634,673 um2 of cells, which with
+the banks is 55.1% of the core.
 
 Banks
 -----
@@ -116,8 +121,8 @@ Metal3, Metal5 (horizontal)            0.42 um pitch, 2.38 tracks per um each
 Column gap, 80 um. A gap is the way down for the lower banks on both sides of it, so it carries at
 most 2 x 88 = 176 wires. At 80 um it has 333 vertical tracks on Metal2 and Metal4, and 176 wires
 take 53% of them, which leaves nearly half for the cells that stand in the gap and need Metal2 for
-their pins. In run ``clean2`` the three gaps carried 104, 72 and 91 nets across the middle of the
-upper row (west to east) and the side margins 34 and 14, so the busiest gap used 31% of its tracks.
+their pins. In run ``clean3`` the three gaps carried 122, 31 and 78 nets across the middle of the
+upper row (west to east) and the side margins 10 and 16, so the busiest gap used 37% of its tracks.
 Fewer nets than the worst case come down, because the write address and the odd banks' write data
 are shared by all the lower banks.
 
@@ -128,7 +133,7 @@ tracks on Metal3 and Metal5, or 27%. The rows take the lower banks' tie cells, o
 pin (1,032 cells of 1.92 um, about 2,000 um of row out of 63,000 um), their input buffers, and the
 hold cells that the plan budgeted at the bank inputs (about 1,400 cells of 4.32 um, some 6,000 um of
 row, see Design review, R8). So rows rather than tracks set the channel, and both are generous. In
-run ``clean2`` the channel held 1,361 cells, 1,032 of them ties, at most 31 wires crossed the middle
+run ``clean3`` the channel held 1,476 cells, 1,032 of them ties, at most 49 wires crossed the middle
 of a lower bank, and none of the hold cells went there. We keep the room as margin for repairs on
 the agreed outline.
 
@@ -149,9 +154,10 @@ pin-edge strip         30 um above the upper row's halo, at      thins the logic
 =====================  ========================================  ===================================
 
 A soft blockage binds global placement only. Tie placement, repair buffers, hold cells and detailed
-placement may still use the space, and the ties of the lower banks must. In run ``clean2`` no cell
-stood within 10 um of a bank at placement, and the final layout has 285 cells in the gaps and side
-margins and 72 in the strip.
+placement may still use the space, and the ties of the lower banks must. In run ``clean3`` no cell
+stood within 10 um of a bank at placement, and the final layout has 292 cells in the gaps and side
+margins. Global placement put 1,050 cells in the pin-edge strip, and detailed placement moved all of
+them out, so the strip's rows hold no cell at all, fillers included.
 
 Pins
 ----
@@ -216,29 +222,29 @@ IR drop
 ^^^^^^^
 
 The limit is 3% of 1.2 V, 36 mV, on each rail. We estimate the drop from the TopMetal1 straps down,
-with the workload's power of run ``clean2`` (58.6 mW at the typical corner, 21.1 mW of it in the
+with the workload's power of run ``clean3`` (58.3 mW at the typical corner, 21.0 mW of it in the
 banks).
 
 =============================================  =========================================
 Step                                           Value
 =============================================  =========================================
-cell current, (58.6 - 21.1) mW at 1.2 V        31.3 mA
-over the rows of the logic band, 2.20 mm2      14.3 nA per um2
-one rail between two straps of its net         75.6 x 3.78 um, 4.1 uA
+cell current, (58.3 - 21.0) mW at 1.2 V        31.0 mA
+over the rows of the logic band, 2.20 mm2      14.1 nA per um2
+one rail between two straps of its net         75.6 x 3.78 um, 4.0 uA
 rail, 0.135 ohm/sq, 0.44 um wide               23.2 ohm, drop at its middle 12 uV
 via stack, Via1 to Via4 at 20 ohm per cut      18 ohm, 73 uV
 over 5 cuts, TopVia1 at 4 ohm over 2 cuts
-typical drop in the band                       about 0.09 mV, 0.007%
+typical drop in the band                       about 0.08 mV, 0.007%
 =============================================  =========================================
 
 The worst point is not in the band. In the middle column gap the rails are only 60 um long and reach
 one strap of each net, and the banks' write clock runs down that gap through strong repeaters. Two
-``sg13g2_buf_16`` of that branch stand side by side there, at y = 163 um, and draw about 57 uW each.
-Their 96 uA through one via stack is 1.7 mV, and 47 um of rail to the farther one adds 0.7 mV, about
-2.4 mV or 0.2% in all.
+``sg13g2_buf_16`` of that branch stand side by side there, at y = 163 um, and draw 52 and 47 uW.
+Their 83 uA through one via stack is 1.5 mV, and 47 um of rail to the farther one adds 0.6 mV, about
+2.1 mV or 0.18% in all.
 
-Sign-off's static analysis of run ``clean2`` found 0.19% on VDD (2.27 mV, at that repeater,
-``wire18387``) and 0.18% on VSS (2.19 mV, at its neighbour ``wire18389``). It treats each TopMetal1
+Sign-off's static analysis of run ``clean3`` found 0.16% on VDD (1.97 mV, at that repeater,
+``wire17610``) and 0.16% on VSS (1.89 mV, at its neighbour ``wire17612``). It treats each TopMetal1
 strap as an ideal source along its whole length, so the drop along the straps and in the die's grid
 above is not in these figures (see DIFRX integration notes, Supply).
 
@@ -253,14 +259,16 @@ runs to its clock mux (``difrx_clock_mux``, an ``sg13g2_mux2_2``), which selects
 ``scan_mode`` is 1. The buffer drives the long wire to the mux, which the flow first places at the
 centroid of its registers. Without it the port's driver and the mux took 1.2 ns of the ``pclk``
 insertion (the run record Clock trees: first trial). ``scan_clk`` reaches all three muxes through
-its ordinary input buffer (``sg13g2_buf_4``) under its pin.
+its input buffer under its pin, which placement inserts as an ``sg13g2_buf_4`` and the clock tree
+stage sizes up to an ``sg13g2_buf_16`` (``flow/cts.tcl``), so that all four clock pins drive their
+long wires alike.
 
 ==========  ======================  ===========================  =================================
-Clock       Mux in run ``clean2``   Register tree root           Bank clock pins
+Clock       Mux in run ``clean3``   Register tree root           Bank clock pins
 ==========  ======================  ===========================  =================================
-``pclk``    1,393 x 987 um          ``clkbuf_regs_0_pclk``       ``A_CLK`` of all eight banks
-``sclk_a``  1,163 x 990 um          ``clkbuf_regs_1_sclk_a``     ``B_CLK`` of streams 0 and 1
-``sclk_b``  2,057 x 987 um          ``clkbuf_regs_2_sclk_b``     ``B_CLK`` of streams 2 and 3
+``pclk``    1,543 x 990 um          ``clkbuf_regs_0_pclk``       ``A_CLK`` of all eight banks
+``sclk_a``  1,172 x 990 um          ``clkbuf_regs_1_sclk_a``     ``B_CLK`` of streams 0 and 1
+``sclk_b``  2,073 x 987 um          ``clkbuf_regs_2_sclk_b``     ``B_CLK`` of streams 2 and 3
 ==========  ======================  ===========================  =================================
 
 Behind each mux the tree builder makes two trees, a register tree and a bank tree, each rooted in an
@@ -268,16 +276,18 @@ Behind each mux the tree builder makes two trees, a register tree and a bank tre
 ``pclk`` register is about nine buffers from the mux. The bank clock pins join at the mux output, on
 a branch of their own that runs down a column gap through ``sg13g2_buf_16`` repeaters, the middle
 gap for the ``pclk`` write clocks and the gap between its two columns for each sample clock. The
-builder balances the two trees of each clock with delay buffers (``sg13g2_buf_16``), one on ``pclk``
-and 20 on each sample clock. Each Farrow clock gate (``sg13g2_slgcp_1``) drives a subtree of its
-own.
+builder balances the two trees of each clock with delay buffers (``sg13g2_buf_16``), two on
+``pclk``, 23 on ``sclk_a`` and 20 on ``sclk_b`` in run ``clean3``. Each Farrow clock gate
+(``sg13g2_slgcp_1``) drives a subtree of its own.
 
-The bank write clocks are the earliest ``pclk`` sinks, 1.765 ns against 2.253 ns for the latest
-register (slow corner), and that spread is the whole skew of ``pclk``. An early write clock takes
-setup time from the bank inputs and gives it to their hold, which is long in the macro's library
-(0.8 ns, see the run record Detailed routing and the first GDS).
+The write clocks of the two middle columns are the earliest ``pclk`` sinks, 1.823 to 1.832 ns
+against 2.248 ns for the latest register (slow corner), and that spread is the whole skew of
+``pclk``. The outer columns' write clocks arrive at 2.074 to 2.146 ns, among the registers, which
+span 2.058 to 2.248 ns. An early write clock takes setup time from the bank inputs and gives it to
+their hold, which is long in the macro's library (0.8 ns, see the run record Detailed routing and
+the first GDS).
 
-Budgets against run ``clean2``
+Budgets against run ``clean3``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The specification allows 0.6 ns of skew within a domain and 2.7 ns of insertion delay, in both
@@ -287,44 +297,49 @@ block's clock pin, with the 5% derate and extracted parasitics. The worst figure
 =====  ============  =======  ==============  ======  =========  ======
 Mode   Clock         Corner   Insertion (ns)  Margin  Skew (ns)  Margin
 =====  ============  =======  ==============  ======  =========  ======
-func   ``pclk``      slow     2.253           0.447   0.488      0.112
-func   ``sclk_a``    slow     2.050           0.650   0.287      0.313
-func   ``sclk_b``    slow     1.976           0.724   0.241      0.359
-func   ``pclk``      fast     1.020           1.680   0.214      0.386
-shift  ``scan_clk``  slow     2.621           0.079   0.488      0.112
-shift  ``scan_clk``  fast     1.174           1.526   0.214      0.386
+func   ``pclk``      slow     2.248           0.452   0.425      0.175
+func   ``sclk_a``    slow     2.135           0.565   0.377      0.223
+func   ``sclk_b``    slow     2.001           0.699   0.322      0.278
+func   ``pclk``      fast     1.053           1.647   0.204      0.396
+shift  ``scan_clk``  slow     2.241           0.459   0.463      0.137
+shift  ``scan_clk``  fast     1.020           1.680   0.204      0.396
 =====  ============  =======  ==============  ======  =========  ======
 
-In ``shift`` all register and bank clock pins form one domain behind ``scan_clk``. Its insertion is
-0.37 ns above that of ``pclk`` and leaves 79 ps to the limit. The latest sink is the same register
-(``first_written[60]``) in both modes, so the difference lies between the pins and the ``pclk`` mux,
-where ``scan_clk`` has an ``sg13g2_buf_4`` and ``pclk`` an ``sg13g2_buf_16``. Each mode's and
-corner's full figures are in DIFRX integration notes, Clocks.
+In ``shift`` all register and bank clock pins form one domain behind ``scan_clk``. Its latest sink
+is a ``sclk_a`` register (``sa_data_reg[23]``), which ``scan_clk`` reaches 0.106 ns later than
+``sclk_a`` does. The ``scan_clk`` buffer drives all three muxes from the middle of the edge, and the
+``sclk_a`` mux lies about 420 um west of it. The shift insertion still leaves 0.459 ns to the limit.
+In run ``clean2``, whose ``scan_clk`` input buffer was still an ``sg13g2_buf_4``, the shift
+insertion was 2.621 ns and left 79 ps. Each mode's and corner's full figures are in DIFRX
+integration notes, Clocks.
 
 Hold cells
 ^^^^^^^^^^
 
 Hold is repaired in func at both corners after the clock trees, in shift after that, again after
 global routing, and once more in the ECO stage. ``HOLD_BUFFER_PERCENT`` (20) caps each repair at 20%
-of the instances, about 7,700 cells, and the plan budgeted about 1,400 hold cells (Design review,
-R8).
+of the instances, about 8,300 cells, and the plan budgeted about 1,400 hold cells (Design review,
+R8). The ECO stage repairs up to a margin of 0.05 ns (``ECO_HOLD_MARGIN``).
 
 =========================  ==================================  ===========
 Repair                     Worst before                        Hold cells
 =========================  ==================================  ===========
-clock trees, func          -0.840 ns, ``u_bank_s0_even``       254
-                           ``A_DIN[31]``
-clock trees, shift         -0.094 ns, a read-count             111
+clock trees, func          -0.839 ns, ``u_bank_s0_even``       281
+                           ``A_DIN[20]``
+clock trees, shift         -0.064 ns, a read-count             104
                            synchroniser
-global routing, func       -0.381 ns, ``u_bank_s3_even``       38
-                           ``A_DIN[8]``
-ECO                        no violation                        0
-total                                                          403
+global routing, func       -0.339 ns, ``u_bank_s3_even``       36
+                           ``B_ADDR[0]``
+ECO                        +0.039 ns, ``u_bank_s2_even``       1
+                           ``B_ADDR[0]``, under the margin
+total                                                          422
 =========================  ==================================  ===========
 
-The final netlist holds the 403 as 402 ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_4``. All but
-one stand in the logic band, many at the packet pins, where 65 inputs (``s_axis_tdata`` and
-``s_axis_tlast``) each enter through a delay cell. None went into the mid channel or the gaps.
+The final netlist of run ``clean3`` holds the 422 as 410 ``sg13g2_dlygate4sd3_1``, nine
+``sg13g2_buf_4``, two ``sg13g2_buf_8`` and one ``sg13g2_buf_2``. Of these, 389 stand in the logic
+band, many at the packet pins, where 65 inputs (``s_axis_tdata`` and ``s_axis_tlast``) each enter
+through a delay cell. The other 33 stand in the column gap between columns 0 and 1, beside the upper
+banks, and none went into the mid channel.
 
 Scan chains
 ^^^^^^^^^^^
@@ -337,41 +352,41 @@ first stage never ends a chain, and the last flop drives its ``scan_out`` throug
 ``sg13g2_buf_2``. ``scan_en`` reaches all scan flops and the ``SCE`` pin of both Farrow clock gates,
 so that shift clocks all registers.
 
-=====  ==========  =====  =====================================  =========================================
-Chain  Domain      Flops  First flop                             Last flop
-=====  ==========  =====  =====================================  =========================================
-0      ``pclk``    533    ``bank_data_even[12]``                 ``u_parser.in_data[16]``
-1      ``pclk``    533    ``bank_addr[7]``                       ``gain_p[0]``
-2      ``pclk``    533    ``u_port_b.u_wcount_sync.d[5]``        ``u_recovery.stall_timer[6]``
-3      ``pclk``    532    ``u_recovery.nominal_count[2]``        ``u_recovery.integral[69]``
-4      ``sclk_a``  497    ``u_port_a.first_older[18]``           ``u_port_a.u_farrow.g_channel[0].h2[10]``
-5      ``sclk_a``  496    ``u_port_a.second_even[5]``            ``u_port_a.u_farrow.g_channel[0].h3[4]``
-6      ``sclk_b``  497    ``u_port_b.u_wcount_sync.meta[15]``    ``sb_data_reg[2]``
-7      ``sclk_b``  496    ``u_port_b.first_older[21]``           ``sb_data_reg[31]``
-=====  ==========  =====  =====================================  =========================================
+=====  ==========  =====  ===============================================  =====================================
+Chain  Domain      Flops  First flop                                       Last flop
+=====  ==========  =====  ===============================================  =====================================
+0      ``pclk``    533    ``bank_data_even[16]``                           ``u_parser.in_data[4]``
+1      ``pclk``    533    ``u_port_a.u_wcount_sync.d[1]``                  ``u_parser.in_number[6]``
+2      ``pclk``    533    ``u_bank_s3_even.wr_en``                         ``u_recovery.step_integral[40]``
+3      ``pclk``    532    ``u_recovery.u_count_sync.meta[7]``              ``u_recovery.integral[108]``
+4      ``sclk_a``  497    ``u_port_a.first_older[0]``                      ``u_port_a.u_farrow.mu_h2[14]``
+5      ``sclk_a``  496    ``u_port_a.second_even[4]``                      ``sa_data_reg[26]``
+6      ``sclk_b``  497    ``u_port_b.u_wcount_sync.meta[19]``              ``sb_data_reg[5]``
+7      ``sclk_b``  496    ``u_port_b.u_farrow.g_channel[0].sample_2[10]``  ``sb_data_reg[8]``
+=====  ==========  =====  ===============================================  =====================================
 
 The longest chain sets the shift to 533 cycles, 21.3 us at 40 ns. ``make scan-sim`` shifts all eight
-chains through the netlist of run ``clean2`` and finds these lengths.
+chains through the netlist of run ``clean3`` and finds these lengths.
 
 Sizes and margins
 -----------------
 
-Each size is derived once, in the section named, and measured in run ``clean2``.
+Each size is derived once, in the section named, and measured in run ``clean3``.
 
 =========================  ========================  ===========  ======================================
-Size                       Value                     Section      Run ``clean2``
+Size                       Value                     Section      Run ``clean3``
 =========================  ========================  ===========  ======================================
 die                        3,204.48 x 1,602.72 um    Outline      5,135,884 um2, goal 5,136,000 um2
-starting utilization       53% within 1.0 point      Outline      52.99%, placed 53.99%
-column gap                 80 um                     Banks        busiest gap 104 nets, 31% of tracks
-mid channel                100 um                    Banks        at most 31 wires across, 1,361 cells
+starting utilization       53% within 1.0 point      Outline      53.39%, placed 54.31%
+column gap                 80 um                     Banks        busiest gap 122 nets, 37% of tracks
+mid channel                100 um                    Banks        at most 49 wires across, 1,476 cells
 halo                       10 um                     Banks        no cell within it
-pin-edge strip             30 um at 50%              Banks        72 cells
+pin-edge strip             30 um at 50%              Banks        no cell (1,050 at global placement)
 pin pitch                  8.64 um                   Pins         158 pins in five groups
 TopMetal1 straps           2.2 um, 75.6 um per net   Power grid
-static IR drop             3% per rail               Power grid   0.19% VDD, 0.18% VSS
-skew                       0.6 ns                    Clocks       0.488 ns
-insertion delay            2.7 ns                    Clocks       2.253 ns func, 2.621 ns shift
-hold cells                 about 1,400 budgeted      Clocks       403
+static IR drop             3% per rail               Power grid   0.16% VDD, 0.16% VSS
+skew                       0.6 ns                    Clocks       0.425 ns func, 0.463 ns shift
+insertion delay            2.7 ns                    Clocks       2.248 ns func, 2.241 ns shift
+hold cells                 about 1,400 budgeted      Clocks       422
 scan chains                8                         Clocks       496 to 533 flops
 =========================  ========================  ===========  ======================================

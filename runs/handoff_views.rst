@@ -7,10 +7,11 @@ models, netlists, parasitics and constraints. ``make views`` writes all of them 
 ``make gds`` merged. It takes the database by path and never runs a stage of the flow, and each
 OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
 
-All figures below come from one run of ``make views`` (run ``views_dev``, about ten minutes) on
-the final database of sign-off run ``clean2`` at commit 93a220a
-(``/var/cache/difrx/clean2/build/flow/final/difrx.odb`` and its ``difrx.gds``, copied unchanged
-into a build folder of their own).
+All figures below come from one run of ``make views`` at commit 82bf60e (about eight minutes) on the
+final database of run ``clean3`` at commit 675fff3
+(``/var/cache/difrx/clean3build/flow/final/difrx.odb`` and its ``difrx.gds``). Two earlier findings,
+the failed read-back of the first SDC and the read-backs failed by hand, come from a run on the
+final database of sign-off run ``clean2`` at commit 93a220a, and name that run.
 
 ==============================  ===================================================  =========================
 File                            Contents                                             Written by
@@ -46,17 +47,18 @@ moves by more than a nanosecond between the corners, so each mode gets one SDC a
 ==========  ==================  ==================
 Clock       slow, late (ns)     fast, late (ns)
 ==========  ==================  ==================
-pclk        2.294               0.920
-sclk_a      2.014               0.826
-sclk_b      1.973               0.802
-scan_clk    2.601               1.022
+pclk        2.297               0.931
+sclk_a      2.059               0.826
+sclk_b      1.877               0.762
+scan_clk    2.177               0.887
 ==========  ==================  ==================
 
 An input budget starts at that arrival, while an output budget is taken off the capture edge that
 arrives there, so the output delay is the budget minus the arrival. The first generated SDC added
-it for outputs too, and its read-back failed. ``s_axis_tready`` read a setup slack of -1.373 ns
-against +3.214 ns with the project SDC, twice the 2.294 ns arrival apart. With the sign mended,
-every port slack of both modes and corners is within 0.05 ps of the project SDC's.
+it for outputs too, and its read-back on run ``clean2`` failed. ``s_axis_tready`` read a setup
+slack of -1.373 ns against +3.214 ns with the project SDC, twice that run's 2.294 ns arrival apart.
+With the sign mended, every port slack of both modes and corners is within 0.05 ps of the project
+SDC's.
 
 Timing models
 -------------
@@ -68,7 +70,7 @@ constraints are the functional SDC of that corner without ``set_driving_cell``, 
 are the corner's SPEF. The models have setup and hold arcs on the packet inputs and
 ``scan_in``, clock-to-output arcs on every output, a recovery arc from ``rst_n`` to each
 functional clock, and the clock-tree latency of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (pclk 1.704 and 2.182 ns at the slow corner, 0.682 and 0.881 ns at
+``max_clock_tree_path`` arcs (pclk 1.755 and 2.176 ns at the slow corner, 0.723 and 0.888 ns at
 the fast one).
 
 Read-back
@@ -81,16 +83,16 @@ models by OpenSTA as the only instance of a top level, and the plain netlist wit
 SDC by OpenSTA. Any warning while reading fails the target. From ``build/views/readback.txt``::
 
     READBACK lef PASS: OpenROAD read difrx as a BLOCK of 3204.48 x 1602.72 um with 160 pins
-    READBACK def PASS: OpenROAD read 203602 instances, 39440 nets and 160 ports on a 3204.48 x 1602.72 um die, as in the final database
-    READBACK netlist_pwr PASS: OpenROAD linked 203602 instances with every supply pin on VDD or VSS
-    READBACK gds PASS: KLayout read top cell difrx with 246 cells, extent (0,0;3204.48,1602.72) um
-    LEF CHECK PASS: difrx, 158 signal pins, 10360 obstructions
+    READBACK def PASS: OpenROAD read 206073 instances, 42385 nets and 160 ports on a 3204.48 x 1602.72 um die, as in the final database
+    READBACK netlist_pwr PASS: OpenROAD linked 206073 instances with every supply pin on VDD or VSS
+    READBACK gds PASS: KLayout read top cell difrx with 243 cells, extent (0,0;3204.48,1602.72) um
+    LEF CHECK PASS: difrx, 158 signal pins, 10334 obstructions
     READBACK lib slow PASS: OpenSTA read difrx_slow with 160 pins and timed it as the instance of a top level
     READBACK lib fast PASS: OpenSTA read difrx_fast with 160 pins and timed it as the instance of a top level
-    READBACK timing func slow PASS: OpenSTA linked 203602 instances, SPEF on every loaded net, 307 port slacks within 0.04 ps of the project SDC's
-    READBACK timing func fast PASS: OpenSTA linked 203602 instances, SPEF on every loaded net, 307 port slacks within 0.05 ps of the project SDC's
-    READBACK timing shift slow PASS: OpenSTA linked 203602 instances, SPEF on every loaded net, 306 port slacks within 0.05 ps of the project SDC's
-    READBACK timing shift fast PASS: OpenSTA linked 203602 instances, SPEF on every loaded net, 306 port slacks within 0.05 ps of the project SDC's
+    READBACK timing func slow PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 307 port slacks within 0.04 ps of the project SDC's
+    READBACK timing func fast PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 307 port slacks within 0.05 ps of the project SDC's
+    READBACK timing shift slow PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 306 port slacks within 0.03 ps of the project SDC's
+    READBACK timing shift fast PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 306 port slacks within 0.04 ps of the project SDC's
     LEF CHECK FAIL on the damaged abstract (pin on TopMetal2, pin off the north edge, Metal1 obstruction gone), as it must
 
 The abstract check compares every drawn shape of Metal1 to Metal5 and TopMetal1 in the GDS with
@@ -101,13 +103,14 @@ either. ``make views`` also runs it on a copy that ``tests/cases/bad_lef/damage.
     FAIL  signal pins on Metal4: s_axis_tvalid on ['TopMetal2']
     FAIL  signal pins on the north edge: sa_valid at (1355.86, 1591.72, 1356.14, 1592.72)
     FAIL  nothing on TopVia2 or TopMetal2: ['TopMetal2']
-    FAIL  Metal1 covered by the abstract: 77153 pieces uncovered, within (866.4,895.64;1572.48,1587.82)
+    FAIL  Metal1 covered by the abstract: 77029 pieces uncovered, within (866.4,895.64;1572.48,1587.82)
+    FAIL  Metal4 covered by the abstract: 2 pieces uncovered, within (707.86,1601.88;1356.14,1602.72)
 
-The other read-backs were each seen to fail once by hand, on damaged copies: the abstract
-without the ``sa_valid`` pin (159 pins), the DEF with a die 0.96 um wider, the supply netlist
-with one buffer's VDD on VSS, the fast functional SDC with a 5.0 ns ``s_axis_tready`` budget
-(slacks 0.1 ns apart), the netlist timed without its SPEF (39,182 loaded drivers without
-parasitics), and a fast model whose clock-to-output lay above the slow one's.
+The other read-backs were each seen to fail once by hand, on damaged copies of the views of run
+``clean2``: the abstract without the ``sa_valid`` pin (159 pins), the DEF with a die 0.96 um wider,
+the supply netlist with one buffer's VDD on VSS, the fast functional SDC with a 5.0 ns
+``s_axis_tready`` budget (slacks 0.1 ns apart), the netlist timed without its SPEF (39,182 loaded
+drivers without parasitics), and a fast model whose clock-to-output lay above the slow one's.
 
 Models against flat timing
 --------------------------
@@ -126,19 +129,19 @@ Slow corner (ns):
 ================================  ======================  =======  =======  ============  =============
 Ports                             Figure                  Model    Flat     Flat, 5% OCV  Model - flat
 ================================  ======================  =======  =======  ============  =============
-s_axis_tdata, tvalid, tlast       setup                   0.674    0.674    0.905         +0.000
-s_axis_tdata, tvalid, tlast       hold                    1.332    1.332    1.467         +0.000
-s_axis_tready                     clock to output, max    3.362    3.360    3.528         +0.002
-s_axis_tready                     clock to output, min    3.219    3.217    3.056         +0.002
-sa_data, sa_valid, sa_stream      clock to output, max    3.129    3.127    3.283         +0.002
-sa_data, sa_valid, sa_stream      clock to output, min    2.423    2.421    2.300         +0.002
-sb_data, sb_valid, sb_stream      clock to output, max    2.993    2.990    3.140         +0.003
-sb_data, sb_valid, sb_stream      clock to output, min    2.344    2.342    2.225         +0.002
-scan_in                           setup                   -0.798   -0.798   -0.669        +0.000
-scan_in                           hold                    1.468    1.468    1.593         +0.000
-scan_out                          clock to output, max    3.955    3.953    4.150         +0.002
-scan_out                          clock to output, min    3.059    3.056    2.904         +0.003
-rst_n                             setup                   -0.486   -0.486   -0.352        +0.000
+s_axis_tdata, tvalid, tlast       setup                   0.587    0.587    0.812         +0.000
+s_axis_tdata, tvalid, tlast       hold                    1.371    1.371    1.506         +0.000
+s_axis_tready                     clock to output, max    3.236    3.234    3.396         +0.002
+s_axis_tready                     clock to output, min    3.107    3.105    2.949         +0.002
+sa_data, sa_valid, sa_stream      clock to output, max    3.570    3.568    3.746         +0.002
+sa_data, sa_valid, sa_stream      clock to output, min    2.463    2.460    2.337         +0.003
+sb_data, sb_valid, sb_stream      clock to output, max    3.304    3.302    3.467         +0.002
+sb_data, sb_valid, sb_stream      clock to output, min    2.288    2.286    2.172         +0.002
+scan_in                           setup                   -0.614   -0.614   -0.494        +0.000
+scan_in                           hold                    1.489    1.489    1.610         +0.000
+scan_out                          clock to output, max    4.322    4.320    4.536         +0.002
+scan_out                          clock to output, min    2.609    2.606    2.476         +0.003
+rst_n                             setup                   -0.533   -0.533   -0.402        +0.000
 rst_n                             hold                    no arc   no arc   no arc
 ================================  ======================  =======  =======  ============  =============
 
@@ -147,19 +150,19 @@ Fast corner (ns):
 ================================  ======================  =======  =======  ============  =============
 Ports                             Figure                  Model    Flat     Flat, 5% OCV  Model - flat
 ================================  ======================  =======  =======  ============  =============
-s_axis_tdata, tvalid, tlast       setup                   0.152    0.152    0.238         +0.000
-s_axis_tdata, tvalid, tlast       hold                    0.557    0.557    0.609         +0.000
-s_axis_tready                     clock to output, max    1.280    1.280    1.344         +0.000
-s_axis_tready                     clock to output, min    1.231    1.230    1.168         +0.001
-sa_data, sa_valid, sa_stream      clock to output, max    1.251    1.250    1.312         +0.001
-sa_data, sa_valid, sa_stream      clock to output, min    0.986    0.984    0.935         +0.002
-sb_data, sb_valid, sb_stream      clock to output, max    1.209    1.208    1.269         +0.001
-sb_data, sb_valid, sb_stream      clock to output, min    0.957    0.956    0.908         +0.001
-scan_in                           setup                   -0.346   -0.346   -0.293        +0.000
-scan_in                           hold                    0.580    0.580    0.631         +0.000
-scan_out                          clock to output, max    1.542    1.541    1.618         +0.001
-scan_out                          clock to output, min    1.190    1.189    1.129         +0.001
-rst_n                             setup                   -0.266   -0.266   -0.214        +0.000
+s_axis_tdata, tvalid, tlast       setup                   0.153    0.153    0.240         +0.000
+s_axis_tdata, tvalid, tlast       hold                    0.582    0.582    0.636         +0.000
+s_axis_tready                     clock to output, max    1.254    1.254    1.316         +0.000
+s_axis_tready                     clock to output, min    1.211    1.210    1.149         +0.001
+sa_data, sa_valid, sa_stream      clock to output, max    1.356    1.356    1.424         +0.000
+sa_data, sa_valid, sa_stream      clock to output, min    0.996    0.995    0.945         +0.001
+sb_data, sb_valid, sb_stream      clock to output, max    1.236    1.235    1.297         +0.001
+sb_data, sb_valid, sb_stream      clock to output, min    0.924    0.923    0.877         +0.001
+scan_in                           setup                   -0.262   -0.262   -0.212        +0.000
+scan_in                           hold                    0.625    0.625    0.675         +0.000
+scan_out                          clock to output, max    1.685    1.684    1.769         +0.001
+scan_out                          clock to output, min    1.028    1.027    0.976         +0.001
+rst_n                             setup                   -0.280   -0.280   -0.229        +0.000
 rst_n                             hold                    no arc   no arc   no arc
 ================================  ======================  =======  =======  ============  =============
 
@@ -174,11 +177,11 @@ What the models leave out
   block's own sign-off covers the rest.
 - On-chip variation. ``write_timing_model`` sets the SDC's derates aside, so the models hold
   the bare figures. The 5% derates raise the slow setup requirement of the packet inputs from
-  0.674 to 0.905 ns and lower the earliest ``s_axis_tready`` output from 3.217 to 3.056 ns.
+  0.587 to 0.812 ns and lower the earliest ``s_axis_tready`` output from 3.105 to 2.949 ns.
 - Clock uncertainty, which the top must set for its own clocks.
 - The early clock-to-output. The model keeps the late arrival of each edge only, so a hold
-  check at the top sees 3.219 ns on ``s_axis_tready`` at the slow corner where the flat timing
-  with derates gives 3.056 ns. Hold at the top is optimistic by up to 0.16 ns (``s_axis_tready``,
+  check at the top sees 3.107 ns on ``s_axis_tready`` at the slow corner where the flat timing
+  with derates gives 2.949 ns. Hold at the top is optimistic by up to 0.16 ns (``s_axis_tready``,
   slow) unless it derates the model's arcs.
 - The clock tree as a path. Its latency is folded into every arc, so setup and hold are taken
   against the edge at the block's clock port, and clock-to-output starts there. The
@@ -186,7 +189,7 @@ What the models leave out
   delay of 0 at the block's pin), so the top must not add a latency of its own for the block's
   clock pins. A bound with ``-ignore_clock_latency``, like the block's own 9.0 ns bound on
   ``rst_n``, cannot take the latency back out. The recovery arc from ``rst_n`` already has the
-  capture latency subtracted (-0.486 ns at the slow corner), while the flat bound ignores it.
+  capture latency subtracted (-0.533 ns at the slow corner), while the flat bound ignores it.
 - The shift mode. The models are of the functional mode, so ``scan_clk`` has no arcs, and
   ``scan_en`` and ``scan_mode`` have none because case analysis holds them. ``rst_n`` has no
   hold arc because the SDC has no hold relation for it.
