@@ -7,9 +7,9 @@ models, netlists, parasitics and constraints. ``make views`` writes all of them 
 ``make gds`` merged. It takes the database by path and never runs a stage of the flow, and each
 OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
 
-All figures below come from one run of ``make views`` at commit 82bf60e (about eight minutes) on the
-final database of run ``clean3`` at commit 675fff3
-(``/var/cache/difrx/clean3build/flow/final/difrx.odb`` and its ``difrx.gds``). Two earlier findings,
+All figures below come from one run of ``make views`` at commit 0137d9b (about eight minutes) on the
+final database of run ``clean3`` at commit 675fff3 (its ``build/flow/final/difrx.odb`` and
+``difrx.gds``). Two earlier findings,
 the failed read-back of the first SDC and the read-backs failed by hand, come from a run on the
 final database of sign-off run ``clean2`` at commit 93a220a, and name that run.
 

@@ -16,3 +16,7 @@ signoff_clean_checkout clean1 (commit 256d8d4),GDS and sign-off,-0.027,-0.051,me
 flow_eco third try (commit 93a220a),ECO,0.032,0.000,0.064,0,0,620349
 signoff_clean_checkout clean2 (commit 93a220a),GDS and sign-off,0.032,0.000,met,0,0,620349
 signoff_clean_checkout confirm (commit cbf5b1a),sign-off on the clean2 build,0.032,0.000,met,0,0,620349
+flow_eco fourth try on the route database of 368f91a,ECO,0.013,0.000,0.066,0,0,
+pclk_margin Kogge-Stone adders at global route (commit 13b14c8),global route after repair,0.211,0.000,,0,,
+signoff_release clean3 (commit 675fff3),GDS and sign-off from an empty build,0.299,0.000,0.051,0,0,634673
+signoff_release release (commit 82bf60e),sign-off --release on the clean3 build,0.299,0.000,0.051,0,0,634673
