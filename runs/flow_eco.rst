@@ -124,3 +124,23 @@ antenna rounds are two more calls. The slack is 19 ps lower than with the full r
 endpoint (``integral[68]``), which the repair did not improve in either try. The rerouted nets
 are short and the antenna diodes add little load, so we read the difference as the repair's
 estimate of the touched nets, not the routing. We kept this stage.
+
+On the release layout
+---------------------
+
+In run ``clean3`` (commit 675fff3, Kogge-Stone adders, eight threads) the routed database met
+setup by +0.289 ns, above the repair's 0.15 ns margin, so the repair only sized one cell for a
+hold endpoint on ``u_port_a.h3_valid``, and four nets lost their wires. The router's first
+iteration still reported 150 markers (127 of them Metal1 spacing), all of which it cleared in the
+fourth iteration, once it left the incremental mode in which it may not touch routed nets. The 20
+nets that detailed routing had left over the antenna ratio needed three rounds of diodes (20, 2,
+1, then 0 nets). From ``eco.txt``::
+
+    routed           setup slow   0.289 ns (0 below 0)  hold fast   0.039 ns (0 below 0)
+    cells added or resized 1, cells changed 2
+    nets rerouted 4
+    antenna rounds 3, nets left over the ratio 0
+    after ECO        setup slow   0.299 ns (0 below 0)  hold fast   0.049 ns (0 below 0)
+
+The stage took 30 minutes, most of it in the four detailed routing calls. Sign-off of that layout
+found no routing, antenna or DRC marker (``runs/signoff_release.rst``).
