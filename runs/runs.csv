@@ -20,3 +20,4 @@ flow_eco fourth try on the route database of 368f91a,ECO,0.013,0.000,0.066,0,0,
 pclk_margin Kogge-Stone adders at global route (commit 13b14c8),global route after repair,0.211,0.000,,0,,
 signoff_release clean3 (commit 675fff3),GDS and sign-off from an empty build,0.299,0.000,0.051,0,0,634673
 signoff_release release (commit 82bf60e),sign-off --release on the clean3 build,0.299,0.000,0.051,0,0,634673
+signoff_release release1 (commit d220b67),make signoff on the clean3 build,0.299,0.000,0.051,0,0,634673
