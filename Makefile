@@ -154,6 +154,7 @@ include scripts/checks.mk
 include scripts/clock.mk
 include scripts/views.mk
 include scripts/records.mk
+include scripts/eco.mk
 
 .PHONY: model-test signoff-function ci picture
 
@@ -165,7 +166,7 @@ signoff-function:
 	signoff run signoff/difrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # What CI runs on every landing
-ci: model-test cases-check signoff-function ci-flow
+ci: model-test cases-check signoff-function eco-signoff-function ci-flow
 
 # Layout picture of a stage's database, for runs/ and the README
 PICTURE_STAGE ?= place
@@ -178,20 +179,29 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 	  -rd png=runs/difrx_$(PICTURE_STAGE).png -rd width=1000 -r scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
-# Sign-off: every level rebuilt to GDS, the signoff command on all checks, and the project's own
-# checks. Each step runs even when an earlier one failed; the target fails if any did.
+# Sign-off: release 1.0 rebuilt to GDS and the ECO of release 1.1 on its final database, the
+# signoff command on every check of both configurations, and the project's own checks on both
+# layouts. Each step runs even when an earlier one failed; the target fails if any did.
 
 SIGNOFF_OUT = build/signoff/difrx
+ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
+SIGNOFF_JOBS = 7
 OWN_CHECKS = fourstate fourstate-bad capture-latency-bad scan-sim scan-sim-bad clock-report \
              clock-report-bad reset-report reset-report-bad check-floorplan check-floorplan-bad
 .PHONY: signoff
 
-signoff: gds
+# The two configurations run side by side, each with half the cores
+signoff: gds eco-gds
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/difrx.toml -j 8 --out $(SIGNOFF_OUT) > build/signoff/difrx.log 2>&1 || status=1; \
+	signoff run signoff/difrx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > build/signoff/difrx.log 2>&1 & release=$$!; \
+	signoff run signoff/difrx_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
+	  > build/signoff/$(ECO_NAME).log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
 	tail -n 40 build/signoff/difrx.log; \
-	for check in $(OWN_CHECKS); do \
+	tail -n 40 build/signoff/$(ECO_NAME).log; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; else echo "FAIL  $$check (build/signoff/$$check.log)"; status=1; fi; \
 	done; \

@@ -71,3 +71,51 @@ against 103 M, the port budgets after the input delay, the floorplan against the
 the static IR drop. The specification reads both banks of a stream at every edge of its port, two
 reads per output, where the plan read once per output and kept a sample history. Each output then
 comes from four fresh words, with no history to refill after a load.
+
+Release 1.1 port-reset change
+-----------------------------
+
+The change to the output register's reset (see the specification, Release 1.1) was reviewed in
+the same way before its RTL was written, by a reader who got only the specification and the plan
+of the change, and worked the stall threshold, configuration resets inside and across stops, the
+chip reset with a stopped clock and shift mode through them edge by edge.
+
+==  ========  ==========================================  ==========================================  ===========================
+ID  Severity  Failing case                                Fix                                         Covered by
+==  ========  ==========================================  ==========================================  ===========================
+E1  high      A stall reset that asserts between edges    ``h3`` takes the chip reset alone and       ``stall_threshold`` checks
+              of a running clock reached ``h3_valid``,    ``stream`` toggles on its own register,     the pins move only at
+              the ``h3`` bits and the slot at different   so the output's inputs change only          edges; the residual window
+              times. An edge inside that spread (the      towards 0. A window of ``h3_valid``'s own   can't be reached in a
+              reset tree and a 21-bit rounding path,      buffer spread remains, in which a sample    zero-delay run and is
+              nanoseconds) loaded a mixed word,           can show ``valid`` = 1 with some data       listed as a weakness
+              ``valid`` = 1 with data half changed.       bits at 0; the specification states it.
+E2  medium    The planned runs are zero-delay, with       None in release 1.1: no gate-level run      not covered; listed in
+              ``sclk`` edges 2 ps or more from ``pclk``   with SDF delays is part of sign-off.        DIFRX verification
+              edges, so none of them can show E1.
+E3  medium    The change adds timing paths that the plan  The ECO hangs each new flip-flop on the     sign-off ``slack`` and
+              did not name: the port reset into           nearest leaf of its port's clock tree, not  ``clocks`` on the ECO
+              ``stream``, and the new synchroniser's      on the root, and sign-off times the data    layout, ``reset-report``
+              recovery and removal at the output          path at both corners; the reset report
+              register. On the clock root the new flops   times recovery and removal.
+              would clock up to 2.7 ns early.
+E4  low       With a stop inside a configuration          The specification gives both cases and      ``reset_port_stall``
+              reset's request, the port's reset can       why a message sent after the fall is        (a configuration reset
+              assert after the request falls, against     still applied after the reset.              that the stopped clock
+              the sentence that it always asserts                                                     delays past the mask)
+              before.
+E5  low       The interface notes said that the outputs   Wording: the chip reset is the exception,   not a behaviour
+              never change while a clock is stopped, and  the later of the two release times is
+              gave one release time.                      given.
+E6  low       The new synchronisers are not on a scan     The specification asks for ``rst_n`` low    not covered by scan;
+              chain, so a stuck output of theirs escapes  while ``scan_mode`` falls. The missing      listed in DIFRX
+              scan, and leaving scan with ``rst_n`` high  scan coverage stays.                        verification
+              leaves the shifted word on the pins.
+==  ========  ==========================================  ==========================================  ===========================
+
+The reader also worked through and found sound: returns four and three cycles before the stall
+(no stall), returns from two cycles before to six after it (stall on a running or stopped clock,
+restart after the 16-cycle mask, first valid sample about 26 edges after the return), a
+configuration reset wholly inside a stop, the chip reset during a stop and its release order
+against a stall request, the two synchronisers of one port releasing at different edges, a
+disabled port, shift and capture, and cycle equivalence with release 1.0 away from port resets.

@@ -108,8 +108,9 @@ stream                                              The next packet with the new
                                                     discarded.
 Two streams bound to the same ID                    The lowest-numbered enabled stream takes
                                                     every packet.
-Port reset write during traffic                     The port clears its pipeline and outputs at
-                                                    an ``sclk`` edge two or three edges later.
+Port reset write during traffic                     The port clears its pipeline at an ``sclk``
+                                                    edge two or three edges later, and its
+                                                    outputs at the edge after that.
                                                     Both streams of the port drop acquisition
                                                     and re-acquire on their next packets. A
                                                     packet waiting for that port is released.
@@ -147,3 +148,12 @@ stopped. A longer stop resets the port; when the clock returns, the port leaves 
 edges, the packet domain re-centres each acquired stream at the position a running port would
 have reached, and valid samples start again within 64 ``sclk`` cycles. The loop state (integrator
 and ratio) is held through the stop.
+
+Apart from the chip reset, which clears them at once, the outputs never change while the clock is
+stopped. The last value before the stop stays on ``sa_*`` or ``sb_*`` until the first edge after
+it, and a stall reset during the stop shows as ``valid`` = 0, ``data`` = 0 and ``stream`` = 0
+from that first edge on. The port leaves reset two edges after the clock returns, or two edges
+after the 12-cycle request falls, whichever is later. A clock that returns in the last few cycles
+before the 64 are up can still be reset by the stall; its outputs then go to 0 at an edge. The
+sample at that edge can be cut short (``valid`` = 1 with some ``data`` bits at 0) if the reset
+arrives within a few hundred picoseconds before it; see the specification, Resets.

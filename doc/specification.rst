@@ -410,7 +410,9 @@ slot edge + 3, ``h1`` at + 4, ``h2`` at + 5, ``h3`` at + 6, and the output regis
 Output register. At slot edge + 7 the port's output shows the slot: ``valid`` the slot's valid
 flag, ``data`` = ``{y_I, y_Q}`` if valid else 0. ``stream`` is registered as the inverse of the
 slot register at every edge, so it is the slot number of the sample shown and toggles every cycle
-while the port runs. In reset all three outputs are 0.
+while the port runs. It is 0 at an edge where the port is in reset. The output register is the
+only part of the port that a port reset does not clear asynchronously (see Resets), so every
+output of a sample port changes only at an edge of its own clock, except at the chip reset.
 
 Clock gate. The coefficient and Horner registers of a port sit behind ``difrx_clock_gate``, enabled
 by the port's synchronised enable (and by ``scan_en`` in shift). The valid flags and the output
@@ -452,7 +454,8 @@ port enable (x2)                pclk to      level, ``difrx_sync``.
 port reset request (x2)         pclk to      level register. Configuration reset: data input of the
                                 sclk         port's ``difrx_reset_sync``, so the port's reset asserts
                                              on an ``sclk`` edge. Stall reset: asynchronous clear of
-                                             the same synchroniser.
+                                             the same synchroniser. The output register takes
+                                             the port's reset as data at its edge.
 chip reset ``rst_n``            pin to all   asynchronous assertion, one ``difrx_reset_sync`` per
                                              domain.
 ==============================  ===========  ============================================================
@@ -462,13 +465,36 @@ Resets
 
 The chip reset ``rst_n`` asserts asynchronously in every domain and is released by each domain's
 own synchroniser two edges after ``rst_n`` rises. While the packet domain is in reset
-``s_axis_tready`` is 0. While a port is in reset its outputs are 0.
+``s_axis_tready`` is 0. The chip reset clears a port's outputs at once.
 
 A port has three reset causes, all through the port's ``difrx_reset_sync``: the chip reset, a
-configuration reset and a stall reset. A port reset clears every register of the port: positions,
-ratios, valid and primed flags, message receivers, the Farrow pipeline, the output register and
-the sample count. The loop state lives in the packet domain and is untouched, and the packet
-domain sends the port what it needs when the port runs again.
+configuration reset and a stall reset. A port reset clears every register of the port but the
+output register at once: positions, ratios, valid and primed flags, message receivers, the Farrow
+pipeline and the sample count. The output register has a second ``difrx_reset_sync`` of its own,
+which only the chip reset clears. At every edge where the port is in reset, the output register
+takes ``valid`` = 0, ``data`` = 0 and ``stream`` = 0, so a port reset reaches the pins at the
+first edge of the port's clock after it asserts. A sample port's outputs therefore never change
+between edges, nor while its clock is stopped: the value launched at the last edge before a stop
+stays on the pins until the first edge after it, where the modem front end captures it, and a
+stall reset that asserted during the stop shows at that first edge. The loop state lives in the
+packet domain and is untouched, and the packet domain sends the port what it needs when the port
+runs again.
+
+The inputs of the output register change only through ``h3_valid`` and the port's reset, and only
+towards 0. The ``h3`` registers, whose sum feeds ``data``, take the chip reset alone, and
+``stream`` toggles on its own register, which equals the slot register after every edge. A port
+reset that asserts between two edges therefore leaves each output bit either at its next value
+or at 0, never at a value that a half-cleared pipeline would give.
+
+A stall reset can assert while the port's clock runs: the clock returns in the few cycles before
+the stall timer wraps, before the packet domain has seen the count move. The port then resets in
+mid-run, its outputs go to 0 at its next edge, and the restart follows as after any stall. If the
+reset reaches ``h3_valid`` within the spread of that signal's buffer tree before an edge (a few
+hundred picoseconds), some output flip-flops can take 0 while the others take the next sample,
+and a flip-flop that samples the change in its aperture can settle late. That sample can then show
+``valid`` = 1 with some ``data`` bits at 0. It needs a clock that returns in the last three
+``pclk`` cycles before the stall and an edge inside that spread, so it is rare, and no
+zero-delay simulation can show it. Outputs are 0 from the next edge on either way.
 
 Port reset request. The packet domain holds a port's reset request high for 12 ``pclk`` cycles.
 At the edge where it rises, for each stream of the port, the message request bit is cleared and
@@ -480,14 +506,23 @@ restarts the 12 cycles and repeats the actions of the rising edge.
 
 * Configuration reset (``PORT_CTRL`` bit 1). The request enters the port's reset synchroniser
   as data, so the port's reset asserts at an ``sclk`` edge, two or three edges after the request
-  rose, and the outputs change only after ``sclk`` edges. Twelve ``pclk`` cycles cover more than
-  seven ``sclk`` cycles, so the port is in reset, and its acknowledge bits are 0 and synchronised,
-  before the request falls. A configuration reset whose 12 cycles fall entirely inside a stop of
+  rose, and the outputs go to 0 at the edge after that. Twelve ``pclk`` cycles cover more than
+  seven ``sclk`` cycles, so with its clock running the port is in reset, and its acknowledge bits
+  are 0 and synchronised, before the request falls. If the clock stops after one edge of the
+  request, the port's reset asserts at the first edge after the clock returns, even when the
+  request has fallen by then, and lasts two edges; if the clock returns less than two edges
+  before the request falls, the reset asserts after the fall. A message sent after the fall
+  needs three edges to apply, so it is applied after that reset has released. A configuration reset whose 12 cycles fall entirely inside a stop of
   the port's clock has no effect on the port. The stop then ends in a stall reset if it lasts 64
   cycles.
+Scan. ``scan_mode`` holds every reset inactive, and ``rst_n`` must be low while ``scan_mode``
+falls, so that the output register's synchroniser clears and the port starts from reset. The
+output register's synchroniser is not on a scan chain.
+
 * Stall reset. The request clears the port's reset synchroniser asynchronously, so it acts on a
   stopped clock. The port leaves reset two ``sclk`` edges after its clock returns, or after the
-  request falls, whichever is later.
+  request falls, whichever is later. The outputs go to 0 at the first edge after the request
+  rose.
 
 Stall detection and restart
 ---------------------------
@@ -594,3 +629,23 @@ The RTL is frozen at commit 133c3c6. The first two sign-off runs on routed layou
 RTL change: their setup miss sits on a carry path that the timing repair had lengthened with a
 chain of buffers, not in the logic. From here on an RTL change needs a reason from a report, a
 review finding or a failing test, and is recorded with it.
+
+Release 1.1
+-----------
+
+Release 1.0 (commit d220b67) cleared a port's output register with the rest of the port. A
+configuration reset did so just after an ``sclk`` edge, but a stall reset cleared the outputs
+whenever the packet domain's request rose: while the clock was stopped, or between two edges of a
+clock that had returned in the cycles before the stall timer wrapped. A sample-port output that
+moves between edges of its running clock is outside the port's budget (6.5 ns output delay, 0 ns
+hold), and one cleared during a stop can change just before the returning edge, since the
+request is timed by ``pclk``. Neither case was reached by a test of release 1.0.
+
+Release 1.1 gives the output register a reset synchroniser of its own, cleared only by the chip
+reset, and has it take the port's reset as data at its edge (see Resets). The ``h3`` registers of
+the Farrow resampler move to the same reset, and ``stream`` toggles on its own register, so that
+the output's inputs change only towards 0 when a port reset asserts between edges. The change is
+two ``difrx_reset_sync`` instances at the top level, the output register's reset and ``stream``
+input in ``difrx_port``, and the reset of ``h3`` in ``difrx_farrow``. It is made as an ECO on release 1.0's routed layout (see DIFRX physical
+design, Functional ECO). Seen at the pins, a port reset now reaches the outputs one edge later
+than before for a configuration reset, and at the first edge after the request for a stall reset.

@@ -1,5 +1,6 @@
 # Draws a placed or routed DEF to a PNG: macros, standard cells and clock cells as boxes.
 # Run by klayout -zz -rd def=FILE -rd lefs=A.lef,B.lef -rd png=OUT.png [-rd width=1200]
+# [-rd marks=FILE], FILE holding "name master x y" lines in um, each drawn as a green square
 import os
 import tempfile
 
@@ -21,7 +22,8 @@ top = source.top_cell()
 picture = pya.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("difrx")
-layers = {name: picture.layer(index, 0) for index, name in enumerate(["core", "macro", "cell", "clock", "hold"])}
+names = ["core", "macro", "cell", "clock", "hold", "mark"]
+layers = {name: picture.layer(index, 0) for index, name in enumerate(names)}
 canvas.shapes(layers["core"]).insert(top.bbox())
 for instance in top.each_inst():
     master = instance.cell.name
@@ -39,6 +41,18 @@ for instance in top.each_inst():
         kind = "cell"
     canvas.shapes(layers[kind]).insert(instance.bbox())
 
+# Marked cells are far smaller than a pixel, so each gets a 30 um square
+marks = globals().get("marks")
+if marks:
+    half = int(15 / picture.dbu)
+    with open(marks) as listing:
+        for line in listing:
+            words = line.split()
+            if len(words) != 4:
+                raise SystemExit(f"layout_picture: cannot read '{line.strip()}' in {marks}")
+            x, y = int(float(words[2]) / picture.dbu), int(float(words[3]) / picture.dbu)
+            canvas.shapes(layers["mark"]).insert(pya.Box(x - half, y - half, x + half, y + half))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -48,8 +62,7 @@ picture.write(boxes_path)
 view.load_layout(boxes_path, True)
 view.max_hier()
 styles = {"core": (0x808080, False), "macro": (0x8090b0, True), "cell": (0x2f6db5, True),
-          "clock": (0xd02020, True), "hold": (0xe09020, True)}
-names = ["core", "macro", "cell", "clock", "hold"]
+          "clock": (0xd02020, True), "hold": (0xe09020, True), "mark": (0x10c040, True)}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
