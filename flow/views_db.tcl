@@ -1,7 +1,8 @@
 # Abstract, netlists, DEF and parasitics of the final database, for the block's views
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/extract.tcl
-read_stage final both
+read_libraries both
+read_db $::env(FINAL_ODB)
 
 write_abstract_lef $stage_dir/$design.lef
 write_verilog $stage_dir/$design.v

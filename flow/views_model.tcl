@@ -7,7 +7,8 @@ set model_sdc $::env(VIEWS_LOG)/model_func_$corner.sdc
 
 # Only this corner's libraries are loaded, since with several corners every model takes the slow
 # corner's clock-to-output
-read_stage final $corner
+read_libraries $corner
+read_db $::env(FINAL_ODB)
 
 # write_timing_model counts the clock ports' driving cell into every arc, so the model's SDC
 # leaves it out. Uncertainty and the port budgets are dropped as well, so that the flat figures

@@ -9,7 +9,8 @@ set view_sdc $stage_dir/${design}_${mode}_$corner.sdc
 
 # The project SDC measures the mean clock arrival as it is read, so the parasitics come first.
 # Its set_load then leaves the output nets mistimed until the SPEF is read again.
-read_stage final $corner
+read_libraries $corner
+read_db $::env(FINAL_ODB)
 read_spef $spef
 set ::clock_tree_built 1
 read_constraints $project_sdc

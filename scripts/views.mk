@@ -2,15 +2,17 @@
 
 VIEWS_DIR ?= $(abspath $(BUILD_DIR)/../views)
 VIEWS_LOG = $(VIEWS_DIR)/logs
-FINAL_ODB = $(BUILD_DIR)/final/$(DESIGN).odb
-FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN).gds
+# The final database, and the GDS beside it. A later flow folder (an ECO's) may pass its own.
+FINAL_ODB ?= $(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_GDS = $(dir $(FINAL_ODB))$(DESIGN).gds
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 
 # Views are built beside layout runs, so each session takes two threads only
 VIEWS_THREADS ?= 2
-VIEWS_ENV = THREADS=$(VIEWS_THREADS) STAGE_DIR=$(VIEWS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOG=$(VIEWS_LOG)
+VIEWS_ENV = THREADS=$(VIEWS_THREADS) STAGE_DIR=$(VIEWS_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOG=$(VIEWS_LOG) \
+            FINAL_ODB=$(FINAL_ODB)
 VIEWS_OPENROAD = $(VIEWS_ENV) openroad -exit -no_init
 VIEWS_STA = $(VIEWS_ENV) sta -no_init -exit -threads $(VIEWS_THREADS)
 
