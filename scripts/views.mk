@@ -23,7 +23,7 @@ define views_run
 	@cd $(CURDIR) && $(1) > $(VIEWS_LOG)/$(2).log 2>&1 || { tail -n 30 $(VIEWS_LOG)/$(2).log; exit 1; }
 endef
 
-.PHONY: views views-lef-bad
+.PHONY: views views-lef-bad views-table-bad
 
 # The final database is taken by path, so that no stage of the flow is rebuilt from here
 $(FINAL_ODB):
@@ -52,20 +52,49 @@ $(VIEWS_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DB) flow/views_sdc.tcl flow/
               constraints/common.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(call views_run,MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) $(VIEWS_OPENROAD) flow/views_sdc.tcl,sdc_$*)
 
-# Liberty model of the functional mode at each corner, with the flat figures of its ports
-VIEWS_LIB = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib)
+# Bare model of each mode and corner, with the flat figures of its arcs with and without derates
+VIEWS_MODEL = $(VIEW_CASES:%=$(VIEWS_LOG)/model_%.lib)
 
-$(VIEWS_LIB): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.sdc flow/views_model.tcl flow/views_common.tcl
-	$(call views_run,CORNER=$* $(VIEWS_OPENROAD) flow/views_model.tcl,model_$*)
+$(VIEWS_MODEL): $(VIEWS_LOG)/model_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DB) flow/views_model.tcl flow/views_common.tcl
+	$(call views_run,MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) $(VIEWS_OPENROAD) flow/views_model.tcl,model_$*)
 
-# Each model read back and timed as an instance of a one-cell top level
-$(VIEWS_LOG)/figures_model_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).v scripts/views_model_top.tcl
-	$(call views_run,CORNER=$* $(VIEWS_STA) scripts/views_model_top.tcl,read_lib_$*)
+# Early and late Liberty models of each mode and corner, with the derated figures of flat timing
+VIEWS_LIB = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case)_early.lib $(VIEWS_DIR)/$(DESIGN)_$(case)_late.lib)
+
+$(VIEWS_DIR)/$(DESIGN)_%_early.lib $(VIEWS_DIR)/$(DESIGN)_%_late.lib: $(VIEWS_LOG)/model_%.lib flow/views_derate.py
+	$(call views_run,$(PYTHON) flow/views_derate.py --model $< --arcs $(VIEWS_LOG)/arcs_$*.txt \
+	  --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	  --early $(VIEWS_DIR)/$(DESIGN)_$*_early.lib --late $(VIEWS_DIR)/$(DESIGN)_$*_late.lib,derate_$*)
+
+# Each pair of models read back and timed as an instance of a one-cell top level
+$(VIEWS_LOG)/figures_model_%.txt: $(VIEWS_DIR)/$(DESIGN)_%_early.lib $(VIEWS_DIR)/$(DESIGN)_%_late.lib \
+                                  $(VIEWS_DIR)/$(DESIGN).v scripts/views_model_top.tcl flow/views_common.tcl
+	$(call views_run,MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) $(VIEWS_STA) scripts/views_model_top.tcl,read_lib_$*)
 
 VIEWS_TABLE = $(VIEWS_DIR)/$(DESIGN)_model_vs_flat.rst
 
-$(VIEWS_TABLE): $(VIEW_CORNERS:%=$(VIEWS_LOG)/figures_model_%.txt) $(VIEWS_LIB) scripts/views_table.py
+$(VIEWS_TABLE): $(VIEW_CASES:%=$(VIEWS_LOG)/figures_model_%.txt) scripts/views_table.py
 	$(call views_run,$(PYTHON) scripts/views_table.py --figures $(VIEWS_LOG) --out $@,table)
+
+# The same table must reject models without derates, which the bare flat figures stand for
+TABLE_BAD = $(VIEWS_LOG)/bad_table
+
+$(VIEWS_LOG)/table_bad.pass: $(VIEWS_TABLE) scripts/views_table.py
+	@mkdir -p $(TABLE_BAD)
+	@for case in $(VIEW_CASES); do \
+	  cp $(VIEWS_LOG)/figures_flat_$$case.txt $(TABLE_BAD)/figures_model_$$case.txt; \
+	  cp $(VIEWS_LOG)/figures_flat_$$case.txt $(VIEWS_LOG)/figures_flat_ocv_$$case.txt $(TABLE_BAD)/; \
+	done
+	@status=0; \
+	$(PYTHON) scripts/views_table.py --figures $(TABLE_BAD) --out $(TABLE_BAD)/table.rst > $(TABLE_BAD)/table.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  func slow s_axis_tdata, tvalid, tlast setup: model' $(TABLE_BAD)/table.log \
+	    && grep -q '^FAIL  shift fast .* clock to output, early: model' $(TABLE_BAD)/table.log; then \
+	  echo "views_table.py rejected models without derates, as it must: $$(grep -c '^FAIL' $(TABLE_BAD)/table.log) rows"; touch $@; \
+	else \
+	  cat $(TABLE_BAD)/table.log; echo "views_table.py did not reject models without derates"; exit 1; \
+	fi
+
+views-table-bad: $(VIEWS_LOG)/table_bad.pass
 
 # Read-back of the physical views in OpenROAD, and of netlist, SPEF and SDC in OpenSTA
 $(VIEWS_LOG)/read_lef.pass: $(VIEWS_DB) scripts/views_read_lef.tcl
@@ -116,16 +145,17 @@ $(VIEWS_LOG)/lef_bad.pass: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN).gds scripts/views_
 views-lef-bad: $(VIEWS_LOG)/lef_bad.pass
 
 # Every view, its read-back and the model table
-VIEWS_READS = $(addprefix $(VIEWS_LOG)/,read_lef.pass read_def.pass read_netlist_pwr.pass lef_check.pass lef_bad.pass) \
-              $(VIEWS_TIMING_READS)
+VIEWS_READS = $(addprefix $(VIEWS_LOG)/,read_lef.pass read_def.pass read_netlist_pwr.pass lef_check.pass lef_bad.pass \
+              table_bad.pass) $(VIEWS_TIMING_READS)
 
-VIEWS_READ_COUNT = $(words read_lef read_def read_netlist_pwr gds lef_check $(VIEW_CORNERS) $(VIEW_CASES))
+VIEWS_READ_COUNT = $(words read_lef read_def read_netlist_pwr gds lef_check $(VIEW_CASES) $(VIEW_CASES))
 
 $(VIEWS_DIR)/readback.txt: $(VIEWS_READS) $(VIEWS_TABLE)
 	@grep -h -E '^(READBACK|LEF CHECK)' $(addprefix $(VIEWS_LOG)/,read_lef.log read_def.log read_netlist_pwr.log \
-	  lef_check.log $(VIEW_CORNERS:%=read_lib_%.log) $(VIEW_CASES:%=read_timing_%.log)) > $@
+	  lef_check.log $(VIEW_CASES:%=read_lib_%.log) $(VIEW_CASES:%=read_timing_%.log)) > $@
 	@test $$(grep -c ' PASS' $@) -eq $(VIEWS_READ_COUNT) || { cat $@; rm $@; exit 1; }
 	@echo "LEF CHECK FAIL on the damaged abstract (pin on TopMetal2, pin off the north edge, Metal1 obstruction gone), as it must" >> $@
+	@echo "MODEL TABLE FAIL on models without derates, as it must" >> $@
 
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DB) $(VIEWS_SDC) $(VIEWS_LIB) $(VIEWS_DIR)/readback.txt
 	@cat $(VIEWS_DIR)/readback.txt
