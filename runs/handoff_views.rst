@@ -3,15 +3,19 @@ Hand-off views of the block
 
 The die takes ``difrx`` as a hardened block, so it needs the block's layout, abstract, timing
 models, netlists, parasitics and constraints. ``make views`` writes all of them into
-``build/views/`` from the final database ``$(BUILD_DIR)/final/difrx.odb`` and the GDS that
-``make gds`` merged. It takes the database by path and never runs a stage of the flow, and each
+``build/views/`` from the final database ``FINAL_ODB`` and the GDS beside it. ``FINAL_ODB`` is
+``$(BUILD_DIR)/final/difrx.odb`` unless it is given, so the views of a later release can come from
+an ECO's flow folder (``make views FINAL_ODB=build/eco1/final/difrx.odb``, with ``difrx.gds`` in
+the same folder). It takes the database by path and never runs a stage of the flow, and each
 OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
 
-All figures below come from one run of ``make views`` at commit 0137d9b (about eight minutes) on the
-final database of run ``clean3`` at commit 675fff3 (its ``build/flow/final/difrx.odb`` and
-``difrx.gds``). Two earlier findings,
-the failed read-back of the first SDC and the read-backs failed by hand, come from a run on the
-final database of sign-off run ``clean2`` at commit 93a220a, and name that run.
+All figures below come from run ``views11``: one ``make -j2 views`` at commit b2b598d on the final
+database of release 1.0, that of run ``clean3`` at commit 675fff3 (its
+``build/flow/final/difrx.odb`` and ``difrx.gds``), read only. It took 339 s, with at most two
+sessions of two threads at once, against about eight minutes for the earlier ``make views`` at
+commit 0137d9b, which ran one session at a time and wrote half as many models. Two earlier
+findings, the failed read-back of the first SDC and the read-backs failed by hand, come from a run
+on the final database of sign-off run ``clean2`` at commit 93a220a, and name that run.
 
 ==============================  ===================================================  =========================
 File                            Contents                                             Written by
@@ -22,8 +26,9 @@ File                            Contents                                        
                                 VSS on the TopMetal1 straps, obstructions on
                                 Metal1 to Metal5 and TopMetal1, nothing on
                                 TopMetal2
-``difrx_slow.lib``,             timing model of the functional mode at each corner   ``write_timing_model``
-``difrx_fast.lib``
+``difrx_MODE_CORNER_SIDE.lib``  timing model of ``func`` and ``shift`` at each       ``write_timing_model``,
+                                corner, ``early`` and ``late`` side of the 5%        then
+                                on-chip variation (eight files)                      ``flow/views_derate.py``
 ``difrx.v``, ``difrx_pwr.v``    netlist, plain and with supply pins                  ``write_verilog``
 ``difrx_slow.spef``,            parasitics from ``extract_routed``, the kit's        ``flow/extract.tcl``
 ``difrx_fast.spef``             OpenRCX rules at 1.12 and 0.88 times the wire
@@ -63,37 +68,90 @@ SDC's.
 Timing models
 -------------
 
-Each corner's model is written in an OpenROAD session of its own that loads only that corner's
-libraries, since with several corners every model takes the slow corner's clock-to-output. The
-constraints are the functional SDC of that corner without ``set_driving_cell``, which
-``write_timing_model`` would count into every arc through the clock port, and the parasitics
-are the corner's SPEF. The models have setup and hold arcs on the packet inputs and
-``scan_in``, clock-to-output arcs on every output, a recovery arc from ``rst_n`` to each
-functional clock, and the clock-tree latency of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (pclk 1.755 and 2.176 ns at the slow corner, 0.723 and 0.888 ns at
-the fast one).
+Each mode and corner gets a session of its own that loads only that corner's libraries, since with
+several corners every model takes the slow corner's clock-to-output. The constraints are the
+stand-alone SDC of that mode and corner without ``set_driving_cell``, which ``write_timing_model``
+would count into every arc through the clock port, without uncertainty and with zero budgets. The
+parasitics are the corner's SPEF.
+
+``write_timing_model`` cannot carry the on-chip variation by itself. It sets the SDC's derates aside
+while it builds the model, together with the port delays and loads. A session on the same database
+wrote the functional model of the slow corner twice, with the SDC's 0.95 and 1.05 derates and with
+both set to 1.0, and the two came out the same byte for byte. For each output and clock it also
+keeps the latest arrival only, so the early end of the clock-to-output range is lost, and a Liberty
+arc holds one delay a transition in any case. So each mode and corner gets two libraries, made from
+that bare model:
+
+- The session times every arc of the model flat, on the same database, without the derates and
+  with them: the setup and hold requirement of each input, transition and clock, counted as
+  ``write_timing_model`` counts it, and the early and late arrival of each output, transition and
+  clock at the port.
+- ``flow/views_derate.py`` moves each setup and hold arc to its derated figure, the same in both
+  libraries. Each clock-to-output arc takes the early arrival in the ``early`` library and the late
+  one in the ``late`` library, and its table over the output load is scaled by that side's derate,
+  as the output buffer's own delay would be. The clock tree arcs take 0.95 on
+  ``min_clock_tree_path`` and 1.05 on ``max_clock_tree_path``, which is exact, since the derates
+  scale every delay along the tree: pclk 1.667 and 2.285 ns at the slow corner, 0.687 and 0.933 ns
+  at the fast one, and scan_clk 1.623 and 2.267 ns at the slow corner.
+- The script fails, and writes nothing, if an arc of the model has no flat figure, if a bare check
+  of the model is more than 0.5 ps from the bare flat figure of the same arc, or if flat timing has
+  an arc that the model lacks. It was seen to fail by hand on three damaged copies of the arc
+  figures of ``func`` at the slow corner: one arc removed (``no flat figure for the setup arc of
+  s_axis_tdata[7] to pclk, fall``), one bare hold figure moved to 1.1 ns, and a clock-to-output arc
+  from ``sclk_a`` to ``s_axis_tready`` added.
+
+Every arc of all four models matched its bare flat figure, and flat timing had no arc that the
+models lack: 299 setup and hold arcs and 154 clock-to-output arcs in each ``func`` model, 296 and
+154 in each ``shift`` model. The functional models have setup and hold arcs on the packet inputs
+and ``scan_in``, a recovery arc (as a setup arc) from ``rst_n`` to each functional clock and
+clock-to-output arcs on every output. In the shift models every data input has setup and hold arcs
+to ``scan_clk`` and every output a clock-to-output arc from it.
+
+The integrator reads one pair, for instance ``read_liberty -max difrx_func_slow_late.lib`` and
+``read_liberty -min difrx_func_slow_early.lib``. OpenSTA times max paths and setup checks with the
+``-max`` library and min paths and hold checks with the ``-min`` one, in either order of reading.
+The read-back relies on it: the early clock-to-output of ``s_axis_tready`` came out at 2.951 ns
+from the pair, where the late library read alone gives 3.26 ns, its late falling arc. We chose the
+pair over one library with derated arcs because such a library can hold the derated setup and hold
+but only one end of each clock-to-output range, and hold at the top needs the early end.
+
+Two hazards showed up on the way:
+
+- OpenSTA applies the top's own ``set_timing_derate`` to the model's clock-to-output arcs as to any
+  cell, though not to its setup and hold arcs. With the die's 5% on the pair and nothing else,
+  ``s_axis_tready`` read 2.804 and 3.568 ns at the slow corner instead of 2.951 and 3.398 ns. The
+  read-back therefore sets the derates back to 1.0 on the block's instance, as the die must.
+- ``write_timing_model`` builds its model without the output loads, and the reduced parasitics it
+  leaves behind make the outputs read up to 3 ps early once the loads are back. The earlier flat
+  figures were taken in that state, and the up to 3 ps by which the models exceeded them came from
+  it, not from the model's load table. The session now reads the SPEF again after writing the
+  model, and ``s_axis_tready``, slow, reads 3.237 ns bare where the earlier record had 3.234 ns.
 
 Read-back
 ---------
 
 Every view is read once by the tool that will consume it. The GDS is read by KLayout, the
 abstract by OpenROAD over the technology LEF and by ``scripts/views_lef_check.py`` against the
-DEF and the drawn GDS, the DEF and the supply netlist by OpenROAD over the kit's LEFs, the
-models by OpenSTA as the only instance of a top level, and the plain netlist with each SPEF and
-SDC by OpenSTA. Any warning while reading fails the target. From ``build/views/readback.txt``::
+DEF and the drawn GDS, the DEF and the supply netlist by OpenROAD over the kit's LEFs, each mode
+and corner's pair of models by OpenSTA as the only instance of a top level, and the plain netlist
+with each SPEF and SDC by OpenSTA. Any warning while reading fails the target. From
+``build/views/readback.txt``::
 
     READBACK lef PASS: OpenROAD read difrx as a BLOCK of 3204.48 x 1602.72 um with 160 pins
     READBACK def PASS: OpenROAD read 206073 instances, 42385 nets and 160 ports on a 3204.48 x 1602.72 um die, as in the final database
     READBACK netlist_pwr PASS: OpenROAD linked 206073 instances with every supply pin on VDD or VSS
     READBACK gds PASS: KLayout read top cell difrx with 243 cells, extent (0,0;3204.48,1602.72) um
     LEF CHECK PASS: difrx, 158 signal pins, 10334 obstructions
-    READBACK lib slow PASS: OpenSTA read difrx_slow with 160 pins and timed it as the instance of a top level
-    READBACK lib fast PASS: OpenSTA read difrx_fast with 160 pins and timed it as the instance of a top level
+    READBACK lib func slow PASS: OpenSTA read difrx_func_slow_early and _late with 160 pins each and timed them as the instance of a top level
+    READBACK lib func fast PASS: OpenSTA read difrx_func_fast_early and _late with 160 pins each and timed them as the instance of a top level
+    READBACK lib shift slow PASS: OpenSTA read difrx_shift_slow_early and _late with 160 pins each and timed them as the instance of a top level
+    READBACK lib shift fast PASS: OpenSTA read difrx_shift_fast_early and _late with 160 pins each and timed them as the instance of a top level
     READBACK timing func slow PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 307 port slacks within 0.04 ps of the project SDC's
     READBACK timing func fast PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 307 port slacks within 0.05 ps of the project SDC's
     READBACK timing shift slow PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 306 port slacks within 0.03 ps of the project SDC's
     READBACK timing shift fast PASS: OpenSTA linked 206073 instances, SPEF on every loaded net, 306 port slacks within 0.04 ps of the project SDC's
     LEF CHECK FAIL on the damaged abstract (pin on TopMetal2, pin off the north edge, Metal1 obstruction gone), as it must
+    MODEL TABLE FAIL on models without derates, as it must
 
 The abstract check compares every drawn shape of Metal1 to Metal5 and TopMetal1 in the GDS with
 the abstract's pins and obstructions on the same layer, and finds no TopVia2 or TopMetal2 in
@@ -120,79 +178,105 @@ Each figure is measured from the clock edge at the block's clock port, as
 arrival at the capturing register, plus the setup time. Hold is the clock's arrival less the
 early data arrival, plus the hold time. Clock-to-output is the arrival at the port with the
 SDC's 10 fF load. Budgets are zero, and neither uncertainty nor a driving cell is set. The model
-column times the Liberty model as the only instance of a top level, and the flat columns time
-the routed database with the same SPEF, without derates and with the SDC's 5% derates. Rows
-without any arc (``scan_en`` and ``scan_mode``, held by case analysis) are left out.
+column times the pair of models as the only instance of a top level with propagated clocks and
+the SDC's derates, the block's instance taken out of them. Setup and the late clock-to-output come
+from the ``late`` library, hold and the early clock-to-output from the ``early`` one. The flat
+columns time the routed database with the same SPEF, without derates and with the SDC's 5%
+derates. Rows without any arc (``scan_en`` and ``scan_mode``, held by case analysis) are left out.
+``scripts/views_table.py`` fails if a model figure is more than 5 ps from flat timing with the
+derates, or has an arc where flat timing has none or the reverse. ``make views`` also hands it the
+bare flat figures in place of the models, as models without derates would read, and it must fail
+there (``make views-table-bad``): it did, on 50 rows.
 
-Slow corner (ns):
+The slow corner of each mode, from ``build/views/difrx_model_vs_flat.rst`` (ns):
 
-================================  ======================  =======  =======  ============  =============
-Ports                             Figure                  Model    Flat     Flat, 5% OCV  Model - flat
-================================  ======================  =======  =======  ============  =============
-s_axis_tdata, tvalid, tlast       setup                   0.587    0.587    0.812         +0.000
-s_axis_tdata, tvalid, tlast       hold                    1.371    1.371    1.506         +0.000
-s_axis_tready                     clock to output, max    3.236    3.234    3.396         +0.002
-s_axis_tready                     clock to output, min    3.107    3.105    2.949         +0.002
-sa_data, sa_valid, sa_stream      clock to output, max    3.570    3.568    3.746         +0.002
-sa_data, sa_valid, sa_stream      clock to output, min    2.463    2.460    2.337         +0.003
-sb_data, sb_valid, sb_stream      clock to output, max    3.304    3.302    3.467         +0.002
-sb_data, sb_valid, sb_stream      clock to output, min    2.288    2.286    2.172         +0.002
-scan_in                           setup                   -0.614   -0.614   -0.494        +0.000
-scan_in                           hold                    1.489    1.489    1.610         +0.000
-scan_out                          clock to output, max    4.322    4.320    4.536         +0.002
-scan_out                          clock to output, min    2.609    2.606    2.476         +0.003
-rst_n                             setup                   -0.533   -0.533   -0.402        +0.000
-rst_n                             hold                    no arc   no arc   no arc
-================================  ======================  =======  =======  ============  =============
+``func``, slow corner:
 
-Fast corner (ns):
+============================  ======================  =======  =======  =======  ============  ============
+Ports                         Figure                  Library  Model    Flat     Flat, 5% OCV  Model - OCV
+============================  ======================  =======  =======  =======  ============  ============
+s_axis_tdata, tvalid, tlast   setup                   late     0.812    0.587    0.812         +0.000
+s_axis_tdata, tvalid, tlast   hold                    early    1.506    1.371    1.506         +0.000
+s_axis_tready                 clock to output, late   late     3.398    3.237    3.399         -0.001
+s_axis_tready                 clock to output, early  early    2.951    3.107    2.952         -0.001
+sa_data, sa_valid, sa_stream  clock to output, late   late     3.748    3.571    3.749         -0.001
+sa_data, sa_valid, sa_stream  clock to output, early  early    2.340    2.463    2.340         +0.000
+sb_data, sb_valid, sb_stream  clock to output, late   late     3.469    3.305    3.470         -0.001
+sb_data, sb_valid, sb_stream  clock to output, early  early    2.174    2.288    2.174         +0.000
+scan_in                       setup                   late     -0.494   -0.614   -0.494        +0.000
+scan_in                       hold                    early    1.610    1.489    1.610         +0.000
+scan_out                      clock to output, late   late     4.539    4.323    4.539         +0.000
+scan_out                      clock to output, early  early    2.478    2.609    2.478         +0.000
+rst_n                         setup                   late     -0.402   -0.533   -0.402        +0.000
+rst_n                         hold                    early    no arc   no arc   no arc
+============================  ======================  =======  =======  =======  ============  ============
 
-================================  ======================  =======  =======  ============  =============
-Ports                             Figure                  Model    Flat     Flat, 5% OCV  Model - flat
-================================  ======================  =======  =======  ============  =============
-s_axis_tdata, tvalid, tlast       setup                   0.153    0.153    0.240         +0.000
-s_axis_tdata, tvalid, tlast       hold                    0.582    0.582    0.636         +0.000
-s_axis_tready                     clock to output, max    1.254    1.254    1.316         +0.000
-s_axis_tready                     clock to output, min    1.211    1.210    1.149         +0.001
-sa_data, sa_valid, sa_stream      clock to output, max    1.356    1.356    1.424         +0.000
-sa_data, sa_valid, sa_stream      clock to output, min    0.996    0.995    0.945         +0.001
-sb_data, sb_valid, sb_stream      clock to output, max    1.236    1.235    1.297         +0.001
-sb_data, sb_valid, sb_stream      clock to output, min    0.924    0.923    0.877         +0.001
-scan_in                           setup                   -0.262   -0.262   -0.212        +0.000
-scan_in                           hold                    0.625    0.625    0.675         +0.000
-scan_out                          clock to output, max    1.685    1.684    1.769         +0.001
-scan_out                          clock to output, min    1.028    1.027    0.976         +0.001
-rst_n                             setup                   -0.280   -0.280   -0.229        +0.000
-rst_n                             hold                    no arc   no arc   no arc
-================================  ======================  =======  =======  ============  =============
+``shift``, slow corner:
 
-Without derates the models agree with the flat timing to 3 ps. The small excess on the outputs
-comes from the model's clock-to-output table, which is interpolated over the output buffer's
-load axis.
+============================  ======================  =======  =======  =======  ============  ============
+Ports                         Figure                  Library  Model    Flat     Flat, 5% OCV  Model - OCV
+============================  ======================  =======  =======  =======  ============  ============
+s_axis_tdata, tvalid, tlast   setup                   late     0.856    0.634    0.856         +0.000
+s_axis_tdata, tvalid, tlast   hold                    early    1.457    1.325    1.457         +0.000
+s_axis_tready                 clock to output, late   late     3.349    3.190    3.350         -0.001
+s_axis_tready                 clock to output, early  early    2.907    3.061    2.908         -0.001
+sa_data, sa_valid, sa_stream  clock to output, late   late     3.868    3.684    3.869         -0.001
+sa_data, sa_valid, sa_stream  clock to output, early  early    2.448    2.577    2.448         +0.000
+sb_data, sb_valid, sb_stream  clock to output, late   late     3.612    3.440    3.613         -0.001
+sb_data, sb_valid, sb_stream  clock to output, early  early    2.303    2.424    2.303         +0.000
+scan_in                       setup                   late     -0.623   -0.750   -0.623        +0.000
+scan_in                       hold                    early    1.562    1.443    1.562         +0.000
+scan_out                      clock to output, late   late     4.490    4.277    4.490         +0.000
+scan_out                      clock to output, early  early    2.607    2.745    2.607         +0.000
+rst_n                         setup                   late     no arc   no arc   no arc
+rst_n                         hold                    early    no arc   no arc   no arc
+============================  ======================  =======  =======  =======  ============  ============
+
+The fast corner's tables are in the same file. The largest difference of each mode, corner and
+side, over both corners' tables:
+
+======  ======  =====  ===========  ==================================================
+Mode    Corner  Side   Model - OCV  Ports, figure
+======  ======  =====  ===========  ==================================================
+func    slow    early  -0.001       s_axis_tready, clock to output, early
+func    slow    late   -0.001       sb_data, sb_valid, sb_stream, clock to output, late
+func    fast    early  -0.001       s_axis_tready, clock to output, early
+func    fast    late   -0.001       scan_out, clock to output, late
+shift   slow    early  -0.001       s_axis_tready, clock to output, early
+shift   slow    late   -0.001       sa_data, sa_valid, sa_stream, clock to output, late
+shift   fast    early  +0.000       scan_out, clock to output, early
+shift   fast    late   -0.001       s_axis_tready, clock to output, late
+======  ======  =====  ===========  ==================================================
+
+The models agree with flat timing with the 5% derates within 1 ps on every row of both modes and
+corners. Where the table shows -0.001, the model's clock-to-output lies under 1 ps below flat
+timing (3.398 against 3.399 ns on ``s_axis_tready``, slow), from the interpolation of its load
+table. The derates raise the slow functional setup requirement of the packet inputs from 0.587
+to 0.812 ns and lower the earliest ``s_axis_tready`` output from 3.107 to 2.951 ns, and the models
+now carry both.
 
 What the models leave out
 -------------------------
 
 - Paths from register to register inside the block. The top sees only the port arcs, and the
   block's own sign-off covers the rest.
-- On-chip variation. ``write_timing_model`` sets the SDC's derates aside, so the models hold
-  the bare figures. The 5% derates raise the slow setup requirement of the packet inputs from
-  0.587 to 0.812 ns and lower the earliest ``s_axis_tready`` output from 3.105 to 2.949 ns.
 - Clock uncertainty, which the top must set for its own clocks.
-- The early clock-to-output. The model keeps the late arrival of each edge only, so a hold
-  check at the top sees 3.107 ns on ``s_axis_tready`` at the slow corner where the flat timing
-  with derates gives 2.949 ns. Hold at the top is optimistic by up to 0.16 ns (``s_axis_tready``,
-  slow) unless it derates the model's arcs.
-- The clock tree as a path. Its latency is folded into every arc, so setup and hold are taken
-  against the edge at the block's clock port, and clock-to-output starts there. The
-  ``clock_tree_path`` arcs are not added to any check (the top's report shows a clock network
-  delay of 0 at the block's pin), so the top must not add a latency of its own for the block's
-  clock pins. A bound with ``-ignore_clock_latency``, like the block's own 9.0 ns bound on
-  ``rst_n``, cannot take the latency back out. The recovery arc from ``rst_n`` already has the
-  capture latency subtracted (-0.533 ns at the slow corner), while the flat bound ignores it.
-- The shift mode. The models are of the functional mode, so ``scan_clk`` has no arcs, and
-  ``scan_en`` and ``scan_mode`` have none because case analysis holds them. ``rst_n`` has no
-  hold arc because the SDC has no hold relation for it.
+- The clock tree as a path. Its latency is folded into every arc, so with propagated clocks at the
+  top, setup and hold are taken against the edge at the block's clock port and clock-to-output
+  starts there, and the top must not add a latency of its own for the block's clock pins. With
+  ideal clocks, OpenSTA refers the block's arcs to its registers instead: it takes the
+  ``min_clock_tree_path`` off setup and the early clock-to-output, and the ``max_clock_tree_path``
+  off hold and the late clock-to-output. With the ``func`` slow pair, the hold requirement of
+  ``s_axis_tlast`` read -1.05 ns ideal against 1.23 ns propagated, and the late clock-to-output of
+  ``s_axis_tready`` 1.11 ns against 3.40 ns. A bound with ``-ignore_clock_latency``, like the
+  block's own 9.0 ns bound on ``rst_n``, cannot take the latency back out. The recovery arc from
+  ``rst_n`` already has the capture latency subtracted (-0.402 ns at the slow corner with the
+  derates), while the flat bound ignores it.
+- In the shift models, ``scan_en`` and ``scan_mode`` have no arcs because case analysis holds
+  them, ``rst_n`` none because ``scan_mode`` holds the resets, and ``pclk``, ``sclk_a`` and
+  ``sclk_b`` none because the clock muxes pass ``scan_clk``. In the functional models ``scan_clk``
+  has no arcs, and ``rst_n`` has no hold arc because the SDC has no hold relation for it. Capture
+  with ``scan_mode`` = 1 and ``scan_en`` = 0 has no SDC and no model.
 - The outside driver. The model's input pins carry the extracted port capacitance, and the top
   times its own drivers into them.
 
@@ -201,6 +285,9 @@ Not checked
 
 The effect of a driving cell on the clock port was not measured here. A top-level bound on
 ``rst_n`` with ``-ignore_clock_latency`` was not timed through the model, so its optimism is
-argued from the arc and not measured. The GDS read-back checks the top cell and its extent
-only, since DRC and LVS of the same GDS are sign-off's. The read-backs other than the abstract
-check have no damaged twin in ``make views``, and their failures above were seen by hand.
+argued from the arc and not measured. The clock-to-output tables were compared with flat timing at
+the SDC's 10 fF load only, so their scaled slope over other loads is argued from the derate and
+not measured. The models were read by OpenSTA only. The GDS read-back checks the top cell and its
+extent only, since DRC and LVS of the same GDS are sign-off's. The read-backs other than the
+abstract check and the model table have no damaged twin in ``make views``, and their failures above
+were seen by hand.
