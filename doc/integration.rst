@@ -25,8 +25,10 @@ GDS           the block with the kit's standard-cell and SRAM      merged into t
 LEF           abstract with the outline, the signal pins on the    placement and routing
               north edge, VDD and VSS pins on the TopMetal1
               straps, nothing on TopMetal2
-Liberty       the block as one cell in ``func``, at the slow       the die's timing with the block as
-              (1.08 V, 125 C) and fast (1.32 V, -40 C) corners     a cell
+Liberty       the block as one cell in ``func`` and ``shift``, at  the die's timing with the block as
+              the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)    a cell
+              corners, an early and a late library each, with
+              the 5% on-chip variation in the arcs
 Verilog       gate netlist, plain and with supply pins             simulation and flat timing (plain),
                                                                    LVS and supply checks (with pins)
 SPEF          slow and fast, extracted at the sign-off wire        flat timing with the netlist
@@ -39,17 +41,45 @@ DEF           placed and routed block                              pin and strap
                                                                    die's floorplan
 ============  ===================================================  ===================================
 
-Each corner's model is written in a session of its own that loads only that corner's libraries, so
-that no figure of the other corner enters it. The SDC files stand alone. The project's constraints
-source the sign-off tool's SDC procedures (``at_mean_arrival``), which find the reference arrival of
-each port budget when the file is read. The written files carry that arrival as a number instead,
-one file for each mode and corner, since the arrival differs by more than a nanosecond between the
-corners. The Liberty models cover ``func``
-only, so scan shift is timed on the netlist.
+Each corner's models are written in a session of its own that loads only that corner's libraries,
+so that no figure of the other corner enters them. The SDC files stand alone. The project's
+constraints source the sign-off tool's SDC procedures (``at_mean_arrival``), which find the
+reference arrival of each port budget when the file is read. The written files carry that arrival
+as a number instead, one file for each mode and corner, since the arrival differs by more than a
+nanosecond between the corners.
 
 For timing, the die can read the Liberty models and treat the block as one cell, or read the netlist
 with the SPEF and the SDC of the mode and corner and time it flat. No view was compared with the layout by
 sign-off (see Not checked at this level).
+
+Reading the Liberty models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode and corner has a pair of models, ``difrx_MODE_CORNER_early.lib`` and
+``difrx_MODE_CORNER_late.lib``. Read the pair of the mode and corner being timed, the late library
+with ``-max`` and the early one with ``-min``, and take the block's instance out of the die's own
+derates (here an instance ``u_difrx``)::
+
+    read_liberty -max difrx_func_slow_late.lib
+    read_liberty -min difrx_func_slow_early.lib
+    set_timing_derate -early 1.0 [get_cells u_difrx]
+    set_timing_derate -late 1.0 [get_cells u_difrx]
+
+OpenSTA then takes setup checks and the late clock-to-output from the late library, and hold checks
+and the early clock-to-output from the early one. Both libraries hold the same setup and hold arcs,
+with the block's 5% on-chip variation in them, but a clock-to-output arc holds one delay, so each
+library carries one end of the range. Read alone, the late library gives hold at the die the late
+clock-to-output: 3.26 ns on ``s_axis_tready`` at the slow corner, where flat timing with the
+derates gives 2.952 ns. The die's own ``set_timing_derate`` would apply to the clock-to-output arcs
+a second time, and ``s_axis_tready`` would read 2.804 and 3.568 ns instead of 2.951 and 3.398 ns.
+
+Time the block with propagated clocks. The arcs count from the block's clock pins and hold the
+block's clock tree, so the die adds no latency of its own for those pins. With ideal clocks,
+OpenSTA refers the arcs to the block's registers instead, taking the model's clock tree delay off
+each check and clock-to-output: the hold requirement of ``s_axis_tlast`` at the slow corner reads
+-1.05 ns where it is 1.23 ns with propagated clocks. Clock uncertainty is the die's to set. The
+models agree with flat timing with the derates within 1 ps in both modes at both corners (run
+``views11`` on the layout of run ``clean3``, in the run record Hand-off views of the block).
 
 Outline and pins
 ----------------

@@ -53,14 +53,16 @@ The RTL is frozen at commit 133c3c6 (see the specification, RTL freeze).
 ## Hand-off views
 
 `make views` builds the views from the final database into `build/views/` and reads each back
-with the tool that consumes it; `runs/handoff_views.rst` compares the Liberty models with flat
-timing. DIFRX integration notes tell the die's owner how to use them.
+with the tool that consumes it. The database is `$(BUILD_DIR)/final/difrx.odb` unless
+`FINAL_ODB` names another, such as an ECO's, with its `difrx.gds` beside it. The run record
+Hand-off views of the block compares the Liberty models with flat timing, and DIFRX integration
+notes tell the die's owner how to use them.
 
 | View | File in `build/views/` | Made by |
 |---|---|---|
 | GDS, cells and SRAMs merged | `difrx.gds` | `make gds`, copied by `make views` |
 | LEF abstract | `difrx.lef` | `make views` |
-| Liberty, slow and fast corners | `difrx_slow.lib`, `difrx_fast.lib` | `make views`, one session per corner |
+| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates in run `views11` |
 | Verilog netlist, plain and with supplies | `difrx.v`, `difrx_pwr.v` | `make views` |
 | SPEF, slow and fast corners | `difrx_slow.spef`, `difrx_fast.spef` | `make views` |
 | Stand-alone SDC of each mode and corner | `difrx_func_slow.sdc` and three more | `make views` |
@@ -83,7 +85,7 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco` | the ECO stage on the routed database: setup and hold repair on extracted parasitics, the touched nets routed again, antenna diodes on the detailed wires |
 | `make gds` | the final database, DEF, netlist and the GDS with the kit's cell and SRAM layouts |
 | `make signoff` | everything to GDS, then `signoff run signoff/difrx.toml` on every check and the project's own checks below; fails if any of them fails |
-| `make views` | the hand-off views of the final database, each read back |
+| `make views` | the hand-off views of the final database (`FINAL_ODB`), each read back |
 | `make handoff-reports`, `make handoff-excerpts` | slack by mode, corner and group, clock trees and reset timing of the final database, and short excerpts of them for `runs/reports/` |
 | `make stopstart-record` | runs the `stopstart` case and writes `runs/stopstart.rst` with the gate-level result of a sign-off run |
 | `make report` | slack by clock in both modes at the slow and fast corners (`REPORT_STAGE=place`, `route`, `eco` or `final`) |
@@ -130,9 +132,12 @@ say what was tried. The pending list is empty. What is still open or thin:
   density, list the rules that the die must meet over the block and its banks.
 - The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; run
   `clean3` ran them on the same GDS and found no marker.
-- The Liberty models cover `func` only and carry neither derates nor the early clock-to-output
-  (`runs/handoff_views.rst`). The stop/restart record takes "loop held" from the reference model,
-  since the bench sees only the ports.
+- `write_timing_model` drops the derates and the early clock-to-output, so the Liberty models
+  carry the 5% OCV only because `flow/views_derate.py` moves each arc to flat timing of the same
+  database. The models were read by OpenSTA only, and the die must take the block's instance out
+  of its own derates (the run record Hand-off views of the block, Timing models).
+- The stop/restart record takes "loop held" from the reference model, since the bench sees only
+  the ports.
 - The lock check compares `signoff/difrx.limits.toml` with the locked copy only where that copy
   sits beside the repository; in a bare clone it prints N/A.
 
