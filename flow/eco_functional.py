@@ -14,6 +14,7 @@ import math
 import os
 import re
 import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
@@ -42,11 +43,18 @@ def tcl(command):
     return design.evalTclString(command)
 
 
+step_times = []
+step_start = [time.monotonic()]
+
+
 def step_db(step):
     folder = ECO_DIR / step
     folder.mkdir(parents=True, exist_ok=True)
     tcl(f"write_db {folder}/{DESIGN}.odb")
-    print(f"eco: wrote {folder}/{DESIGN}.odb")
+    now = time.monotonic()
+    step_times.append(f"step {step} {now - step_start[0]:.0f} s")
+    step_start[0] = now
+    print(f"eco: wrote {folder}/{DESIGN}.odb, {step_times[-1]}")
     return folder
 
 
@@ -290,7 +298,7 @@ def root(net):
         net = [i for i in source.getInst().getITerms() if i.isInputSignal()][0].getNet()
 
 
-def nearest_copy(net, point, clock=False):
+def nearest_copy(net, point, clock=False, room=1):
     if net.getName().startswith(PREFIX + "_"):
         return net
     best = None
@@ -298,7 +306,7 @@ def nearest_copy(net, point, clock=False):
         if candidate.getBTerms() and any(b.getIoType() == "OUTPUT" for b in candidate.getBTerms()):
             continue
         sinks = loads(candidate)
-        if len(sinks) >= MAX_FANOUT:
+        if len(sinks) + room > MAX_FANOUT:
             continue
         if clock and not any(REGISTER.match(i.getInst().getMaster().getName()) for i in sinks):
             continue
@@ -473,12 +481,29 @@ for name, pin in patched_pins:
     inst = instances[name]
     patch_pin(inst, pin, pins[pin], location(inst))
 
+# New registers of one clock share one leaf of its tree, so that a path between them, such as a
+# synchroniser's two stages, sees no skew
+clock_groups = defaultdict(list)
+for name in register_cells:
+    if name not in split:
+        clock_groups[new_netlist.cells[name][1]["CLK"]].append(name)
+for bit, names in clock_groups.items():
+    points = [reference[name] for name in names]
+    point = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    source = reused.get(bit)
+    if source is None:
+        fail(f"clock {bit} of the new registers is not a reused net")
+    leaf = nearest_copy(source, point, clock=True, room=len(names))
+    for name in names:
+        register_cells[name].findITerm("CLK").connect(leaf)
+    print(f"eco: {', '.join(names)} clocked by {leaf.getName()}")
+
 for name, inst in register_cells.items():
     if name in split:
         continue
     master, pins = new_netlist.cells[name]
     for pin, direction in master_directions(master).items():
-        if direction == "INPUT":
+        if direction == "INPUT" and pin != "CLK":
             patch_pin(inst, pin, pins[pin], reference[name])
 
 # New nets past the fanout limit get a buffer per group of nearby loads, level by level
@@ -624,15 +649,14 @@ tcl("global_connect")
 tcl("check_supplies")
 tcl("strict {DPL-} { check_placement -verbose }")
 
-summary = [
+step_db("eco")
+summary = step_times + [
     f"cells added {len(added)}",
     f"cells removed {len(removed)}",
     f"nets rerouted {len(rerouted)}",
     f"antenna rounds {rounds}, nets left over the ratio {left}",
 ]
-(ECO_DIR / "eco").mkdir(parents=True, exist_ok=True)
 (ECO_DIR / "eco" / "eco.txt").write_text("\n".join(summary) + "\n")
 print("\n".join(summary))
-step_db("eco")
 if left:
     fail(f"{left} nets over the antenna ratio")

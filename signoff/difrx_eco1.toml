@@ -18,13 +18,30 @@ gds = "$flow/final/difrx.gds"
 [frozen]
 start = "$release/final/difrx.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers are taken out so that the new cells can be placed in their space, and put back around them"
+# Buffers of the ports' reset trees that drove only output and h3 registers, which the ECO moves
+# to the new synchronisers, and the buffer in front of sb_stream's port buffer, which the output
+# register now drives directly; with nothing left to drive they are swept
+except = ["place12645", "place12646", "place12647", "place12650", "place12651", "place12653", "place12654",
+          "place12953", "place12954", "place12955", "place12956", "place12957", "place12958", "place12959",
+          "place12960", "place13323"]
+reason = "the 16 buffers listed drive nothing after the ECO's edits, so its sweep removes them"
 
 # Cells, moves and routing that the change needs (see DIFRX physical design, Functional ECO)
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Six registers (two synchronisers of two stages, two slot registers), nine gates of the new
+# logic and 32 buffers that spread the new resets over 70 registers a port
+[[goal]]
+figure = "cells_added"
+max = 47
+
+# The 71 nets whose pins the ECO changes, and the neighbours that detailed routing moves while it
+# clears its markers around them
+[[goal]]
+figure = "nets_rerouted"
+max = 180
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

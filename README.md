@@ -37,7 +37,7 @@ empty build folder (`runs/signoff_release.rst`), unless the last column says oth
 | First valid sample after a sample-clock stop | 64 sclk | 26 sclk | `clean3` `bench` (`stopstart`), `runs/stopstart.rst` |
 | Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 stops | `runs/stopstart.rst` |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
-| Logic cells of the synthesised netlist, buffers and ties aside | 96,000 (1.5 times the 64,000 planned) | 33,146 | `clean3` `size` (`logic_cells`) |
+| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,146 | `clean3` `size` (`logic_cells`) |
 | Every cell of the synthesised netlist, buffers and ties included | | 42,848 | `clean3` `size` (`synth_cells`) |
 | Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean3` `goals` |
 | Starting utilization | 53%, within 1 point | 53.39% (cells and macros over the core) | `clean3` `check-floorplan` |
@@ -97,7 +97,7 @@ Each stage saves its database under `build/flow/STAGE/` and is run again only wh
 its inputs (scripts, settings of its section of `flow/config.mk`, the previous stage's database)
 has changed. The flow runs at a fixed eight threads (`THREADS` in `flow/config.mk`), since the
 router's result depends on the thread count. From an empty build folder it took 77 minutes to the
-GDS in run `clean3`, and sign-off about 73 minutes, most of it in DRC more.
+GDS in run `clean3`, and sign-off about 73 minutes, of which DRC took the most.
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
 
