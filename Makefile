@@ -21,6 +21,11 @@ export BUILD_DIR FLOW_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 
 OPENROAD = openroad -exit -no_init
 
+# Release 1.1 is the functional ECO eco1 on release 1.0's final database (scripts/eco.mk); the
+# views, the hand-off reports and the stop/restart record are made from its final database
+ECO_NAME ?= eco1
+ECO_DIR ?= build/$(ECO_NAME)
+
 # Settings of one section of flow/config.mk, with their values
 settings_of = $(foreach name,$(shell awk '/^# [A-Za-z]+$$/{section=$$2} /^[A-Z_0-9]+ *\??=/{if (section=="$(1)") print $$1}' flow/config.mk),'$(name)=$($(name))')
 COMMON_SETTINGS = $(call settings_of,Design) $(call settings_of,Kit)

@@ -368,6 +368,61 @@ Chain  Domain      Flops  First flop                                       Last 
 The longest chain sets the shift to 533 cycles, 21.3 us at 40 ns. ``make scan-sim`` shifts all eight
 chains through the netlist of run ``clean3`` and finds these lengths.
 
+Functional ECO
+--------------
+
+Release 1.1 changes the reset of the ports' output registers (see DIFRX specification, Release
+1.1). Release 1.0's RTL, scripts and database stay as they are, and the change is made on its
+final database by ``make eco-gds`` (``scripts/eco.mk``), which
+
+#. applies ``eco/eco1.patch`` to a copy of the RTL, model, cases and bench in ``build/eco1/src``,
+#. synthesises the patched RTL with release 1.0's synthesis script and settings,
+#. copies the new logic into release 1.0's final database and routes it
+   (``flow/eco_functional.py``, one OpenROAD session that writes a database after each step),
+#. extracts the result in a session of its own, and writes the final database and GDS as
+   ``make gds`` does.
+
+No tool computes a functional patch, so the ECO names what changes in ``eco/eco1.changes``: the
+register pins whose logic is new (``RESET_B`` of the 70 output and ``h3`` registers of each port,
+and ``D`` of the two stream registers), and one split. Release 1.0's synthesis merged each port's
+slot register into its stream output register, since both toggled from the same reset. They now
+differ, so the new netlist has a new slot register. The script gives it the old register's data,
+clock, reset and output net with all its loads, and leaves the old cell, which keeps its name and
+becomes the stream output register, only the port's buffer and its place on the scan chain. Every
+register of the new netlist not in the database is added (the two synchronisers' four flip-flops
+and the two slot registers). The clock roots and the chip reset's input net are reused by name.
+
+For each named pin the script walks the pin's fan-in in the new netlist back to registers, ports
+and reused nets, which already exist in the database, and copies every gate on the way. It leaves
+out the new netlist's buffers, and ties each copied tie cell near its load. A pin that it connects
+to an existing signal takes the copy of that signal, through its buffers, nearest to the cell that
+has room for one more load (at most eight, the library's limit). The new registers of one clock
+share one leaf of its tree, with room for all of them, so that a path between them sees no skew.
+A new net with more than eight loads gets a buffer for each group of up to eight nearby loads,
+level by level. Gates that drive nothing after the edits are then swept.
+
+The new cells start at the middle of what they connect to. The fillers are removed, every other
+cell is locked, and the detailed placer puts the new cells on free sites, so that no cell of
+release 1.0 moves. The ECO keeps release 1.0's wires on every net whose pins did not change and
+destroys them on the rest. Incremental global routing and one detailed route then route those
+nets, and rounds of antenna repair follow until no net is over the ratio. The fillers go back into
+the gaps, and the supplies are joined.
+
+===========================  ==========================================================
+Item                         Run ``eco1-dev`` (the patch of this release on run ``clean3``)
+===========================  ==========================================================
+cells added                  47: 6 registers, 9 gates, 32 buffers
+cells removed                16 buffers of the old reset trees
+cells moved or resized       0
+nets whose wires were        71
+destroyed and routed again
+antenna rounds               1 (no net left over the ratio)
+===========================  ==========================================================
+
+The run record Functional ECO of release 1.1 gives the times of each step and timing before and
+after, and sign-off's ``[frozen]`` table holds ports, pins, pin order, outline and placement to
+release 1.0's final database.
+
 Sizes and margins
 -----------------
 

@@ -4,8 +4,6 @@
 # synthesised on its own, and flow/eco_functional.py copies the changed logic into the routed
 # database. Release 1.0's files stay as they are, so make still rebuilds its database.
 
-ECO_NAME ?= eco1
-ECO_DIR ?= build/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCH = eco/$(ECO_NAME).patch
 ECO_CHANGES = eco/$(ECO_NAME).changes
@@ -66,8 +64,11 @@ $(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/extract/timing.txt flow/final.tcl flo
 
 eco-gds: $(ECO_DIR)/final/$(DESIGN).gds
 
-# What CI runs on the patched copy
+# What CI runs on the patched copy: its model tests, the freshness of its cases, and sign-off's
+# lock, design and bench checks of its configuration
 eco-signoff-function: $(ECO_DIR)/design.json
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_model.py
+	$(PYTHON) $(ECO_SRC)/tests/test_cases_fresh.py
 	signoff run signoff/difrx_$(ECO_NAME).toml --only lock,design,bench --out build/signoff/$(ECO_NAME)-function
 
 # ---------------------------------------------------------------------------
@@ -129,19 +130,17 @@ eco-loop-held-bad: $(ECO_DIR)/design.json
 	fi
 
 # Scan shift through the chains of the ECO's final netlist, which the ECO leaves as they were
-eco-scan-sim: $(ECO_FINAL)
+eco-scan-sim: eco-gds
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO_FINAL) --chains $(BUILD_DIR)/place/scan_chains.txt \
 	  --out $(ECO_CHECKS)/scan
 
-eco-clock-report: $(ECO_FINAL)
+eco-clock-report: eco-gds
 	CLOCK_STAGE=$(ECO_NAME) CLOCK_ODB=$(ECO_FINAL) CLOCK_OUT=build/clockchecks/clock_$(ECO_NAME) \
 	  $(CLOCK_OPENROAD) scripts/clock_tree_report.tcl
 
-eco-reset-report: $(ECO_FINAL)
+eco-reset-report: eco-gds
 	RESET_STAGE=$(ECO_NAME) RESET_ODB=$(ECO_FINAL) RESET_OUT=build/clockchecks/reset_$(ECO_NAME) \
 	  $(CLOCK_OPENROAD) scripts/reset_timing_report.tcl
-
-$(ECO_FINAL): $(ECO_DIR)/final/$(DESIGN).gds
 
 # Layout picture of the ECO's final database, with the cells the ECO added marked
 eco-picture: $(ECO_DIR)/final/$(DESIGN).gds

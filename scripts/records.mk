@@ -42,7 +42,8 @@ stopstart-record-bad:
 # Hand-off timing reports of the final database: slack by mode, corner and path group, clock trees,
 # and reset recovery and removal. The database is taken as it is, so no flow stage reruns.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_ODB = $(BUILD_DIR)/final/$(DESIGN).odb
+HANDOFF_BUILD ?= $(ECO_DIR)
+HANDOFF_ODB = $(HANDOFF_BUILD)/final/$(DESIGN).odb
 HANDOFF_CASES = func_slow func_fast shift_slow shift_fast
 HANDOFF_TIMING = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(case)/report.log)
 HANDOFF_REPORTS = $(HANDOFF_TIMING) $(HANDOFF_DIR)/clock_report.txt $(HANDOFF_DIR)/reset_report.txt
@@ -54,7 +55,7 @@ $(HANDOFF_TIMING): $(HANDOFF_DIR)/%/report.log: $(HANDOFF_ODB) flow/report.tcl $
 	@mkdir -p $(@D)
 	@echo "$(@D): slack"
 	@cd $(CURDIR) && STAGE_DIR=$(@D) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  REPORT_STAGE=final $(OPENROAD) flow/report.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+	  BUILD_DIR=$(HANDOFF_BUILD) REPORT_STAGE=final $(OPENROAD) flow/report.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
 	@mv $@.new $@
 
 # The clock script runs four one-thread sessions side by side and the reset script two of two

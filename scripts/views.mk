@@ -2,8 +2,9 @@
 
 VIEWS_DIR ?= $(abspath $(BUILD_DIR)/../views)
 VIEWS_LOG = $(VIEWS_DIR)/logs
-# The final database, and the GDS beside it. A later flow folder (an ECO's) may pass its own.
-FINAL_ODB ?= $(BUILD_DIR)/final/$(DESIGN).odb
+# The final database of release 1.1, the ECO's, and the GDS beside it; release 1.0's views come
+# from FINAL_ODB=$(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_ODB ?= $(ECO_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(dir $(FINAL_ODB))$(DESIGN).gds
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
