@@ -128,6 +128,80 @@ eco-loop-held-bad: $(ECO_DIR)/design.json
 	  tail -5 $(ECO_LOOP_BAD)/$(ECO_LOOP_RUN).log; echo "the loop updated while its port was stalled and no assertion failed"; exit 1; \
 	fi
 
+# Stop and restart record of release 1.1 from the patched copy's stopstart and stall_threshold runs.
+# The bench is built with --coverage-user, so that the covers in difrx_recovery print each stream's
+# integrator and ratio at both ends of every hold window. The record quotes the gate-level result
+# of the ECO's sign-off run (STOPSTART_SIGNOFF, default build/signoff/eco1, with SIGNOFF_RUN and
+# SIGNOFF_COMMIT) and is not written without it; eco-stopstart-check runs every other check of the
+# record and writes nothing.
+ECO_RECORD_DIR = $(ECO_DIR)/record
+ECO_RECORD_RUNS = stopstart stall_threshold
+ECO_RECORD_SOURCE = --source $(ECO_SRC) --patch $(ECO_PATCH) --rtl-loop
+ECO_RECORD_LOGS = $(foreach run,$(ECO_RECORD_RUNS),--run $(run)=$(ECO_RECORD_DIR)/$(run).log)
+ECO_RECORD_SIGNOFF = --signoff $(or $(STOPSTART_SIGNOFF),build/signoff/$(ECO_NAME)) $(STOPSTART_SIGNOFF_ARGS)
+.PHONY: eco-stopstart-runs eco-stopstart-check eco-stopstart-record eco-stopstart-record-bad
+
+$(ECO_RECORD_DIR)/obj/difrx_tb: $(ECO_DIR)/design.json $(ECO_BENCH_MODELS)
+	@mkdir -p $(ECO_RECORD_DIR)
+	$(VERILATOR) --binary --timing --coverage-user -Wno-fatal -j 3 --top-module difrx_tb \
+	  --Mdir $(ECO_RECORD_DIR)/obj -o difrx_tb $(ECO_BENCH_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/difrx_tb.sv \
+	  > $(ECO_RECORD_DIR)/build.log 2>&1 || { tail -20 $(ECO_RECORD_DIR)/build.log; exit 1; }
+
+# The record script judges each log, so a run that fails still goes on to it
+eco-stopstart-runs: $(ECO_RECORD_DIR)/obj/difrx_tb
+	@for run in $(ECO_RECORD_RUNS); do \
+	  log=$(ECO_RECORD_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(ECO_RECORD_DIR)/obj/difrx_tb +test=$$run +cases=$(ECO_SRC)/tests/cases +period_ns=9.708 > $$log 2>&1 || true; \
+	  printf '%-18s %6d ms  %s, %s hold lines\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 )) \
+	    "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" "$$(grep -c 'LOOP HOLD' $$log || true)"; \
+	done
+
+eco-stopstart-record: eco-stopstart-runs
+	$(PYTHON) scripts/stopstart_record.py $(ECO_RECORD_SOURCE) $(ECO_RECORD_LOGS) $(ECO_RECORD_SIGNOFF) \
+	  --command 'make eco-stopstart-record' --out $(STOPSTART_RECORD)
+
+eco-stopstart-check: eco-stopstart-runs
+	$(PYTHON) scripts/stopstart_record.py $(ECO_RECORD_SOURCE) $(ECO_RECORD_LOGS) --check
+
+# The record must refuse a stopstart log cut inside a hold line and one without hold lines, and
+# write nothing; the check must fail when a window's end shows other registers than its start
+ECO_RECORD_BAD = $(ECO_CHECKS)/stopstart_bad
+ECO_RECORD_WITH = $(ECO_RECORD_SOURCE) --run stopstart=$(ECO_RECORD_BAD)/$(1).log \
+  --run stall_threshold=$(ECO_RECORD_DIR)/stall_threshold.log
+
+eco-stopstart-record-bad: eco-stopstart-runs
+	@rm -rf $(ECO_RECORD_BAD)
+	@mkdir -p $(ECO_RECORD_BAD)
+	@log=$(ECO_RECORD_DIR)/stopstart.log; \
+	cut=$$(grep -b -m1 'LOOP HOLD end' $$log | cut -d: -f1); \
+	if [ -z "$$cut" ]; then echo "no hold line in $$log"; exit 1; fi; \
+	head -c $$((cut + 60)) $$log > $(ECO_RECORD_BAD)/cut.log; \
+	grep -v 'LOOP HOLD' $$log > $(ECO_RECORD_BAD)/bare.log; \
+	sed '0,/LOOP HOLD end/s/\(LOOP HOLD end .*integrator \)[0-9a-f]\{8\}/\10badc0de/' $$log > $(ECO_RECORD_BAD)/changed.log; \
+	if cmp -s $$log $(ECO_RECORD_BAD)/changed.log; then echo "no hold line changed"; exit 1; fi
+	@failed=0; \
+	for bad in cut bare; do \
+	  status=0; \
+	  $(PYTHON) scripts/stopstart_record.py $(call ECO_RECORD_WITH,$$bad) $(ECO_RECORD_SIGNOFF) \
+	    --out $(ECO_RECORD_BAD)/$$bad.rst > $(ECO_RECORD_BAD)/$$bad.txt 2>&1 || status=$$?; \
+	  cat $(ECO_RECORD_BAD)/$$bad.txt; \
+	  if [ $$status -ne 2 ] || [ -e $(ECO_RECORD_BAD)/$$bad.rst ]; then failed=1; fi; \
+	done; \
+	grep -q '^RECORD FAIL: .*unparsed line' $(ECO_RECORD_BAD)/cut.txt || failed=1; \
+	grep -q '^RECORD FAIL: .*no LOOP HOLD lines' $(ECO_RECORD_BAD)/bare.txt || failed=1; \
+	status=0; \
+	$(PYTHON) scripts/stopstart_record.py $(call ECO_RECORD_WITH,changed) --check \
+	  > $(ECO_RECORD_BAD)/changed.txt 2>&1 || status=$$?; \
+	grep -E '^(stopstart: stream|RECORD)' $(ECO_RECORD_BAD)/changed.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^RECORD FAIL: stopstart: The RTL's loop registers are held" $(ECO_RECORD_BAD)/changed.txt; then \
+	  failed=1; fi; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "stopstart_record.py rejected the cut and the bare log without writing, and failed the changed registers, as it must"; \
+	else \
+	  echo "stopstart_record.py did not reject every bad input"; exit 1; \
+	fi
+
 # Scan shift through the chains of the ECO's final netlist, which the ECO leaves as they were
 eco-scan-sim: $(ECO_FINAL)
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO_FINAL) --chains $(BUILD_DIR)/place/scan_chains.txt \

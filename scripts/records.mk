@@ -5,17 +5,22 @@ RECORD_BUILD := build/records
 
 .PHONY: stopstart-record stopstart-record-bad handoff-reports handoff-excerpts handoff-excerpts-bad
 
-# Stop and restart record from the stopstart bench run, with the gate-level result of a sign-off run.
-# SIGNOFF_RUN and SIGNOFF_COMMIT name that run, STOPSTART_SIGNOFF is its output folder.
+# Stop and restart record of release 1.0 from the stopstart bench run, with the gate-level result of
+# a sign-off run. SIGNOFF_RUN and SIGNOFF_COMMIT name that run and STOPSTART_SIGNOFF is its output
+# folder, build/signoff/difrx unless given. STOPSTART_CHECKOUT is the run's checkout, when it is no
+# longer where the run's commands went. eco-stopstart-record writes the record of release 1.1.
 SIGNOFF_RUN ?=
 SIGNOFF_COMMIT ?=
-STOPSTART_SIGNOFF ?= build/signoff/difrx
+STOPSTART_SIGNOFF ?=
+STOPSTART_CHECKOUT ?=
 STOPSTART_RECORD ?= runs/stopstart.rst
+STOPSTART_SIGNOFF_ARGS = --signoff-run '$(SIGNOFF_RUN)' --signoff-commit '$(SIGNOFF_COMMIT)' \
+  $(if $(STOPSTART_CHECKOUT),--signoff-checkout $(STOPSTART_CHECKOUT))
 
 stopstart-record:
 	$(MAKE) --no-print-directory bench BENCH_RUNS=stopstart
-	$(PYTHON) scripts/stopstart_record.py --log $(BENCH_BUILD)/stopstart.log --signoff $(STOPSTART_SIGNOFF) \
-	  --signoff-run '$(SIGNOFF_RUN)' --signoff-commit '$(SIGNOFF_COMMIT)' --out $(STOPSTART_RECORD)
+	$(PYTHON) scripts/stopstart_record.py --run stopstart=$(BENCH_BUILD)/stopstart.log \
+	  --signoff $(or $(STOPSTART_SIGNOFF),build/signoff/difrx) $(STOPSTART_SIGNOFF_ARGS) --out $(STOPSTART_RECORD)
 
 # The record must refuse a bench log cut in the middle of its figure line, and write nothing
 STOPSTART_BAD := $(RECORD_BUILD)/stopstart_bad
@@ -28,8 +33,8 @@ stopstart-record-bad:
 	if [ -z "$$cut" ]; then echo "no figure line in $(BENCH_BUILD)/stopstart.log"; exit 1; fi; \
 	head -c $$((cut + 20)) $(BENCH_BUILD)/stopstart.log > $(STOPSTART_BAD)/stopstart.log
 	@status=0; \
-	$(PYTHON) scripts/stopstart_record.py --log $(STOPSTART_BAD)/stopstart.log --signoff $(STOPSTART_SIGNOFF) \
-	  --signoff-run '$(SIGNOFF_RUN)' --signoff-commit '$(SIGNOFF_COMMIT)' \
+	$(PYTHON) scripts/stopstart_record.py --run stopstart=$(STOPSTART_BAD)/stopstart.log \
+	  --signoff $(or $(STOPSTART_SIGNOFF),build/signoff/difrx) $(STOPSTART_SIGNOFF_ARGS) \
 	  --out $(STOPSTART_BAD)/stopstart.rst > $(STOPSTART_BAD)/check.log 2>&1 || status=$$?; \
 	if [ $$status -eq 2 ] && grep -q '^RECORD FAIL: .*unparsed line' $(STOPSTART_BAD)/check.log \
 	    && [ ! -e $(STOPSTART_BAD)/stopstart.rst ]; then \
