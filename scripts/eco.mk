@@ -147,12 +147,14 @@ $(ECO_RECORD_DIR)/obj/difrx_tb: $(ECO_DIR)/design.json $(ECO_BENCH_MODELS)
 	  --Mdir $(ECO_RECORD_DIR)/obj -o difrx_tb $(ECO_BENCH_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/difrx_tb.sv \
 	  > $(ECO_RECORD_DIR)/build.log 2>&1 || { tail -20 $(ECO_RECORD_DIR)/build.log; exit 1; }
 
-# The record script judges each log, so a run that fails still goes on to it
+# The record script judges each log, so a run that fails still goes on to it. A build with coverage
+# writes its counts on exit, into the record's folder rather than the project root.
 eco-stopstart-runs: $(ECO_RECORD_DIR)/obj/difrx_tb
 	@for run in $(ECO_RECORD_RUNS); do \
 	  log=$(ECO_RECORD_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(ECO_RECORD_DIR)/obj/difrx_tb +test=$$run +cases=$(ECO_SRC)/tests/cases +period_ns=9.708 > $$log 2>&1 || true; \
+	  $(ECO_RECORD_DIR)/obj/difrx_tb +test=$$run +cases=$(ECO_SRC)/tests/cases +period_ns=9.708 \
+	    +verilator+coverage+file+$(ECO_RECORD_DIR)/$$run.coverage.dat > $$log 2>&1 || true; \
 	  printf '%-18s %6d ms  %s, %s hold lines\n' $$run $$(( ($$(date +%s%N) - start) / 1000000 )) \
 	    "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" "$$(grep -c 'LOOP HOLD' $$log || true)"; \
 	done
