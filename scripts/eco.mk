@@ -104,7 +104,8 @@ eco-tests-release: $(ECO_DIR)/design.json
 
 # Four-state reset simulation of the patched RTL
 eco-fourstate: $(ECO_DIR)/design.json
-	$(PYTHON) scripts/fourstate_sim.py --out $(ECO_CHECKS)/fourstate $(foreach file,$(RTL_FILES),--replace $(file)=$(ECO_SRC)/$(file))
+	$(PYTHON) scripts/fourstate_sim.py --out $(ECO_CHECKS)/fourstate --strip-concurrent \
+	  $(foreach file,$(RTL_FILES),--replace $(file)=$(ECO_SRC)/$(file))
 
 # The loop-state assertion of the patched RTL must stop a run whose loop updates while its port is
 # stalled

@@ -45,6 +45,36 @@ def source_files(replacements):
     return paths
 
 
+def strip_concurrent(path, out):
+    """A copy of an RTL file without its labelled assert property and cover property statements."""
+    text = (ROOT / path).read_text()
+    pattern = re.compile(r"^[ \t]*\w+[ \t]*:[ \t]*(assert|cover)[ \t]+property\b", re.M)
+    pieces = []
+    position = 0
+    count = 0
+    for match in pattern.finditer(text):
+        if match.start() < position:
+            continue
+        depth = 0
+        end = match.end()
+        while end < len(text) and not (text[end] == ";" and depth == 0):
+            depth += {"(": 1, ")": -1}.get(text[end], 0)
+            end += 1
+        if end == len(text):
+            stop(f"{path}: no end to the statement at offset {match.start()}")
+        pieces.append(text[position:match.start()])
+        position = end + 1
+        count += 1
+    if not count:
+        return path
+    pieces.append(text[position:])
+    copy = out / "stripped" / Path(path).name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text("".join(pieces))
+    print(f"FOURSTATE NOTE: {count} concurrent assertions and covers cut from {path}")
+    return str(copy)
+
+
 def run(command, log, timeout):
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -66,6 +96,8 @@ def main():
                         help="simulate COPY in place of the design's RTL file")
     parser.add_argument("--cycles", type=int, default=500, help="cycles checked in each domain")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--strip-concurrent", action="store_true",
+                        help="simulate copies of the RTL without concurrent assertions and covers")
     args = parser.parse_args()
 
     replacements = {}
@@ -84,10 +116,15 @@ def main():
     image = out / "difrx_fourstate.vvp"
     image.unlink(missing_ok=True)
 
+    # Icarus parses no property operator (|->, |=>), so such checks are cut from copies of the RTL
+    sources = source_files(replacements)
+    if args.strip_concurrent:
+        sources = [strip_concurrent(path, out) for path in sources]
+
     # Compile
     compile_log = out / "compile.log"
     result = run(["iverilog", "-g2012", "-o", str(image), "-s", "difrx_fourstate_tb"]
-                 + source_files(replacements), compile_log, args.timeout)
+                 + sources, compile_log, args.timeout)
     if result.returncode != 0 or not image.is_file():
         errors = [line for line in result.stdout.splitlines() if re.search(r": (error|syntax error)", line)]
         print("\n".join(errors[:20]))
