@@ -245,6 +245,19 @@ slack 5.140 ns (``pclk``, slow) and worst removal slack 0.369 ns (``sclk_b``, fa
 In run ``clean3``, 192 ``pclk`` flops have no reset, and the four-state check found all outputs
 known within 500 cycles of each domain after reset.
 
+Changes in release 1.1
+----------------------
+
+Release 1.0 (commit d220b67) cleared a port's outputs with a stall reset whenever the packet
+domain's request rose, so they could drop to 0 while the sample clock was stopped, or between
+two edges of a clock that had just come back, and a modem front end that captures them on that
+clock could see a change inside its setup and hold window. Release 1.1 gives the output
+registers a reset of their own that only the chip reset clears. Every other reset reaches the
+pins at the next edge of the port's clock. The change was made as an ECO on release 1.0's routed
+layout: no cell of release 1.0 moved, the pins, their order and the outline are the same, 47
+cells were added and 16 buffers removed, and the LEF, DEF, netlists, SPEF, Liberty and GDS of
+release 1.1 replace those of 1.0. The port timing budgets are unchanged.
+
 Sample clock stops
 ------------------
 
@@ -254,15 +267,19 @@ go on. What the die sees at the stopped port:
 * A stop of fewer than 64 ``pclk`` cycles (0.62 us). The port's outputs hold their last values
   and the port resumes where it stopped.
 * A longer stop. After 64 ``pclk`` cycles without a move of the port's sample count, a stall
-  reset asserts the port's reset asynchronously, and ``sa_data``, ``sa_valid`` and ``sa_stream``
-  (or the ``sb_`` outputs) drop to 0 with no edge of the sample clock.
-* The clock returns. The port leaves reset after two edges, the packet domain re-centres its
-  streams, and valid samples start within 64 edges (26 at most in the bench's ``stopstart`` run
-  of run ``clean3``).
+  reset asserts the port's reset. The outputs keep the value of the last edge before the stop.
+* The clock returns. At its first edge ``sa_data``, ``sa_valid`` and ``sa_stream`` (or the ``sb_``
+  outputs) go to 0. The port leaves reset two edges after the return or after the 12-cycle
+  request falls, whichever is later, the packet domain re-centres its streams, and valid samples
+  start within 64 edges (26 at most in the bench's ``stopstart`` run).
 
-For a few cycles after the clock returns, a stall reset may still clear ``sa_stream`` or
-``sb_stream`` between edges while no valid sample is shown (DIFRX verification, Known weaknesses).
-The die should take the port outputs only at sample clock edges and use ``valid``. A packet that
+Only the chip reset changes a port's outputs other than at an edge of the port's clock. A clock
+that returns in the last three ``pclk`` cycles before the 64 are up can still be reset by the
+stall while it runs; the outputs then go to 0 at an edge. If that reset arrives within a few
+hundred picoseconds before the edge, the sample at that edge can be cut short (``valid`` = 1 with
+some ``data`` bits at 0; DIFRX specification, Resets). The die should take the port outputs only
+at sample clock edges and use ``valid``. Leave ``rst_n`` low while ``scan_mode`` falls after scan
+test, so that the ports start from reset. A packet that
 waits for space in a stopped port's buffer holds ``s_axis_tready`` low until that port stalls, 64
 ``pclk`` cycles after its clock stopped (DIFRX interface, Where requests meet). A clock that stops
 high was neither specified nor simulated.
