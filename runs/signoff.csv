@@ -14,3 +14,18 @@ difrx,setup_slack_ns,0.299388
 difrx,synth_cells,42848
 difrx,timed_endpoints,21445
 difrx,wire_length_um,2.2747e+06
+difrx-eco1,bench_first_valid_edges,26
+difrx-eco1,bench_stream_msps,30.7201
+difrx-eco1,cell_area_um2,635410
+difrx-eco1,core_area_um2,4.99067e+06
+difrx-eco1,die_area_um2,5.13588e+06
+difrx-eco1,excepted_endpoints,1204
+difrx-eco1,exceptions,14
+difrx-eco1,hold_slack_ns,0.024224
+difrx-eco1,max_delays_ns,9
+difrx-eco1,period_ns,9.708
+difrx-eco1,power_mw,58.3499
+difrx-eco1,setup_slack_ns,0.296477
+difrx-eco1,synth_cells,42584
+difrx-eco1,timed_endpoints,21459
+difrx-eco1,wire_length_um,2.28241e+06
