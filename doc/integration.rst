@@ -2,10 +2,11 @@ DIFRX integration notes
 =======================
 
 DIFRX goes on the die as a hard block of 3,204.48 x 1,602.72 um, with all its signal pins on the
-north edge and its supply on TopMetal1 straps. Its layout is that of run ``clean3`` (commit 675fff3,
-built from an empty build folder), and the figures here come from run ``clean3`` unless stated. Its
-sign-off runs, and that of release 1.0 on the same build, are recorded in the run record Sign-off
-of release 1.0. What the pins do is in DIFRX interface, and how the block is laid out in DIFRX physical
+north edge and its supply on TopMetal1 straps. Release 1.1's layout is the ECO's of run ``clean4``
+(release 1.0 rebuilt from an empty build folder, then the ECO; the run record Sign-off of release
+1.1). Figures here come from run ``clean3``, release 1.0's layout, unless stated; the ECO left
+every cell, pin and strap of it in place, and the run record Functional ECO of release 1.1 gives
+what moved in timing. What the pins do is in DIFRX interface, and how the block is laid out in DIFRX physical
 design.
 
 .. contents::

@@ -409,14 +409,18 @@ nets, and rounds of antenna repair follow until no net is over the ratio. The fi
 the gaps, and the supplies are joined.
 
 ===========================  ==========================================================
-Item                         Run ``eco1-dev`` (the patch of this release on run ``clean3``)
+Item                         Run ``clean4``
 ===========================  ==========================================================
 cells added                  47: 6 registers, 9 gates, 32 buffers
-cells removed                16 buffers of the old reset trees
+cells removed                16 buffers of the old reset trees and one port path
 cells moved or resized       0
-nets whose wires were        71
+nets whose wires were        71, in 6 minutes of global and detailed routing
 destroyed and routed again
+nets whose wires changed     163 (sign-off ``frozen``): the 71 and neighbours that
+                             detailed routing moved
 antenna rounds               1 (no net left over the ratio)
+ECO stage                    12.5 minutes at eight threads
+worst hold slack             +0.024 ns, fast corner (release 1.0: +0.051 ns)
 ===========================  ==========================================================
 
 The run record Functional ECO of release 1.1 gives the times of each step and timing before and

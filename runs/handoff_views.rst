@@ -4,10 +4,40 @@ Hand-off views of the block
 The die takes ``difrx`` as a hardened block, so it needs the block's layout, abstract, timing
 models, netlists, parasitics and constraints. ``make views`` writes all of them into
 ``build/views/`` from the final database ``FINAL_ODB`` and the GDS beside it. ``FINAL_ODB`` is
-``$(BUILD_DIR)/final/difrx.odb`` unless it is given, so the views of a later release can come from
-an ECO's flow folder (``make views FINAL_ODB=build/eco1/final/difrx.odb``, with ``difrx.gds`` in
-the same folder). It takes the database by path and never runs a stage of the flow, and each
+release 1.1's, the ECO's ``build/eco1/final/difrx.odb``, unless it is given; release 1.0's views
+come from ``make views FINAL_ODB=build/flow/final/difrx.odb``. It takes the database by path and never runs a stage of the flow, and each
 OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
+
+Release 1.1
+-----------
+
+Run ``views-eco1`` is ``make -j2 views`` at commit 9e9ca53 on release 1.1's final database, that of
+the ECO in run ``eco1-dev``, whose DEF equals that of run ``clean4`` byte for byte (the run record
+Functional ECO of release 1.1). It took 7.5 minutes beside two sign-off runs. Every read-back
+passed: OpenROAD read the LEF (160 pins), the DEF and the netlist with supplies (206,087
+instances), KLayout the GDS, and OpenSTA the eight Liberty models and the netlist, SPEF and SDC of
+each mode and corner. The LEF check failed the damaged abstract and the model table failed the
+models without derates, as they must.
+
+Every one of the 50 figures of the model table, both modes at both corners, early and late, lies
+within 1 ps of flat timing with the 5% derates (38 equal at 1 ps resolution, 12 at -0.001 ns);
+``rst_n`` has no hold arc, as in release 1.0. The sample ports' models moved most, since the ECO
+drives ``sa_stream`` and ``sb_stream`` from their output registers straight to the port buffers.
+Model figures in ns, ``func`` at the slow corner:
+
+=====================  ======================  ===========  ===========
+Ports                  Figure                  Release 1.0  Release 1.1
+=====================  ======================  ===========  ===========
+``s_axis_tdata`` ...   setup                   0.812        0.816
+``s_axis_tready``      clock to output, late   3.398        3.396
+``sa_*``               clock to output, late   3.748        3.590
+``sa_*``               clock to output, early  2.340        2.343
+``sb_*``               clock to output, late   3.469        3.336
+``sb_*``               clock to output, early  2.174        2.166
+=====================  ======================  ===========  ===========
+
+Release 1.0
+-----------
 
 All figures below come from run ``views11``: one ``make -j2 views`` at commit b2b598d on the final
 database of release 1.0, that of run ``clean3`` at commit 675fff3 (its

@@ -7,7 +7,17 @@ stream's playout rate with a shared second-order loop, and plays the streams out
 asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one flat block,
 `difrx`, of 3,204.48 x 1,602.72 um with about 33,000 logic cells and eight macros.
 
-![Routed layout of run clean3: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells](runs/difrx_final.png)
+![Routed layout of release 1.1: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the cells that the ECO of release 1.1 added](runs/difrx_eco1.png)
+
+**Release 1.1 is commit RELEASE11.** It is release 1.0 with one functional ECO: a sample port's
+outputs now change only at an edge of the port's own clock, except at the chip reset (DIFRX
+specification, Release 1.1). Release 1.0 cleared them whenever a stall reset asserted, while the
+sample clock was stopped or between two edges of a clock that had just returned, and no test had
+reached either case; with the ECO's sharper tests six of its twelve bench runs fail
+(`runs/eco1_tests_on_release_1_0.rst`). The change is a patch, `eco/eco1.patch`, to a copy of the
+RTL, model, cases and bench, and a scripted ECO on release 1.0's final database, which added 47
+cells, removed 16 buffers, moved none and routed 71 nets again (`runs/eco1_layout.rst`).
+RELEASE11RUN
 
 **Release 1.0 is commit d220b67.** One `make signoff` in a fresh clone of commit 675fff3 with an
 empty build folder (run `clean3`) built every stage to GDS and ran every check; all passed but the
@@ -19,42 +29,49 @@ stage differs between these commits. The runs are recorded in `runs/signoff_rele
 
 ## Targets and results
 
-Figures are from run `clean3`: one `make signoff` from a fresh clone of commit 675fff3 with an
-empty build folder (`runs/signoff_release.rst`), unless the last column says otherwise.
+Figures are those of release 1.1, from run `clean4`: `make eco-gds` in a fresh clone with an
+empty build folder, then `make signoff` on that build (`runs/signoff_release_1_1.rst`), unless
+the last column says otherwise. The own checks' figures (clock and reset reports) are from the
+same layout. Release 1.0's figures are in `runs/signoff_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.299 ns (`msg_req[2]` to `load_pos[0]`) | `clean3` `slack` |
-| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.80 ns (sclk_b) | `clean3` `slack` |
-| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean3` `slack` |
-| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.051 ns | `clean3` `slack` |
-| Port budgets (4.4, 4.9, 6.5 ns) | | met | `clean3` `slack`, `clocks` |
-| Skew within a domain | 0.6 ns | 0.463 ns (scan_clk, slow); 0.425 ns on pclk | `clean3` `clock-report` |
-| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.24 ns shift (slow) | `clean3` `clock-report` |
-| Recovery and removal, every domain, both corners | met | met, worst removal +0.369 ns (sclk_b, fast) | `clean3` `reset-report` |
-| Static IR drop per rail | 3% | 0.16% on VDD, 0.16% on VSS | `clean3` `ir` |
-| Stream throughput | 30.72 Msps | 30.72 Msps | `clean3` `bench` (`workload`) |
-| First valid sample after a sample-clock stop | 64 sclk | 26 sclk | `clean3` `bench` (`stopstart`), `runs/stopstart.rst` |
-| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 stops | `runs/stopstart.rst` |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.296 ns (`msg_req[2]` to `load_pos[0]`) | `clean4` `slack` |
+| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, SCLKA_SETUP (sclk_a), SCLKB_SETUP (sclk_b) | `clean4` hand-off reports |
+| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean4` `slack` |
+| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.024 ns (`h3[15]` to `h3_valid`, scan path, fast) | `clean4` `slack` |
+| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.114 ns (`sb_data[26]`, shift, fast) | `clean4` `slack`, `clocks` |
+| Skew within a domain | 0.6 ns | 0.466 ns (scan_clk, slow); 0.425 ns on pclk | `clean4` `eco-clock-report` |
+| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.24 ns shift (slow) | `clean4` `eco-clock-report` |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.396 ns (pclk, fast) | `clean4` `eco-reset-report` |
+| Static IR drop per rail | 3% | 0.16% on VDD, 0.16% on VSS | `clean4` `ir` |
+| Stream throughput | 30.72 Msps | 30.72 Msps | `clean4` `bench` (`workload`) |
+| First valid sample after a sample-clock stop | 64 sclk | 26 sclk (`stopstart`), 24 (`stall_threshold`) | `clean4` `bench`, `runs/stopstart.rst` |
+| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL | `runs/stopstart.rst` |
+| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean4` `bench` |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
-| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,146 | `clean3` `size` (`logic_cells`) |
-| Every cell of the synthesised netlist, buffers and ties included | | 42,848 | `clean3` `size` (`synth_cells`) |
-| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean3` `goals` |
-| Starting utilization | 53%, within 1 point | 53.39% (cells and macros over the core) | `clean3` `check-floorplan` |
-| Antennas | none | none | `clean3` `antenna` |
-| Slew, capacitance, fanout | kit limits | met | `clean3` `electrical` |
-| Router's rule check | no marker | none | `clean3` `routing` |
-| DRC | no marker | none, in the main, well and six extra decks (4,363 s) | `clean3` `drc` |
-| LVS | clean | clean, 10 of 10 items | `clean3` `lvs` |
-| Power on the workload | | 58.3 mW | `clean3` `power` |
+| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 32,960 | `clean4` `size` (`logic_cells`) |
+| Every cell of the synthesised netlist, buffers and ties included | | 42,584 | `clean4` `size` (`synth_cells`) |
+| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean4` `goals` |
+| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which the ECO keeps) | `clean4` `check-floorplan` |
+| ECO against release 1.0 | no cell moved; ports, pins, order, outline kept | 0 moved, 47 added, 16 removed, 163 nets with new wires | `clean4` `frozen`, `goals` |
+| Antennas | none | none | `clean4` `antenna` |
+| Slew, capacitance, fanout | kit limits | met | `clean4` `electrical` |
+| Router's rule check | no marker | none | `clean4` `routing` |
+| DRC | no marker | none, in the main, well and six extra decks (DRC_SECONDS s) | `clean4` `drc` |
+| LVS | clean | clean, 10 of 10 items | `clean4` `lvs` |
+| Power on the workload | | 58.35 mW | `clean4` `power` |
 
-The RTL is frozen at commit 133c3c6 (see the specification, RTL freeze).
+The RTL of release 1.0 is frozen at commit 133c3c6 (see the specification, RTL freeze), and
+`rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the flow stages that make its database are
+release 1.0's. Release 1.1's RTL, model, cases and bench are those files with `eco/eco1.patch`
+applied, in `build/eco1/src/`.
 
 ## Hand-off views
 
-`make views` builds the views from the final database into `build/views/` and reads each back
-with the tool that consumes it. The database is `$(BUILD_DIR)/final/difrx.odb` unless
-`FINAL_ODB` names another, such as an ECO's, with its `difrx.gds` beside it. The run record
+`make views` builds the views of release 1.1 from the ECO's final database,
+`build/eco1/final/difrx.odb`, into `build/views/` and reads each back with the tool that consumes
+it; `FINAL_ODB=build/flow/final/difrx.odb` gives release 1.0's. The run record
 Hand-off views of the block compares the Liberty models with flat timing, and DIFRX integration
 notes tell the die's owner how to use them.
 
@@ -62,7 +79,7 @@ notes tell the die's owner how to use them.
 |---|---|---|
 | GDS, cells and SRAMs merged | `difrx.gds` | `make gds`, copied by `make views` |
 | LEF abstract | `difrx.lef` | `make views` |
-| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates in run `views11` |
+| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 1.1 (run `views-eco1`) and on release 1.0 (run `views11`) |
 | Verilog netlist, plain and with supplies | `difrx.v`, `difrx_pwr.v` | `make views` |
 | SPEF, slow and fast corners | `difrx_slow.spef`, `difrx_fast.spef` | `make views` |
 | Stand-alone SDC of each mode and corner | `difrx_func_slow.sdc` and three more | `make views` |
@@ -84,13 +101,16 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make route` | clock trees, global routing with repair and antenna diodes, fillers and detailed routing |
 | `make eco` | the ECO stage on the routed database: setup and hold repair on extracted parasitics, the touched nets routed again, antenna diodes on the detailed wires |
 | `make gds` | the final database, DEF, netlist and the GDS with the kit's cell and SRAM layouts |
-| `make signoff` | everything to GDS, then `signoff run signoff/difrx.toml` on every check and the project's own checks below; fails if any of them fails |
+| `make eco-gds` | release 1.1: the patch `eco/eco1.patch` applied to a copy in `build/eco1/src`, its synthesis, and the functional ECO on release 1.0's final database, to the final database and GDS in `build/eco1/final/` |
+| `make signoff` | release 1.0 and its ECO to GDS, then `signoff run` on every check of `signoff/difrx.toml` (release 1.0) and `signoff/difrx_eco1.toml` (release 1.1) side by side, and the project's own checks on both; fails if any of them fails |
+| `make eco-signoff-function` | the patched copy's model tests and case freshness, and `signoff` on its lock, design and bench, as CI runs them |
 | `make views` | the hand-off views of the final database (`FINAL_ODB`), each read back |
 | `make handoff-reports`, `make handoff-excerpts` | slack by mode, corner and group, clock trees and reset timing of the final database, and short excerpts of them for `runs/reports/` |
-| `make stopstart-record` | runs the `stopstart` case and writes `runs/stopstart.rst` with the gate-level result of a sign-off run |
+| `make eco-stopstart-record` | runs the patched copy's `stopstart` and `stall_threshold` cases and writes `runs/stopstart.rst` with the RTL's loop registers and the gate-level result of a sign-off run (`make stopstart-record` does the same for release 1.0) |
 | `make report` | slack by clock in both modes at the slow and fast corners (`REPORT_STAGE=place`, `route`, `eco` or `final`) |
 | `make clock-report`, `make reset-report` | skew and insertion delay of each tree in both modes, and recovery and removal of every domain, at the slow and fast corners, on the routed database |
 | `make fourstate`, `make scan-sim`, `make check-floorplan` | four-state simulation after reset, scan shift through the eight chains of the netlist, and the floorplan targets; each has a `-bad` twin that must see its check fail on a broken input |
+| `make eco-fourstate`, `eco-scan-sim`, `eco-clock-report`, `eco-reset-report`, `eco-loop-held-bad`, `eco-tests-release` | the same checks on release 1.1's RTL and layout; the loop-state assertion's twin; and the patched tests on release 1.0's design, which must fail by outputs that change between edges |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=final`) |
 
 Each stage saves its database under `build/flow/STAGE/` and is run again only when the content of
@@ -121,26 +141,34 @@ GDS in run `clean3`, and sign-off about 73 minutes, of which DRC took the most.
 Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
 say what was tried. The pending list is empty. What is still open or thin:
 
-- The ECO stage keeps every untouched wire, but it is no faster than routing the whole block
-  again (30 minutes in run `clean3`): each detailed routing call spends minutes on pin access and
-  sweeps the die, and the 20 antenna violations that detailed routing leaves took three rounds
-  (`runs/flow_eco.rst`).
-- Hold at the fast corner has 51 ps to spare on `sclk_a` (`h3[15]` to `h3_valid`), close to the
-  ECO's 50 ps hold margin.
+- Hold at the fast corner has 24 ps to spare in release 1.1 (`h3[15]` to `h3_valid`, a scan
+  path), against 51 ps in release 1.0. The ECO's new synchroniser of port A hangs on the clock
+  leaf of `h3_valid` and delays that leaf; a trial with the new registers among the leaf's own
+  gave the same 24 ps on the new slot register's path to a bank (`runs/eco1_layout.rst`).
+- A stall reset that reaches `h3_valid` a few hundred picoseconds before an edge of a clock that
+  has just returned can still cut one sample short (`valid` = 1 with some `data` bits at 0). No
+  zero-delay run can show it, and no gate-level run with delays was made (DIFRX design review,
+  E1 and E2).
+- The ECO names the register pins that take new logic, and one split register, in
+  `eco/eco1.changes`; no tool derives them. Sign-off's `equiv` and `rtl` proved the result.
+- The two reset synchronisers that release 1.1 adds are not on a scan chain.
+- The loop-state assertion checks the RTL's registers in RTL runs only; netlist runs and mutants
+  rest on the model's record and the outputs.
+- Release 1.0's timing ECO takes 30 minutes (three antenna rounds); the functional ECO of release
+  1.1 took 12.5 (`runs/flow_eco.rst`, `runs/eco1_layout.rst`).
 - The block carries no metal fill, because fill is the die's, and the kit's density rules were not
   run at this level (`signoff` notes "density was not checked"). DIFRX integration notes, Fill and
   density, list the rules that the die must meet over the block and its banks.
-- The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; run
-  `clean3` ran them on the same GDS and found no marker.
+- The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; runs
+  `clean3` and `clean4` ran them on the same GDS files and found no marker.
 - `write_timing_model` drops the derates and the early clock-to-output, so the Liberty models
   carry the 5% OCV only because `flow/views_derate.py` moves each arc to flat timing of the same
   database. The models were read by OpenSTA only, and the die must take the block's instance out
   of its own derates (the run record Hand-off views of the block, Timing models).
-- The stop/restart record takes "loop held" from the reference model, since the bench sees only
-  the ports.
 - The lock check compares `signoff/difrx.limits.toml` with the locked copy only where that copy
   sits beside the repository; in a bare clone it prints N/A.
 
 `signoff` is the sign-off command that this project needs; only its SIGNOFF PASS counts as signed
 off. The project's own checks (`make fourstate`, `scan-sim`, `clock-report`, `reset-report`,
-`check-floorplan` and their `-bad` twins) cover what it does not measure.
+`check-floorplan` and their `-bad` twins, and the `eco-` checks of release 1.1) cover what it does
+not measure.
