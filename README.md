@@ -37,7 +37,7 @@ same layout. Release 1.0's figures are in `runs/signoff_release.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.296 ns (`msg_req[2]` to `load_pos[0]`) | `clean4` `slack` |
-| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, SCLKA_SETUP (sclk_a), SCLKB_SETUP (sclk_b) | `clean4` hand-off reports |
+| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.80 ns (sclk_b) | `eco1-dev` hand-off reports (the layout of `clean4`) |
 | scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean4` `slack` |
 | Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.024 ns (`h3[15]` to `h3_valid`, scan path, fast) | `clean4` `slack` |
 | Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.114 ns (`sb_data[26]`, shift, fast) | `clean4` `slack`, `clocks` |
