@@ -646,6 +646,8 @@ reset, and has it take the port's reset as data at its edge (see Resets). The ``
 the Farrow resampler move to the same reset, and ``stream`` toggles on its own register, so that
 the output's inputs change only towards 0 when a port reset asserts between edges. The change is
 two ``difrx_reset_sync`` instances at the top level, the output register's reset and ``stream``
-input in ``difrx_port``, and the reset of ``h3`` in ``difrx_farrow``. It is made as an ECO on release 1.0's routed layout (see DIFRX physical
+input in ``difrx_port``, and the reset of ``h3`` in ``difrx_farrow``. The RTL in ``rtl/`` stays that
+of release 1.0, frozen as the RTL freeze below says, and ``eco/eco1.patch`` holds the RTL, model,
+case and bench changes of release 1.1. It is made as an ECO on release 1.0's routed layout (see DIFRX physical
 design, Functional ECO). Seen at the pins, a port reset now reaches the outputs one edge later
 than before for a configuration reset, and at the first edge after the request for a stall reset.

@@ -21,3 +21,5 @@ pclk_margin Kogge-Stone adders at global route (commit 13b14c8),global route aft
 signoff_release clean3 (commit 675fff3),GDS and sign-off from an empty build,0.299,0.000,0.051,0,0,634673
 signoff_release release (commit 82bf60e),sign-off --release on the clean3 build,0.299,0.000,0.051,0,0,634673
 signoff_release release1 (commit d220b67),make signoff on the clean3 build,0.299,0.000,0.051,0,0,634673
+eco1_layout eco1-dev (ECO at commit ffa2758 on the clean3 build),ECO to GDS and sign-off,0.296,0.000,0.024,0,0,635410
+signoff_release_1_1 clean4 (commit ffa2758; make signoff at 9e9ca53),release 1.0 and ECO from an empty build; sign-off,0.296,0.000,0.024,0,0,635410
