@@ -92,8 +92,9 @@ Nets whose wires changed       163 (sign-off ``frozen``, run ``eco1-dev``): the 
 Timing before and after
 -----------------------
 
-Worst slack of every sign-off check, release 1.0 (run ``clean3``) against the ECO (run
-``eco1-dev``), in ns, both modes at the slow and fast corners. ``output_setup`` and
+Worst slack of every sign-off check, release 1.0 against the ECO, from the two sign-off runs of
+run ``clean4`` (the same figures as run ``clean3`` against run ``eco1-dev``), in ns, both modes at
+the slow and fast corners. ``output_setup`` and
 ``output_hold`` are the port budgets. Made by ``scripts/eco_compare.py`` from the two runs'
 ``report.json``.
 

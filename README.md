@@ -9,7 +9,7 @@ asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one fl
 
 ![Routed layout of release 1.1: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the cells that the ECO of release 1.1 added](runs/difrx_eco1.png)
 
-**Release 1.1 is commit RELEASE11.** It is release 1.0 with one functional ECO: a sample port's
+**Release 1.1 is commit 9e9ca53.** It is release 1.0 with one functional ECO: a sample port's
 outputs now change only at an edge of the port's own clock, except at the chip reset (DIFRX
 specification, Release 1.1). Release 1.0 cleared them whenever a stall reset asserted, while the
 sample clock was stopped or between two edges of a clock that had just returned, and no test had
@@ -17,7 +17,13 @@ reached either case; with the ECO's sharper tests six of its twelve bench runs f
 (`runs/eco1_tests_on_release_1_0.rst`). The change is a patch, `eco/eco1.patch`, to a copy of the
 RTL, model, cases and bench, and a scripted ECO on release 1.0's final database, which added 47
 cells, removed 16 buffers, moved none and routed 71 nets again (`runs/eco1_layout.rst`).
-RELEASE11RUN
+In a fresh clone of commit ffa2758 with an empty build folder (run `clean4`), `make eco-gds`
+rebuilt release 1.0 to GDS, the same layout as run `clean3`, and made the ECO on it. `make
+signoff` at commit 9e9ca53 on that build then printed **SIGNOFF PASS** for `difrx` (release 1.0,
+30 checks) and for `difrx-eco1` (release 1.1, 31 checks), and all 17 of the project's own checks
+passed on both layouts; only the patched copy's synthesis ran again, to the same netlist.
+`signoff run --release` then passed for both configurations on that build. The runs are recorded
+in `runs/signoff_release_1_1.rst`.
 
 **Release 1.0 is commit d220b67.** One `make signoff` in a fresh clone of commit 675fff3 with an
 empty build folder (run `clean3`) built every stage to GDS and ran every check; all passed but the
@@ -58,7 +64,7 @@ same layout. Release 1.0's figures are in `runs/signoff_release.rst`.
 | Antennas | none | none | `clean4` `antenna` |
 | Slew, capacitance, fanout | kit limits | met | `clean4` `electrical` |
 | Router's rule check | no marker | none | `clean4` `routing` |
-| DRC | no marker | none, in the main, well and six extra decks (DRC_SECONDS s) | `clean4` `drc` |
+| DRC | no marker | none, in the main, well and six extra decks (4,000 s) | `clean4` `drc` |
 | LVS | clean | clean, 10 of 10 items | `clean4` `lvs` |
 | Power on the workload | | 58.35 mW | `clean4` `power` |
 
