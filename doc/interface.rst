@@ -151,9 +151,10 @@ and ratio) is held through the stop.
 
 Apart from the chip reset, which clears them at once, the outputs never change while the clock is
 stopped. The last value before the stop stays on ``sa_*`` or ``sb_*`` until the first edge after
-it, and a stall reset during the stop shows as ``valid`` = 0, ``data`` = 0 and ``stream`` = 0
-from that first edge on. The port leaves reset two edges after the clock returns, or two edges
-after the 12-cycle request falls, whichever is later. A clock that returns in the last few cycles
-before the 64 are up can still be reset by the stall; its outputs then go to 0 at an edge. The
-sample at that edge can be cut short (``valid`` = 1 with some ``data`` bits at 0) if the reset
-arrives within a few hundred picoseconds before it; see the specification, Resets.
+it. A stall reset during the stop lets that first edge show the sample that was in the last
+pipeline stage, and from the second edge on ``valid`` = 0 and ``data`` = 0 until valid samples
+start again. ``stream`` toggles at every edge throughout. The port leaves reset two edges after
+the clock returns, or two edges after the 12-cycle request falls, whichever is later. A clock that
+returns in the last few cycles before the 64 are up can still be reset by the stall between two
+edges. The second edge after the reset then shows either the next sample, whole, or ``valid`` = 0,
+never a mixed word; see the specification, Resets.

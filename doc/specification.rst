@@ -353,7 +353,8 @@ Each port keeps, for each of its two streams, ``base`` (16 bits, the read count)
 step. ``base`` is the oldest sample of the four-sample window ``base .. base + 3``; the output is
 interpolated between ``base + 1`` and ``base + 2`` at ``mu = frac[29:14]``.
 
-A slot register toggles at every edge while the port is out of reset (0 after reset). The edge
+A slot register toggles at every edge from the release of the chip reset (0 after it), and a
+port reset leaves it running. The edge
 before which the slot register holds ``j`` is slot ``j``'s *slot edge*. At a slot edge, from the
 state before the edge:
 
@@ -408,14 +409,15 @@ saturates to [-32768, 32767]. ``h1`` to ``h3`` fit in 21 bits. The coefficients 
 slot edge + 3, ``h1`` at + 4, ``h2`` at + 5, ``h3`` at + 6, and the output register at + 7.
 
 Output register. At slot edge + 7 the port's output shows the slot: ``valid`` the slot's valid
-flag, ``data`` = ``{y_I, y_Q}`` if valid else 0. ``stream`` is registered as the inverse of the
-slot register at every edge, so it is the slot number of the sample shown and toggles every cycle
-while the port runs. It is 0 at an edge where the port is in reset. The output register is the
-only part of the port that a port reset does not clear asynchronously (see Resets), so every
-output of a sample port changes only at an edge of its own clock, except at the chip reset.
+flag, ``data`` = ``{y_I, y_Q}`` if valid else 0. ``data`` is 0 at every edge where ``valid`` is 0.
+``stream`` is registered as the inverse of the slot register at every edge, so it is the slot
+number of the sample shown and toggles every cycle, in a port reset too. No input of the output
+register sees a port reset except through ``h3_valid`` (see Resets), so every output of a sample
+port changes only at an edge of its own clock, except at the chip reset.
 
 Clock gate. The coefficient and Horner registers of a port sit behind ``difrx_clock_gate``, enabled
-by the port's synchronised enable (and by ``scan_en`` in shift). The valid flags and the output
+by the port's synchronised enable (and by ``scan_en`` in shift). The enable's synchroniser takes
+the chip reset alone, so a port reset does not stop the gated clock. The valid flags and the output
 register are on the free clock. At an edge where the synchronised enable is low, the valid flags
 that move into the coefficient and Horner stages are cleared, so slots in flight when the port is
 disabled come out invalid and a disabled port shows ``valid`` = 0 and ``data`` = 0.
@@ -454,8 +456,8 @@ port enable (x2)                pclk to      level, ``difrx_sync``.
 port reset request (x2)         pclk to      level register. Configuration reset: data input of the
                                 sclk         port's ``difrx_reset_sync``, so the port's reset asserts
                                              on an ``sclk`` edge. Stall reset: asynchronous clear of
-                                             the same synchroniser. The output register takes
-                                             the port's reset as data at its edge.
+                                             the same synchroniser. ``h3_valid`` takes the
+                                             port's reset as data at its edge.
 chip reset ``rst_n``            pin to all   asynchronous assertion, one ``difrx_reset_sync`` per
                                              domain.
 ==============================  ===========  ============================================================
@@ -468,33 +470,40 @@ own synchroniser two edges after ``rst_n`` rises. While the packet domain is in 
 ``s_axis_tready`` is 0. The chip reset clears a port's outputs at once.
 
 A port has three reset causes, all through the port's ``difrx_reset_sync``: the chip reset, a
-configuration reset and a stall reset. A port reset clears every register of the port but the
-output register at once: positions, ratios, valid and primed flags, message receivers, the Farrow
-pipeline and the sample count. The output register has a second ``difrx_reset_sync`` of its own,
-which only the chip reset clears. At every edge where the port is in reset, the output register
-takes ``valid`` = 0, ``data`` = 0 and ``stream`` = 0, so a port reset reaches the pins at the
-first edge of the port's clock after it asserts. A sample port's outputs therefore never change
-between edges, nor while its clock is stopped: the value launched at the last edge before a stop
-stays on the pins until the first edge after it, where the modem front end captures it, and a
-stall reset that asserted during the stop shows at that first edge. The loop state lives in the
-packet domain and is untouched, and the packet domain sends the port what it needs when the port
-runs again.
+configuration reset and a stall reset. A port reset clears the port's registers at once:
+positions, ratios, valid and primed flags up to ``h2_valid``, message receivers, the first Farrow
+stages and the sample count. A second ``difrx_reset_sync``, which only the chip reset clears,
+resets the registers in front of the pins:
 
-The inputs of the output register change only through ``h3_valid`` and the port's reset, and only
-towards 0. The ``h3`` registers, whose sum feeds ``data``, take the chip reset alone, and
-``stream`` toggles on its own register, which equals the slot register after every edge. A port
-reset that asserts between two edges therefore leaves each output bit either at its next value
-or at 0, never at a value that a half-cleared pipeline would give.
+=============================  ==============================================================
+Register                       Why the port reset leaves it
+=============================  ==============================================================
+output register                the pins change only at an edge
+``h3_valid``                   captures the port reset, one edge before the pins
+``h3``, ``h2``, ``c0_at_h2``,  the sample that ``h3_valid`` may still pass must be whole
+``mu_h2``
+enable synchroniser            its output gates the clock of the Farrow stages
+slot register                  ``stream`` follows it
+=============================  ==============================================================
 
-A stall reset can assert while the port's clock runs: the clock returns in the few cycles before
-the stall timer wraps, before the packet domain has seen the count move. The port then resets in
-mid-run, its outputs go to 0 at its next edge, and the restart follows as after any stall. If the
-reset reaches ``h3_valid`` within the spread of that signal's buffer tree before an edge (a few
-hundred picoseconds), some output flip-flops can take 0 while the others take the next sample,
-and a flip-flop that samples the change in its aperture can settle late. That sample can then show
-``valid`` = 1 with some ``data`` bits at 0. It needs a clock that returns in the last three
-``pclk`` cycles before the stall and an edge inside that spread, so it is rare, and no
-zero-delay simulation can show it. Outputs are 0 from the next edge on either way.
+Take edge ``k`` as the first edge of the port's clock after its reset asserts. At edge ``k`` the
+pins show the sample that the last Farrow stage holds, as they would without the reset, since
+nothing in front of them has seen it. ``h3_valid`` takes the cleared ``h2_valid`` at edge ``k``,
+so from edge ``k + 1`` on the pins show ``valid`` = 0 and ``data`` = 0 for as long as the port
+stays in reset. ``stream`` toggles at every edge throughout. A sample port's outputs therefore
+never change between edges, nor while its clock is stopped: the value launched at the last edge
+before a stop stays on the pins until the first edge after it, where the modem front end captures
+it. The loop state lives in the packet domain and is untouched, and the packet domain sends the
+port what it needs when the port runs again.
+
+A stall reset asserts asynchronously, and it can do so while the port's clock runs: the clock
+returns in the few cycles before the stall timer wraps, before the packet domain has seen the
+count move. If ``h2_valid`` clears within ``h3_valid``'s setup and hold window around edge ``k``,
+``h3_valid`` can take either value, and a flip-flop that samples in its aperture settles within
+the cycle. Both outcomes are legal. With a 1, edge ``k + 1`` shows the next sample whole, since
+``h2``, ``c0_at_h2`` and ``mu_h2`` loaded it at the edge before and do not see the reset. With a
+0 it shows ``valid`` = 0. The model takes the reset as seen at edge ``k``. A configuration reset
+asserts just after an edge, so ``h3_valid`` always sees it at the next one.
 
 Port reset request. The packet domain holds a port's reset request high for 12 ``pclk`` cycles.
 At the edge where it rises, for each stream of the port, the message request bit is cleared and
@@ -516,8 +525,9 @@ restarts the 12 cycles and repeats the actions of the rising edge.
   the port's clock has no effect on the port. The stop then ends in a stall reset if it lasts 64
   cycles.
 Scan. ``scan_mode`` holds every reset inactive, and ``rst_n`` must be low while ``scan_mode``
-falls, so that the output register's synchroniser clears and the port starts from reset. The
-output register's synchroniser is not on a scan chain.
+falls, so that the output register's synchroniser clears and the port starts from reset. Both
+stages of that synchroniser are scan flip-flops on the chains of their clock, as every other
+register is.
 
 * Stall reset. The request clears the port's reset synchroniser asynchronously, so it acts on a
   stopped clock. The port leaves reset two ``sclk`` edges after its clock returns, or after the
@@ -651,3 +661,23 @@ of release 1.0, frozen as the RTL freeze below says, and ``eco/eco1.patch`` hold
 case and bench changes of release 1.1. It is made as an ECO on release 1.0's routed layout (see DIFRX physical
 design, Functional ECO). Seen at the pins, a port reset now reaches the outputs one edge later
 than before for a configuration reset, and at the first edge after the request for a stall reset.
+
+Release 1.2
+-----------
+
+Release 1.1 cleared ``h3_valid`` with the rest of the port, and the output register's ``data``
+input is ``h3_valid ? y : 0``. One asynchronous fall of ``h3_valid`` therefore reached 32 data
+gates and ``valid`` through a buffer tree, and a stall reset that asserted a few hundred
+picoseconds before an edge of a clock that had just returned could load ``valid`` = 1 with some
+``data`` bits at 0. The ``stream`` input, ``rst_n & ~stream``, took the port reset directly and
+could disagree with the sample at the same edge. The synchronisers that release 1.1 added were
+plain flip-flops off the scan chains.
+
+Release 1.2 moves the capture of the port reset to ``h3_valid`` (see Resets). ``h3_valid``, the
+last two Farrow stages with their ``mu``, the enable synchroniser and the slot register take the
+output register's reset, and ``stream`` is the inverse of the slot register again, as in release
+1.0. Seen at the pins, a port reset now shows one edge later than in release 1.1: the sample in
+the last Farrow stage still comes out at the first edge after the reset asserts, and ``stream``
+keeps toggling. ``eco/eco2.patch`` holds the RTL and model changes on top of ``eco/eco1.patch``,
+and the release is made as an ECO on release 1.1's routed layout, which also puts release 1.1's
+six flip-flops on the scan chains (see DIFRX physical design, Functional ECO of release 1.2).
