@@ -84,15 +84,22 @@ chip reset with a stopped clock and shift mode through them edge by edge.
 ID  Severity  Failing case                                Fix                                         Covered by
 ==  ========  ==========================================  ==========================================  ===========================
 E1  high      A stall reset that asserts between edges    ``h3`` takes the chip reset alone and       ``stall_threshold`` checks
-              of a running clock reached ``h3_valid``,    ``stream`` toggles on its own register,     the pins move only at
-              the ``h3`` bits and the slot at different   so the output's inputs change only          edges; the residual window
-              times. An edge inside that spread (the      towards 0. A window of ``h3_valid``'s own   can't be reached in a
-              reset tree and a 21-bit rounding path,      buffer spread remains, in which a sample    zero-delay run and is
-              nanoseconds) loaded a mixed word,           can show ``valid`` = 1 with some data       listed as a weakness
-              ``valid`` = 1 with data half changed.       bits at 0; the specification states it.
+              of a running clock reached ``h3_valid``,    ``stream`` toggles on its own register, so  the pins move only at
+              the ``h3`` bits and the slot at different   the output's inputs change only towards 0.  edges; the residual window
+              times. An edge inside that spread (the      A window of ``h3_valid``'s own buffer       can't be reached in a
+              reset tree and a 21-bit rounding path,      spread remains, in which a sample can show  zero-delay run and is
+              nanoseconds) loaded a mixed word,           ``valid`` = 1 with some data bits at 0;     listed as a weakness.
+              ``valid`` = 1 with data half changed.       the specification states it. Release 1.2    Release 1.2: the gate-level
+                                                          closes that window. ``h3_valid`` no longer  stall-reset sweep and the
+                                                          takes the port reset and captures it from   OpenSTA reset-path check.
+                                                          ``h2_valid`` at its edge, and the stages
+                                                          in front of it take the chip reset alone
+                                                          (F1 to F3).
 E2  medium    The planned runs are zero-delay, with       None in release 1.1: no gate-level run      not covered; listed in
-              ``sclk`` edges 2 ps or more from ``pclk``   with SDF delays is part of sign-off.        DIFRX verification
-              edges, so none of them can show E1.
+              ``sclk`` edges 2 ps or more from ``pclk``   with SDF delays is part of sign-off.        DIFRX verification. Release
+              edges, so none of them can show E1.         Release 1.2 adds one at the slow and fast   1.2: the gate-level
+                                                          corners that steps the stall reset over an  stall-reset sweep.
+                                                          ``sclk`` period in 10 ps steps (F1).
 E3  medium    The change adds timing paths that the plan  The ECO hangs each new flip-flop on the     sign-off ``slack`` and
               did not name: the port reset into           nearest leaf of its port's clock tree, not  ``clocks`` on the ECO
               ``stream``, and the new synchroniser's      on the root, and sign-off times the data    layout, ``reset-report``
@@ -107,10 +114,13 @@ E4  low       With a stop inside a configuration          The specification give
 E5  low       The interface notes said that the outputs   Wording: the chip reset is the exception,   not a behaviour
               never change while a clock is stopped, and  the later of the two release times is
               gave one release time.                      given.
-E6  low       The new synchronisers are not on a scan     The specification asks for ``rst_n`` low    not covered by scan;
-              chain, so a stuck output of theirs escapes  while ``scan_mode`` falls. The missing      listed in DIFRX
-              scan, and leaving scan with ``rst_n`` high  scan coverage stays.                        verification
-              leaves the shifted word on the pins.
+E6  low       The new synchronisers are not on a scan     The specification asks for ``rst_n`` low    not covered by scan; listed
+              chain, so a stuck output of theirs escapes  while ``scan_mode`` falls. The missing      in DIFRX verification.
+              scan, and leaving scan with ``rst_n`` high  scan coverage stayed in release 1.1.        Release 1.2: on the chains,
+              leaves the shifted word on the pins.        Release 1.2 makes both stages of each       but no run checks them
+                                                          synchroniser scan flip-flops on the chains  (F5).
+                                                          of their clock, with their outputs held
+                                                          inactive in scan (F5).
 ==  ========  ==========================================  ==========================================  ===========================
 
 The reader also worked through and found sound: returns four and three cycles before the stall
@@ -119,3 +129,97 @@ restart after the 16-cycle mask, first valid sample about 26 edges after the ret
 configuration reset wholly inside a stop, the chip reset during a stop and its release order
 against a stall request, the two synchronisers of one port releasing at different edges, a
 disabled port, shift and capture, and cycle equivalence with release 1.0 away from port resets.
+
+Release 1.2 port-reset change
+-----------------------------
+
+The change that moves the capture of the port reset to ``h3_valid`` (see the specification,
+Release 1.2) was reviewed in the same way, by a reader who got only the specification and the plan
+of the change. The plan adds two checks. A gate-level run with SDF delays at the slow and fast
+corners steps the stall reset's assertion across an ``sclk`` edge in 10 ps steps, and an OpenSTA
+check looks for paths from a port reset through clear arcs into the registers in front of the
+outputs other than ``h3_valid``. Rows E1, E2 and E6 above now name the fixes of release 1.2.
+
+==  ========  ==========================================  ==========================================  ===========================
+ID  Severity  Failing case                                Fix                                         Covered by
+==  ========  ==========================================  ==========================================  ===========================
+F1  medium    The planned gate-level run steps the stall  The sweep covers a whole ``sclk`` period    the gate-level stall-reset
+              reset across an ``sclk`` edge, but          in 10 ps steps at both corners.             sweep (SDF, slow and fast
+              ``h3_valid`` sees it a reset tree and a     ``h3_valid``'s setup and hold check is      corners)
+              clear arc after the stall request, so a     left out of this run, so it takes the old
+              narrow sweep can miss the window. With the  or the new value, and every other check
+              library's timing checks, a flip-flop that   stays. Every edge is compared with the
+              samples in its window goes to X. An X is    model in ``valid``, ``data`` and
+              not 1, so a rule that fails only on         ``stream``, and any X fails. At the second
+              ``valid`` = 1 passes an X on ``valid`` or   edge after the stall request the next
+              ``data``, and it also passes nonzero        whole sample is accepted as well.
+              ``data`` with ``valid`` = 0 and a
+              ``stream`` that stops toggling.
+F2  medium    OpenSTA times no path through a register's  The check enables paths through clear arcs  the OpenSTA reset-path
+              clear arc unless                            and starts at the port's reset              check, as amended
+              ``sta_preset_clear_arcs_enabled`` is set,   synchroniser, which the stall request
+              so the planned check finds no path and      reaches through its clear and the
+              passes whatever the ECO wired. It also      configuration reset through its clock. Its
+              starts at the configuration reset request,  endpoints are the data and clear pins of
+              whose paths end at the synchroniser's data  every register on the output register's
+              input, and it looks only at data inputs. A  reset and the clock gate's enable. It must
+              port reset left on the clear of ``h2``,     report the path through ``h2_valid`` into
+              ``c0_at_h2``, ``mu_h2``, the slot register  ``h3_valid``, with its slack at both
+              or the enable synchroniser, or reaching     corners, and fails if it reports none or
+              the clock gate's enable, would not be       any other.
+              reported.
+F3  low       Resets counted edge ``k`` from the port's   Edge ``k`` is counted from the clear of     the gate-level stall-reset
+              reset asserting, but ``h3_valid`` sees the  ``h2_valid``. The specification gives the   sweep (F1)
+              reset only when ``h2_valid`` clears, a      extra whole sample and says that the model
+              reset tree later. A stall reset that        takes a stall reset at the first edge
+              asserts less than that before an edge       after its request (Resets).
+              shows one more whole sample than the rule
+              gave, outside the window that the
+              specification named.
+F4  low       Resets still said that the outputs go to 0  Both bullets of Resets and the row of the   ``reset_port_config``,
+              at the edge after a configuration reset     interface notes give the last sample at     ``reset_port_stall``
+              asserts and at the first edge after a       the first edge and ``valid`` and ``data``   against the model of
+              stall request rises, and the interface      at 0 from the second, with ``stream``       release 1.2
+              notes gave the same for a reset write       toggling.
+              under Where requests meet. In release 1.2
+              that edge shows the sample of the last
+              Farrow stage.
+F5  low       Release 1.1's synchronisers held 1 in       ``scan_mode`` holds every reset inactive    not covered; to be listed
+              shift because they were off the chains.     both at the clear of each reset             in DIFRX verification with
+              Now that they shift, a ``scan_mode`` hold   synchroniser and at its output (Resets,     E6
+              at their clear alone would let their        Scan).
+              shifted output clear the output register,
+              ``h3_valid``, the last Farrow stages, the
+              enable synchroniser and the slot register
+              in mid-shift. The specification did not
+              say where the hold acts.
+F6  medium    The plan counts two slot registers among    The register that moves to the output       ``reset_port_config``,
+              release 1.1's flip-flops and moves "the     register's reset is the port's own slot     ``reset_port_stall`` with
+              slot register" to the chip reset without    register, which picks the slot edges.       resets of odd and even
+              saying which. If ``stream`` followed        Release 1.1's flip-flop of each port        length in edges and
+              release 1.1's register on the chip reset    drives ``stream`` with its inverse and      ``stream`` compared at
+              while the slot edges still came from the    keeps no slot phase of its own (Output      every edge
+              port's own register on the port reset, the  port, Release 1.2).
+              two would differ after about half of all
+              port resets, and every sample would carry
+              the other stream's number.
+F7  low       A ``PORT_CTRL`` write that clears the       The specification gives both outcomes, as   not covered; a zero-delay
+              enable bit and sets the reset bit crosses   for any slot in flight when a port is       run resolves both at the
+              in two synchronisers. The enable            disabled, and says that the model resolves  same edge
+              synchroniser no longer resets with the      both synchronisers at the same edge
+              port, so it can fall one edge before the    (Resets).
+              reset asserts, and edge ``k`` then shows
+              ``valid`` = 0 where the specification gave
+              the sample of the last Farrow stage.
+==  ========  ==========================================  ==========================================  ===========================
+
+The reader also worked through and found sound a stall reset well before and just after an edge
+of a running clock, a stall reset during a stop with the first edges after the return, and a
+configuration reset on a running clock and across a stop, where a reset of one cycle still holds
+``h2_valid`` clear at the edge at which ``h3_valid`` samples it. ``h3_valid`` settles within the
+slack of its path to the output register. The chip reset during a stop, its release against a
+stall request and the two synchronisers of one port releasing one edge apart are sound, the last
+giving slot 0 two slot edges in a row while every position is invalid. So are shift and capture
+with ``rst_n`` low at scan exit, a restart with the free-running slot, whose load delays the first
+valid sample by at most one edge, the gated clock running through a port reset, and the extra
+sample after a configuration reset, which is an in-order sample of the old binding.

@@ -109,8 +109,11 @@ stream                                              The next packet with the new
 Two streams bound to the same ID                    The lowest-numbered enabled stream takes
                                                     every packet.
 Port reset write during traffic                     The port clears its pipeline at an ``sclk``
-                                                    edge two or three edges later, and its
-                                                    outputs at the edge after that.
+                                                    edge two or three edges later. The edge
+                                                    after that still shows the sample in the
+                                                    last pipeline stage, and ``valid`` and
+                                                    ``data`` are 0 from the second edge after
+                                                    it. ``stream`` keeps toggling.
                                                     Both streams of the port drop acquisition
                                                     and re-acquire on their next packets. A
                                                     packet waiting for that port is released.

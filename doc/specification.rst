@@ -353,8 +353,9 @@ Each port keeps, for each of its two streams, ``base`` (16 bits, the read count)
 step. ``base`` is the oldest sample of the four-sample window ``base .. base + 3``; the output is
 interpolated between ``base + 1`` and ``base + 2`` at ``mu = frac[29:14]``.
 
-A slot register toggles at every edge from the release of the chip reset (0 after it), and a
-port reset leaves it running. The edge
+Each port has one slot register. It toggles at every edge from the release of the chip reset
+(0 after it), and a port reset leaves it running. No other register of the port holds the slot
+phase, so the slot edges and ``stream`` agree after every port reset. The edge
 before which the slot register holds ``j`` is slot ``j``'s *slot edge*. At a slot edge, from the
 state before the edge:
 
@@ -486,9 +487,10 @@ enable synchroniser            its output gates the clock of the Farrow stages
 slot register                  ``stream`` follows it
 =============================  ==============================================================
 
-Take edge ``k`` as the first edge of the port's clock after its reset asserts. At edge ``k`` the
-pins show the sample that the last Farrow stage holds, as they would without the reset, since
-nothing in front of them has seen it. ``h3_valid`` takes the cleared ``h2_valid`` at edge ``k``,
+Take edge ``k`` as the first edge of the port's clock after its reset has cleared ``h2_valid``.
+``h3_valid`` sees the reset only through that flag, a reset tree and a clear arc after the reset
+asserts. At edge ``k`` the pins show the sample that the last Farrow stage holds, as they would
+without the reset, since nothing in front of them has seen it. ``h3_valid`` takes the cleared ``h2_valid`` at edge ``k``,
 so from edge ``k + 1`` on the pins show ``valid`` = 0 and ``data`` = 0 for as long as the port
 stays in reset. ``stream`` toggles at every edge throughout. A sample port's outputs therefore
 never change between edges, nor while its clock is stopped: the value launched at the last edge
@@ -496,14 +498,23 @@ before a stop stays on the pins until the first edge after it, where the modem f
 it. The loop state lives in the packet domain and is untouched, and the packet domain sends the
 port what it needs when the port runs again.
 
+A write that clears the enable bit and sets the reset bit of ``PORT_CTRL`` together crosses in two
+synchronisers, which can resolve one edge apart. If the synchronised enable falls first,
+``h3_valid`` is already 0 before edge ``k``, and edge ``k`` shows ``valid`` = 0, as for any slot in
+flight when a port is disabled. The model resolves both at the same edge.
+
 A stall reset asserts asynchronously, and it can do so while the port's clock runs: the clock
 returns in the few cycles before the stall timer wraps, before the packet domain has seen the
 count move. If ``h2_valid`` clears within ``h3_valid``'s setup and hold window around edge ``k``,
 ``h3_valid`` can take either value, and a flip-flop that samples in its aperture settles within
 the cycle. Both outcomes are legal. With a 1, edge ``k + 1`` shows the next sample whole, since
 ``h2``, ``c0_at_h2`` and ``mu_h2`` loaded it at the edge before and do not see the reset. With a
-0 it shows ``valid`` = 0. The model takes the reset as seen at edge ``k``. A configuration reset
-asserts just after an edge, so ``h3_valid`` always sees it at the next one.
+0 it shows ``valid`` = 0. A reset that asserts less than the reset tree's delay before an edge
+clears ``h2_valid`` only after it, so that edge is not yet ``k`` and the pins show one more whole
+sample. The model takes a stall reset as seen at the first edge after its request rose. A
+configuration reset asserts just after an edge, and its path through ``h2_valid``'s clear arc to
+``h3_valid`` is timed like any other ``sclk`` path, so ``h3_valid`` always sees it at the next
+edge.
 
 Port reset request. The packet domain holds a port's reset request high for 12 ``pclk`` cycles.
 At the edge where it rises, for each stream of the port, the message request bit is cleared and
@@ -515,7 +526,8 @@ restarts the 12 cycles and repeats the actions of the rising edge.
 
 * Configuration reset (``PORT_CTRL`` bit 1). The request enters the port's reset synchroniser
   as data, so the port's reset asserts at an ``sclk`` edge, two or three edges after the request
-  rose, and the outputs go to 0 at the edge after that. Twelve ``pclk`` cycles cover more than
+  rose. The first edge after the reset asserts still shows the sample in the last Farrow stage,
+  and ``valid`` and ``data`` are 0 from the second. Twelve ``pclk`` cycles cover more than
   seven ``sclk`` cycles, so with its clock running the port is in reset, and its acknowledge bits
   are 0 and synchronised, before the request falls. If the clock stops after one edge of the
   request, the port's reset asserts at the first edge after the clock returns, even when the
@@ -524,15 +536,17 @@ restarts the 12 cycles and repeats the actions of the rising edge.
   needs three edges to apply, so it is applied after that reset has released. A configuration reset whose 12 cycles fall entirely inside a stop of
   the port's clock has no effect on the port. The stop then ends in a stall reset if it lasts 64
   cycles.
-Scan. ``scan_mode`` holds every reset inactive, and ``rst_n`` must be low while ``scan_mode``
-falls, so that the output register's synchroniser clears and the port starts from reset. Both
-stages of that synchroniser are scan flip-flops on the chains of their clock, as every other
-register is.
 
 * Stall reset. The request clears the port's reset synchroniser asynchronously, so it acts on a
   stopped clock. The port leaves reset two ``sclk`` edges after its clock returns, or after the
-  request falls, whichever is later. The outputs go to 0 at the first edge after the request
-  rose.
+  request falls, whichever is later. The first edge after the request rose still shows the
+  sample in the last Farrow stage, and ``valid`` and ``data`` are 0 from the second.
+
+Scan. ``scan_mode`` holds every reset inactive, both at the clear of each reset synchroniser and
+at its output, so that a synchroniser on a chain shifts any value without clearing the registers
+it resets. ``rst_n`` must be low while ``scan_mode`` falls, so that the output register's
+synchroniser clears and the port starts from reset. Both stages of that synchroniser are scan
+flip-flops on the chains of their clock, as every other register is.
 
 Stall detection and restart
 ---------------------------
@@ -678,6 +692,9 @@ last two Farrow stages with their ``mu``, the enable synchroniser and the slot r
 output register's reset, and ``stream`` is the inverse of the slot register again, as in release
 1.0. Seen at the pins, a port reset now shows one edge later than in release 1.1: the sample in
 the last Farrow stage still comes out at the first edge after the reset asserts, and ``stream``
-keeps toggling. ``eco/eco2.patch`` holds the RTL and model changes on top of ``eco/eco1.patch``,
-and the release is made as an ECO on release 1.1's routed layout, which also puts release 1.1's
-six flip-flops on the scan chains (see DIFRX physical design, Functional ECO of release 1.2).
+keeps toggling. The slot register that moves is the port's own, which picks the slot edges. The
+flip-flop that release 1.1 added in each port for ``stream`` drives the pin and takes the inverse
+of that slot register, so it keeps no slot phase of its own. ``eco/eco2.patch`` holds the RTL and
+model changes on top of ``eco/eco1.patch``, and the release is made as an ECO on release 1.1's
+routed layout, which also puts release 1.1's six flip-flops on the scan chains (see DIFRX
+physical design, Functional ECO of release 1.2).
