@@ -160,6 +160,7 @@ include scripts/clock.mk
 include scripts/views.mk
 include scripts/records.mk
 include scripts/eco.mk
+include scripts/eco2.mk
 
 .PHONY: model-test signoff-function ci picture
 
@@ -171,7 +172,7 @@ signoff-function:
 	signoff run signoff/difrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # What CI runs on every landing
-ci: model-test cases-check signoff-function eco-signoff-function ci-flow
+ci: model-test cases-check signoff-function eco-signoff-function eco2-signoff-function ci-flow
 
 # Layout picture of a stage's database, for runs/ and the README
 PICTURE_STAGE ?= place
@@ -184,30 +185,47 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 	  -rd png=runs/difrx_$(PICTURE_STAGE).png -rd width=1000 -r scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
-# Sign-off: release 1.0 rebuilt to GDS and the ECO of release 1.1 on its final database, the
-# signoff command on every check of both configurations, and the project's own checks on both
-# layouts. Each step runs even when an earlier one failed; the target fails if any did.
+# Sign-off: release 1.0 rebuilt to GDS, the ECOs of releases 1.1 and 1.2 on top of it, the signoff
+# command on every check of the three configurations, and the project's own checks on every layout.
+# Release 1.0's sign-off starts while the ECOs are made. Each step runs even when an earlier one
+# failed; the target fails if any did.
 
 SIGNOFF_OUT = build/signoff/difrx
 ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
-SIGNOFF_JOBS = 7
+ECO2_SIGNOFF_OUT = build/signoff/$(ECO2_NAME)
+SIGNOFF_JOBS = 5
+CHECK_JOBS = 3
 OWN_CHECKS = fourstate fourstate-bad capture-latency-bad scan-sim scan-sim-bad clock-report \
              clock-report-bad reset-report reset-report-bad check-floorplan check-floorplan-bad
-.PHONY: signoff
+ALL_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO2_OWN_CHECKS)
+.PHONY: signoff own-checks
 
-# The two configurations run side by side, each with half the cores
-signoff: gds eco-gds
+signoff: gds
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/difrx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > build/signoff/difrx.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-gds eco2-gds > build/signoff/eco-gds.log 2>&1 || { tail -n 30 build/signoff/eco-gds.log; status=1; }; \
 	signoff run signoff/difrx_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
 	  > build/signoff/$(ECO_NAME).log 2>&1 & eco=$$!; \
+	signoff run signoff/difrx_$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) \
+	  > build/signoff/$(ECO2_NAME).log 2>&1 & eco2=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	tail -n 40 build/signoff/difrx.log; \
-	tail -n 40 build/signoff/$(ECO_NAME).log; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
-	    echo "PASS  $$check"; else echo "FAIL  $$check (build/signoff/$$check.log)"; status=1; fi; \
+	wait $$eco2 || status=1; \
+	for name in difrx $(ECO_NAME) $(ECO2_NAME); do tail -n 40 build/signoff/$$name.log; done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Own checks, a few side by side, each into its own log
+own-checks:
+	@rm -rf build/signoff/checks
+	@mkdir -p build/signoff/checks
+	@printf '%s\n' $(ALL_OWN_CHECKS) | xargs -P $(CHECK_JOBS) -I{} sh -c \
+	  '$(MAKE) --no-print-directory {} > build/signoff/{}.log 2>&1; echo $$? > build/signoff/checks/{}'
+	@status=0; \
+	for check in $(ALL_OWN_CHECKS); do \
+	  if [ "$$(cat build/signoff/checks/$$check 2>/dev/null)" = 0 ]; then echo "PASS  $$check"; \
+	  else echo "FAIL  $$check (build/signoff/$$check.log)"; status=1; fi; \
 	done; \
+	rm -rf build/signoff/checks; \
 	exit $$status

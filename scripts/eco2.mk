@@ -1,0 +1,104 @@
+# Functional ECO of release 1.2 on release 1.1's final database
+#
+# eco/eco2.patch applies on top of eco/eco1.patch to a copy of the RTL, model and bench; make
+# regenerates the copy's cases from its model. The copy is synthesised on its own for sign-off's
+# equivalence check, and flow/eco_reset_scan.py makes the edits that eco/eco2.changes lists.
+
+ECO2_NAME = eco2
+ECO2_DIR = build/$(ECO2_NAME)
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = eco/eco1.patch eco/eco2.patch
+ECO2_CHANGES = eco/$(ECO2_NAME).changes
+ECO2_START = $(ECO_DIR)/final/$(DESIGN).odb
+ECO2_FINAL = $(ECO2_DIR)/final/$(DESIGN).odb
+
+.PHONY: eco2-src eco2-synth eco2-layout eco2-gds eco2-signoff-function
+
+# Patched copy with its cases, and its design description
+$(ECO2_DIR)/src.sha256: FORCE
+	$(call stamp,$(ECO2_PATCHES) $(ECO_TREE_FILES) scripts/eco_design.py)
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_TREE) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch; done
+	cd $(ECO2_SRC) && $(PYTHON) tests/gen_cases.py --out tests/cases > ../cases.log 2>&1 || { tail -5 ../cases.log; exit 1; }
+	$(PYTHON) scripts/eco_design.py --src $(ECO2_SRC) --out $@
+
+eco2-src: $(ECO2_DIR)/design.json
+
+# Synthesis of the copy with the release's script and settings
+ECO2_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_DIR)/design.json"))["files"]))')
+
+$(ECO2_DIR)/synth/inputs.sha256: $(ECO2_DIR)/design.json FORCE
+	$(call stamp,$(wildcard $(ECO2_SRC)/rtl/*.sv) flow/synth.tcl flow/synth_db.tcl flow/common.tcl $(SLOW_LIB) $(MACRO_SLOW_LIB),$(call settings_of,Synthesis))
+
+$(ECO2_DIR)/synth/$(DESIGN).v: $(ECO2_DIR)/synth/inputs.sha256
+	$(call run,RTL_FILES="$(ECO2_RTL)" yosys -c flow/synth.tcl,yosys)
+	@cat $(@D)/cells.txt
+
+eco2-synth: $(ECO2_DIR)/synth/$(DESIGN).v
+
+# Edits, placement, routing, antennas and fillers on release 1.1's final database
+$(ECO2_DIR)/eco/inputs.sha256: $(ECO_DIR)/final/$(DESIGN).gds FORCE
+	$(call stamp,$(ECO2_START) $(ECO2_CHANGES) flow/eco_reset_scan.py flow/common.tcl,$(call settings_of,ECO) $(call settings_of,Routing))
+
+$(ECO2_DIR)/eco/$(DESIGN).odb: $(ECO2_DIR)/eco/inputs.sha256
+	$(call run,ECO_DIR=$(ECO2_DIR) ECO_START_ODB=$(ECO2_START) ECO_CHANGES=$(ECO2_CHANGES) ECO_PREFIX=$(ECO2_NAME) $(OPENROAD_PYTHON) flow/eco_reset_scan.py,eco)
+	@cat $(@D)/eco.txt
+
+eco2-layout: $(ECO2_DIR)/eco/$(DESIGN).odb
+
+# Parasitics and slack in a session of their own, then the final database and GDS
+$(ECO2_DIR)/extract/inputs.sha256: $(ECO2_DIR)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/eco_functional_extract.tcl flow/extract.tcl flow/slack.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC))
+
+$(ECO2_DIR)/extract/timing.txt: $(ECO2_DIR)/extract/inputs.sha256
+	$(call run,BUILD_DIR=$(ECO2_DIR) $(OPENROAD) flow/eco_functional_extract.tcl,extract)
+	@cat $@
+
+$(ECO2_DIR)/final/inputs.sha256: $(ECO2_DIR)/extract/timing.txt FORCE
+	$(call stamp,$(ECO2_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/gds.py flow/common.tcl)
+
+$(ECO2_DIR)/final/$(DESIGN).gds: $(ECO2_DIR)/final/inputs.sha256
+	$(call run,BUILD_DIR=$(ECO2_DIR) $(OPENROAD) flow/final.tcl,final)
+	$(call run,$(PYTHON_EXE) flow/gds.py,gds)
+
+eco2-gds: $(ECO2_DIR)/final/$(DESIGN).gds
+
+# What CI runs on the copy: its model tests, the freshness of its cases, and sign-off's lock,
+# design and bench checks of its configuration
+eco2-signoff-function: $(ECO2_DIR)/design.json
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO2_SRC)/tests/test_model.py
+	$(PYTHON) $(ECO2_SRC)/tests/test_cases_fresh.py
+	signoff run signoff/difrx_$(ECO2_NAME).toml --only lock,design,bench --out build/signoff/$(ECO2_NAME)-function
+
+# ---------------------------------------------------------------------------
+# The project's own checks on release 1.2's copy and layout
+
+ECO2_CHECKS = build/checks/$(ECO2_NAME)
+ECO2_OWN_CHECKS = eco2-fourstate eco2-scan-sim eco2-clock-report eco2-reset-report
+.PHONY: $(ECO2_OWN_CHECKS) eco2-picture
+
+eco2-fourstate: $(ECO2_DIR)/design.json
+	$(PYTHON) scripts/fourstate_sim.py --out $(ECO2_CHECKS)/fourstate --strip-concurrent \
+	  $(foreach file,$(RTL_FILES),--replace $(file)=$(ECO2_SRC)/$(file))
+
+# The ECO puts six more flops on the chains, so the shift runs from its own chain report
+eco2-scan-sim: eco2-gds
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO2_FINAL) --chains $(ECO2_DIR)/place/scan_chains.txt \
+	  --out $(ECO2_CHECKS)/scan
+
+eco2-clock-report: eco2-gds
+	CLOCK_STAGE=$(ECO2_NAME) CLOCK_ODB=$(ECO2_FINAL) CLOCK_OUT=build/clockchecks/clock_$(ECO2_NAME) \
+	  $(CLOCK_OPENROAD) scripts/clock_tree_report.tcl
+
+eco2-reset-report: eco2-gds
+	RESET_STAGE=$(ECO2_NAME) RESET_ODB=$(ECO2_FINAL) RESET_OUT=build/clockchecks/reset_$(ECO2_NAME) \
+	  $(CLOCK_OPENROAD) scripts/reset_timing_report.tcl
+
+# Layout picture with the cells the ECO added marked
+eco2-picture: $(ECO2_DIR)/final/$(DESIGN).gds
+	klayout -zz -rd def=$(ECO2_DIR)/final/$(DESIGN).def -rd lefs=$(LEFS) -rd marks=$(ECO2_DIR)/place/added.txt \
+	  -rd png=runs/difrx_$(ECO2_NAME).png -rd width=1000 -r scripts/layout_picture.py
