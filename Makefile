@@ -161,6 +161,7 @@ include scripts/views.mk
 include scripts/records.mk
 include scripts/eco.mk
 include scripts/eco2.mk
+include scripts/reset_path.mk
 
 .PHONY: model-test signoff-function ci picture
 
