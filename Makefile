@@ -188,14 +188,15 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 # ---------------------------------------------------------------------------
 # Sign-off: release 1.0 rebuilt to GDS, the ECOs of releases 1.1 and 1.2 on top of it, the signoff
 # command on every check of the three configurations, and the project's own checks on every layout.
-# Release 1.0's sign-off starts while the ECOs are made. Each step runs even when an earlier one
-# failed; the target fails if any did.
+# Release 1.0's sign-off starts while the ECOs are made, and the own checks run while the three
+# sign-offs finish their DRC decks. Each step runs even when an earlier one failed; the target
+# fails if any did.
 
 SIGNOFF_OUT = build/signoff/difrx
 ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
 ECO2_SIGNOFF_OUT = build/signoff/$(ECO2_NAME)
-SIGNOFF_JOBS = 5
-CHECK_JOBS = 3
+SIGNOFF_JOBS = 4
+CHECK_JOBS = 1
 OWN_CHECKS = fourstate fourstate-bad capture-latency-bad scan-sim scan-sim-bad clock-report \
              clock-report-bad reset-report reset-report-bad check-floorplan check-floorplan-bad
 ALL_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO2_OWN_CHECKS)
@@ -210,14 +211,16 @@ signoff: gds
 	  > build/signoff/$(ECO_NAME).log 2>&1 & eco=$$!; \
 	signoff run signoff/difrx_$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) \
 	  > build/signoff/$(ECO2_NAME).log 2>&1 & eco2=$$!; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1 || status=1; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	wait $$eco2 || status=1; \
 	for name in difrx $(ECO_NAME) $(ECO2_NAME); do tail -n 40 build/signoff/$$name.log; done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	cat build/signoff/own-checks.log; \
 	exit $$status
 
-# Own checks, a few side by side, each into its own log
+# Own checks, each into its own log. They run one at a time, since each make rewrites the stamps it
+# passes through and two at once can trip over the same stamp.
 own-checks:
 	@rm -rf build/signoff/checks
 	@mkdir -p build/signoff/checks

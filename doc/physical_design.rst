@@ -427,6 +427,37 @@ The run record Functional ECO of release 1.1 gives the times of each step and ti
 after, and sign-off's ``[frozen]`` table holds ports, pins, pin order, outline and placement to
 release 1.0's final database.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 moves the capture of the port reset to ``h3_valid`` (see DIFRX specification, Release
+1.2). ``make eco2-gds`` (``scripts/eco2.mk``) applies ``eco/eco1.patch`` and then ``eco/eco2.patch``
+to a copy in ``build/eco2/src``, regenerates the copy's cases from its model, synthesises it for
+sign-off's equivalence check, and edits release 1.1's final database with
+``flow/eco_reset_scan.py``. Extraction, the final database and the GDS follow as for release 1.1.
+
+The change needs no new logic, so the script makes the edits that ``eco/eco2.changes`` lists
+instead of copying cones from the new netlist:
+
+* ``reset``: the ``RESET_B`` pins of ``h3_valid``, ``h2``, ``c0_at_h2``, ``mu_h2``, both enable
+  synchroniser stages and the slot register (90 a port) leave the port reset's tree. They hang on
+  a new branch of the output register's reset, one buffer from its root, which the fanout step
+  then spreads over buffers of up to eight loads.
+* ``data``: each stream register's ``D`` takes the inverse of its port's slot register through a
+  new inverter. The release 1.1 gates that formed ``rst_n & ~stream`` drive nothing after that
+  and are swept, with the antenna diode that one of them fed.
+* ``scan``: release 1.1's six plain flip-flops are replaced by scan flip-flops of the same name and
+  nets. Each goes on the shorter chain of its clock, ahead of the rising-edge flop nearest to it,
+  so it never ends a chain, and takes ``scan_en`` from the nearest copy with room. The chains of
+  each sample clock go from 497 and 496 flops to 498 and 498.
+* ``leaf``: the two output reset synchronisers leave the leaf that clocks ``h3_valid``. Release 1.1
+  hung them 430 um away from that leaf's other sinks, and the wire cost the
+  ``h3[15]`` to ``h3_valid`` shift path 22 ps of hold. Each pair gets a leaf buffer of its own
+  under the same branch, placed beside the old leaf's buffer, so that the branch gains one load and
+  little wire.
+
+Placement, routing, antennas and fill then run as for release 1.1, with every start cell locked.
+
 Sizes and margins
 -----------------
 

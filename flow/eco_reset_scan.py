@@ -199,7 +199,9 @@ def one(name):
     return instances[name]
 
 
-# Cells that drive nothing already, which the sweep leaves alone
+# Cells that drive nothing already, which the sweep leaves alone. A gate whose only load is an
+# antenna diode stays too: repair_antennas names its diodes by count, and a gap in the names made it
+# create a diode under a name in use and crash.
 def idle(inst):
     outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
     return outputs and all(iterm.getNet() is None or (not loads(iterm.getNet()) and not iterm.getNet().getBTerms())
@@ -281,7 +283,9 @@ for names in changes["scan"]:
         scan_cells.append(new)
         print(f"eco: {name} is now a {new.getMaster().getName()}")
 
-# Clock leaves of their own, beside the leaf the registers leave
+# Clock leaves of their own, beside the leaf the registers leave. The new buffer and its registers
+# start at the old leaf's buffer, so that the branch above gains a load but no wire: a long branch
+# would delay every leaf under it, and hold at their registers with it.
 
 for names in changes["leaf"]:
     group = [one(name) for name in names]
@@ -290,11 +294,12 @@ for names in changes["leaf"]:
         fail(f"{names} are not on one clock leaf")
     leaf_buffer = driver(old_leaf).getInst()
     branch = leaf_buffer.findITerm("A").getNet()
-    points = [location(inst) for inst in group]
-    middle = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
     if len(loads(branch)) + 1 > MAX_FANOUT:
         fail(f"{branch.getName()} has no room for another leaf")
-    buffer = new_instance(leaf_buffer.getMaster().getName(), point=middle)
+    beside = leaf_buffer.getLocation()
+    buffer = new_instance(leaf_buffer.getMaster().getName(), point=beside)
+    for inst in group:
+        inst.setLocation(*beside)
     leaf = new_net("clock")
     buffer.findITerm("A").connect(branch)
     buffer.findITerm("X").connect(leaf)

@@ -102,3 +102,35 @@ eco2-reset-report: eco2-gds
 eco2-picture: $(ECO2_DIR)/final/$(DESIGN).gds
 	klayout -zz -rd def=$(ECO2_DIR)/final/$(DESIGN).def -rd lefs=$(LEFS) -rd marks=$(ECO2_DIR)/place/added.txt \
 	  -rd png=runs/difrx_$(ECO2_NAME).png -rd width=1000 -r scripts/layout_picture.py
+
+# Reset paths: release 1.1 must fail with paths into its data and stream registers, which are this
+# ECO's reason; release 1.2 must pass with h3_valid named as each port's capture register
+ECO2_CAPTURE = u_port_a.h3_valid u_port_b.h3_valid
+ECO2_OWN_CHECKS += reset-path-release11 reset-path-release12 reset-path-case
+.PHONY: reset-path-release11 reset-path-release12
+
+reset-path-release11: eco-gds
+	@$(call reset_path_run,$(ECO2_CHECKS)/reset_path_release11,RESET_PATH_ODB=$(ECO_DIR)/final/$(DESIGN).odb \
+	  RESET_PATH_SPEF=$(ECO_DIR)/extract/slow.spef RESET_PATH_CAPTURE=); \
+	log=$(ECO2_CHECKS)/reset_path_release11/check.log; \
+	grep -E '^(ERROR|RESET PATH)' $$log || true; \
+	if [ $$status -eq 1 ] && grep -q '^RESET PATH FAIL: port A [1-9][0-9]* endpoints, port B [1-9][0-9]* endpoints' $$log \
+	    && grep -qP '\tsa_data_reg\\?\[0\\?\]/D\t' $(ECO2_CHECKS)/reset_path_release11/reset_paths.txt \
+	    && grep -qP '\tsb_stream\$$_DFF_PN0_/D\t' $(ECO2_CHECKS)/reset_path_release11/reset_paths.txt; then \
+	  echo "release 1.1 has reset paths into its data and stream registers, as recorded"; \
+	else \
+	  echo "release 1.1 did not fail the reset-path check as expected"; exit 1; \
+	fi
+
+reset-path-release12: eco2-gds
+	@$(call reset_path_run,$(ECO2_CHECKS)/reset_path_release12,RESET_PATH_ODB=$(ECO2_FINAL) \
+	  RESET_PATH_SPEF=$(ECO2_DIR)/extract/slow.spef RESET_PATH_CAPTURE='$(ECO2_CAPTURE)'); \
+	log=$(ECO2_CHECKS)/reset_path_release12/check.log; \
+	sed -n '/^Reset paths of/,/^Check took/p' $$log; \
+	grep -E '^(ERROR|RESET PATH)' $$log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET PATH PASS' $$log; then exit 1; fi; \
+	for register in $(ECO2_CAPTURE); do \
+	  if ! grep -qP "\t$${register//./\\.}/D\t.*\tcapture\t" $(ECO2_CHECKS)/reset_path_release12/reset_paths.txt; then \
+	    echo "no reset path into the capture register $$register: the check saw nothing"; exit 1; fi; \
+	done; \
+	echo "the port resets reach only the capture registers $(ECO2_CAPTURE)"

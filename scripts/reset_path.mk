@@ -52,8 +52,8 @@ reset-path-check:
 # check must pass it with h3_valid named as the capture register, and fail that one endpoint
 # without.
 RESET_PATH_CASE = build/checks/reset_path_case
-RESET_PATH_CASE_SETTINGS = RESET_PATH_ODB= RESET_PATH_NETLIST=scripts/reset_path_case.v \
-  RESET_PATH_TOP=reset_path_case RESET_PATH_SPEF= RESET_PATH_SDC=scripts/reset_path_case.sdc RESET_PATH_PORTS=A
+RESET_PATH_CASE_SETTINGS = RESET_PATH_ODB= RESET_PATH_NETLIST=tests/cases/reset_path/case.v \
+  RESET_PATH_TOP=reset_path_case RESET_PATH_SPEF= RESET_PATH_SDC=tests/cases/reset_path/case.sdc RESET_PATH_PORTS=A
 
 reset-path-case:
 	@$(call reset_path_run,$(RESET_PATH_CASE)/good,$(RESET_PATH_CASE_SETTINGS) RESET_PATH_CAPTURE=u_port_a.h3_valid); \
