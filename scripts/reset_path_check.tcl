@@ -27,6 +27,28 @@ proc clock_pin {cell} {
   return ""
 }
 
+# Clock gates on the way from a clock pin back through the tree's buffers and inverters
+proc clock_gates_before {pin} {
+  set gates {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match *lgcp* $master]} {
+      lappend gates $cell
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf)} $master]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    } else {
+      break
+    }
+  }
+  return $gates
+}
+
 proc data_pin {cell} {
   return [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
 }
@@ -151,6 +173,24 @@ foreach port $ports {
     dict set guarded $port [get_full_name $pin] [list feeder $name $pin]
   }
   dict set counts $port feeders $count
+
+  # Enables of the clock gates in front of the feeders: a port reset there could cut an edge off
+  # a feeder's clock between edges
+  set gates {}
+  dict for {name cell} $feeders {
+    set clock [clock_pin $cell]
+    if {$clock eq ""} continue
+    foreach gate [clock_gates_before $clock] {
+      set pin [get_pins -quiet -of_objects $gate -filter "lib_pin_name == GATE"]
+      if {$pin eq ""} {
+        fault "port $port: clock gate [get_full_name $gate] has no GATE pin"
+        continue
+      }
+      dict set gates [get_full_name $pin] [list gate [get_full_name $gate] $pin]
+    }
+  }
+  dict for {name entry} $gates { dict set guarded $port $name $entry }
+  dict set counts $port gates [dict size $gates]
   if {![dict exists $guarded $port]} { fault "port $port: no guarded endpoint found" }
 }
 
