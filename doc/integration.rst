@@ -259,6 +259,20 @@ layout: no cell of release 1.0 moved, the pins, their order and the outline are 
 cells were added and 16 buffers removed, and the LEF, DEF, netlists, SPEF, Liberty and GDS of
 release 1.1 replace those of 1.0. The port timing budgets are unchanged.
 
+Changes in release 1.2
+----------------------
+
+In release 1.1 a stall reset that asserted a few hundred picoseconds before an edge of a sample
+clock that had just returned could load ``valid`` = 1 with some ``data`` bits at 0, or a ``stream``
+bit that disagreed with the sample. Release 1.2 takes the port reset into one register in front of
+the pins (``h3_valid``), so the second edge after the reset shows either the next sample whole or
+no sample. At the pins, the first edge after a port reset still shows the sample of the last
+pipeline stage (release 1.1 showed zeros there), and ``stream`` toggles at every edge, in reset
+too. The change was made as an ECO on release 1.1's routed layout with the pins, their order and
+the outline unchanged, and it also puts release 1.1's six added flip-flops on the scan chains,
+which stay eight chains of at most 533 flops. The LEF, DEF, netlists, SPEF, Liberty and GDS of
+release 1.2 replace those of 1.1, and the port timing budgets are unchanged.
+
 Sample clock stops
 ------------------
 
@@ -269,16 +283,16 @@ go on. What the die sees at the stopped port:
   and the port resumes where it stopped.
 * A longer stop. After 64 ``pclk`` cycles without a move of the port's sample count, a stall
   reset asserts the port's reset. The outputs keep the value of the last edge before the stop.
-* The clock returns. At its first edge ``sa_data``, ``sa_valid`` and ``sa_stream`` (or the ``sb_``
-  outputs) go to 0. The port leaves reset two edges after the return or after the 12-cycle
-  request falls, whichever is later, the packet domain re-centres its streams, and valid samples
-  start within 64 edges (26 at most in the bench's ``stopstart`` run).
+* The clock returns. Its first edge shows the sample that was in the last pipeline stage at the
+  stop, and from the second edge ``sa_valid`` and ``sa_data`` (or the ``sb_`` outputs) are 0.
+  ``sa_stream`` toggles at every edge. The port leaves reset two edges after the return or after
+  the 12-cycle request falls, whichever is later, the packet domain re-centres its streams, and
+  valid samples start within 64 edges (26 at most in the bench's ``stopstart`` run).
 
 Only the chip reset changes a port's outputs other than at an edge of the port's clock. A clock
 that returns in the last three ``pclk`` cycles before the 64 are up can still be reset by the
-stall while it runs; the outputs then go to 0 at an edge. If that reset arrives within a few
-hundred picoseconds before the edge, the sample at that edge can be cut short (``valid`` = 1 with
-some ``data`` bits at 0; DIFRX specification, Resets). The die should take the port outputs only
+stall while it runs. The second edge after that reset then shows the next sample whole or
+``valid`` = 0, never a mixed word (DIFRX specification, Resets). The die should take the port outputs only
 at sample clock edges and use ``valid``. Leave ``rst_n`` low while ``scan_mode`` falls after scan
 test, so that the ports start from reset. A packet that
 waits for space in a stopped port's buffer holds ``s_axis_tready`` low until that port stalls, 64

@@ -446,15 +446,20 @@ instead of copying cones from the new netlist:
 * ``data``: each stream register's ``D`` takes the inverse of its port's slot register through a
   new inverter. The release 1.1 gates that formed ``rst_n & ~stream`` drive nothing after that
   and are swept, with the antenna diode that one of them fed.
-* ``scan``: release 1.1's six plain flip-flops are replaced by scan flip-flops of the same name and
-  nets. Each goes on the shorter chain of its clock, ahead of the rising-edge flop nearest to it,
-  so it never ends a chain, and takes ``scan_en`` from the nearest copy with room. The chains of
-  each sample clock go from 497 and 496 flops to 498 and 498.
+* ``scan``: release 1.1's six plain flip-flops are removed, and scan flip-flops with the same nets
+  and the suffix ``_scan`` take their place. A scan flip-flop is 3.84 um wider, so it cannot always
+  take the old site without moving, and the synchronisers move anyway. Each goes on the shorter
+  chain of its clock, ahead of the rising-edge flop nearest to it, so it never ends a chain, and
+  takes ``scan_en`` from the nearest copy with room. The chains of each sample clock go from 497
+  and 496 flops to 498 and 498.
 * ``leaf``: the two output reset synchronisers leave the leaf that clocks ``h3_valid``. Release 1.1
-  hung them 430 um away from that leaf's other sinks, and the wire cost the
-  ``h3[15]`` to ``h3_valid`` shift path 22 ps of hold. Each pair gets a leaf buffer of its own
-  under the same branch, placed beside the old leaf's buffer, so that the branch gains one load and
-  little wire.
+  hung them 430 um away from that leaf's other sinks, and the wire cost the ``h3[15]`` to
+  ``h3_valid`` shift path 22 ps of hold. Each pair gets a leaf buffer of its own under the same
+  branch, and starts beside the old leaf's buffer, so that the branch gains one load and little
+  wire.
+* ``hold``: that shift path still kept 9 ps less than in release 1.0, from the branch's new load
+  and the rerouted nets around it, so a delay cell (``sg13g2_dlygate4sd3_1``, as the flow's hold
+  repair uses) goes in front of ``h3_valid``'s scan input.
 
 Placement, routing, antennas and fill then run as for release 1.1, with every start cell locked.
 

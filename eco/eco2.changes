@@ -27,3 +27,8 @@ scan sclk_b_out_rst_sync_n u_sclk_b_out_rst.meta u_port_b.g_stream[1].slot_edge
 # of their own under the same branch
 leaf sclk_a_out_rst_sync_n u_sclk_a_out_rst.meta
 leaf sclk_b_out_rst_sync_n u_sclk_b_out_rst.meta
+
+# The h3[15] to h3_valid shift path of port A had 0.051 ns of hold in release 1.0 and keeps 0.042 ns
+# after the edits above (its branch carries the new leaf, and the rerouted nets changed its load).
+# A delay cell on its scan input restores the margin.
+hold u_port_a.h3_valid SCD sg13g2_dlygate4sd3_1

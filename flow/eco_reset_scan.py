@@ -158,6 +158,7 @@ def connect(inst, pin, net):
 
 counter = {"cell": 0, "net": 0}
 added = []
+removed = []
 
 
 def new_net(hint):
@@ -188,7 +189,7 @@ for number, line in enumerate(Path(CHANGES).read_text().splitlines(), 1):
     words = line.split("#")[0].split()
     if not words:
         continue
-    if words[0] not in ("reset", "data", "scan", "leaf") or len(words) < 2:
+    if words[0] not in ("reset", "data", "scan", "leaf", "hold") or len(words) < 2:
         fail(f"{CHANGES}:{number}: cannot read '{line}'")
     changes[words[0]].append(words[1:])
 
@@ -262,7 +263,9 @@ for name, function, source in changes["data"]:
     connect(inst, "D", out)
     print(f"eco: {name}/D takes the inverse of {source}/Q")
 
-# Plain flops to scan flops: the new cell keeps the name, place and nets of the old one
+# Plain flops to scan flops. The scan flop is wider, so it cannot always take the plain flop's site
+# without moving, and the synchronisers move to their new leaf anyway: each plain flop is removed,
+# and a new cell with the same nets and the suffix _scan starts at its place.
 
 scan_cells = []
 for names in changes["scan"]:
@@ -274,7 +277,8 @@ for names in changes["scan"]:
         nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in old.getITerms()
                 if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
         point = old.getLocation()
-        db_name = old.getName()
+        db_name = old.getName() + "_scan"
+        removed.append((old.getName(), master))
         odb.dbInst_destroy(old)
         new = new_instance("sg13g2_s" + master[len("sg13g2_"):], db_name, point)
         for pin, net in nets.items():
@@ -388,6 +392,17 @@ for inst in scan_cells:
     chain.insert(position, inst)
     print(f"eco: {inst.getName()} joins chain {number} ahead of {after.getName()}, now {len(chain)} flops")
 
+# Delay cells in front of register pins whose hold margin the edits took
+
+for name, pin, master in changes["hold"]:
+    inst = one(name)
+    delay = new_instance(master, point=location(inst))
+    out = new_net("hold")
+    delay.findITerm("A").connect(pin_net(inst, pin))
+    delay.findITerm("X").connect(out)
+    connect(inst, pin, out)
+    print(f"eco: {master} in front of {name}/{pin}")
+
 # New nets past the fanout limit get a buffer per group of nearby loads, level by level
 
 
@@ -423,7 +438,6 @@ print(f"eco: {buffered} buffers on new nets past {MAX_FANOUT} loads")
 
 # Dead gates: no load and no port on any output
 
-removed = []
 while True:
     dead = [inst for inst in block.getInsts()
             if not inst.getMaster().isBlock() and not REGISTER.match(inst.getMaster().getName())
@@ -439,7 +453,7 @@ while True:
         for net in nets:
             if not net.isSpecial() and net.getITermCount() == 0 and net.getBTermCount() == 0:
                 odb.dbNet_destroy(net)
-print(f"eco: {len(removed)} dead cells removed")
+print(f"eco: {len(removed) - len(scan_cells)} dead cells removed")
 
 # New cells start at the middle of their nets, clock pins aside
 
@@ -525,7 +539,7 @@ tcl("strict {DPL-} { check_placement -verbose }")
 step_db("eco")
 summary = step_times + [
     f"cells added {len(added)}",
-    f"cells removed {len(removed) + len(scan_cells)}",
+    f"cells removed {len(removed)}",
     f"plain flops replaced by scan flops {len(scan_cells)}",
     f"nets rerouted {len(rerouted)}",
     "chains " + " ".join(str(len(chain)) for chain in chains),

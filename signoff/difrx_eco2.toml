@@ -18,8 +18,14 @@ gds = "$flow/final/difrx.gds"
 [frozen]
 start = "$release/final/difrx.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "filled in from the first run"
+except = ["eco1_cell_3", "eco1_cell_4", "place12652", "place12655", "place12656", "place12657",
+          "place12658", "place12765", "place12767", "place12768", "place12769", "place12770",
+          "place12771", "place12944", "place12945", "place12946", "place12947", "place12948",
+          "place12949", "place12950", "place12951", "place12952", "place12961", "place12962",
+          "place12963", "sclk_a_out_rst_sync_n", "sclk_b_out_rst_sync_n",
+          'u_port_a.g_stream\[1\].slot_edge', 'u_port_b.g_stream\[1\].slot_edge',
+          "u_sclk_a_out_rst.meta", "u_sclk_b_out_rst.meta"]
+reason = "the ECO removes 31 cells of release 1.1: 25 buffers and gates that drive nothing after its edits (the port resets' buffers that fed only registers now on the output register's reset, and port A's two gates of the old stream input), and the six plain flip-flops that new scan flip-flops replace"
 
 # Cells, moves and routing that the change needs (see DIFRX physical design, Functional ECO of
 # release 1.2)
@@ -27,13 +33,18 @@ reason = "filled in from the first run"
 figure = "cells_moved"
 max = 0
 
+# Six scan flip-flops in place of release 1.1's plain ones, two inverters of the new stream inputs,
+# two clock leaf buffers, 38 buffers that spread the moved resets over 90 registers a port, and
+# one delay cell on a scan input
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 49
 
+# The 101 nets whose pins the ECO changes, and the neighbours that detailed routing moves while it
+# clears its markers around them
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 240
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
