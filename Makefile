@@ -160,6 +160,7 @@ include scripts/clock.mk
 include scripts/views.mk
 include scripts/records.mk
 include scripts/eco.mk
+include scripts/gate_delay.mk
 
 .PHONY: model-test signoff-function ci picture
 
