@@ -15,7 +15,7 @@ GATE_TOP = "difrx_gate"
 # Registers of a sample port in the netlist, by name pattern; {port} is a or b
 OUTPUT_REGISTERS = [r"s{port}_data_reg\[(\d+)\]", r"s{port}_valid\b.*", r"s{port}_stream\b.*"]
 CAPTURE_REGISTER = r"u_port_{port}\.h3_valid\b.*"
-STALL_SYNCHRONISER = r"u_sclk_{port}_rst\.meta\b.*"
+STALL_SYNCHRONISER = r"u_sclk_{port}_rst\..*"
 
 
 def stop(message):
@@ -186,7 +186,8 @@ def write_probes(renamed, out):
             outputs += sorted((name for name in cells if regex.fullmatch(name)),
                               key=lambda name: [int(n) for n in re.findall(r"\d+", name)] or [0])
         capture = [name for name in cells if re.fullmatch(CAPTURE_REGISTER.format(port=port), name)]
-        clear = [name for name in cells if re.fullmatch(STALL_SYNCHRONISER.format(port=port), name)]
+        # any flip-flop of the synchroniser that kept its hierarchical name; both stages share the clear
+        clear = sorted(name for name in cells if re.fullmatch(STALL_SYNCHRONISER.format(port=port), name))[:1]
         if len(outputs) != 34:
             stop(f"port {port}: {len(outputs)} output registers found, not 34")
         if len(capture) != 1 or len(clear) != 1:
