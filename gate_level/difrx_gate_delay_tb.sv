@@ -157,10 +157,10 @@ module difrx_gate_delay_port #(
     $fclose(file);
 
     // Every sclk edge falls at one of three phases of pclk, a third of a pclk period apart. The
-    // crossings into pclk settle up to cross_a ps after an sclk edge at the capture flops, those
-    // out of pclk up to cross_b ps after a pclk edge, where the zero-delay RTL takes both at the
-    // edge: no edge may fall in between, or the netlist and the RTL take a crossing a cycle
-    // apart, and their loops part for good.
+    // crossings into pclk settle at their first stages up to cross_a ps after an sclk edge, and
+    // those out of pclk up to cross_b ps after a pclk edge, where the zero-delay RTL takes both at
+    // the edge. An edge in between would let the netlist and the RTL take a crossing a cycle
+    // apart, and their loops would part for good.
     phase = ((cross_b - cross_a) / 2 + 1618 + 9708) % 9708;
     margin = 1618 - (cross_a + cross_b) / 2;
     $display("GRID port %s corner %s: sclk edges %0d ps after a pclk edge and every third of a pclk period on, %0d ps from the crossings' window",
@@ -216,7 +216,7 @@ module difrx_gate_delay_port #(
           if (reset_first[i] < 0) reset_first[i] = now;
           reset_last[i] = now;
         end
-        // a change after the clock inside a positive hold
+        // A change after the clock inside a positive hold
         if (hold_ps[i] > 0 && now + wire_d_ps[i] < clk_rise[i] + wire_clk_ps[i] + hold_ps[i])
           watch_violation(i, now + wire_d_ps[i], clk_rise[i] + wire_clk_ps[i]);
       end
@@ -456,7 +456,7 @@ module difrx_gate_delay_port #(
         n++;
       end
     end
-    // sort
+    // Sort
     for (int i = 1; i < n; i++) begin
       value = all[i];
       for (int j = i - 1; j >= -1; j--) begin
@@ -659,7 +659,7 @@ module difrx_gate_delay_tb;
     .done(b_done), .failures(b_failures)
   );
 
-  // Case files: pclk and the packet beats of a case of the release's bench
+  // pclk and the packet beats of a case of the release's bench
   string cases;
   string sdf;
   string path;
@@ -701,7 +701,7 @@ module difrx_gate_delay_tb;
     $sdf_annotate(sdf, gate);
     $display("case %s: %0d beats, pclk %0d ps, inputs %0d ps after pclk", cases, n_beats, pclk_period, input_delay);
 
-    // Chip reset, released in mid cycle; the sample clocks start after it
+    // Chip reset, released in mid cycle, and the sample clocks start after it
     #1;
     rst_n = 1'b0;
     #(pclk_offset + 3 * pclk_period + pclk_period / 2 - $time);

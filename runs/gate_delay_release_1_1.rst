@@ -32,7 +32,9 @@ and annotation then takes seconds.
 
 Each corner's offsets were split over 4 simulations. The two corners ran side by side, 8 processes
 at a time. The slow corner took 522 s and the fast corner 344 s, and the whole target took 9
-minutes with the compile. It ran 645 stops at the slow corner and 305 at the fast corner, plus two calibration stops
+minutes with the compile. A second run at commit a248142, from an empty output folder, wrote the
+SDFs again and gave the same failing edges and watch violations, line for line. It took 8 min 51 s
+in all, with 410 s for the slow corner and 242 s for the fast corner. It ran 645 stops at the slow corner and 305 at the fast corner, plus two calibration stops
 per port in each simulation. A simulation runs at about 5 s per microsecond of simulated time. It
 takes about half a minute to load, and its preamble, until both streams of both ports give valid
 samples, takes 11 us. The slow simulations reach 104 us and the fast ones 57 us.
