@@ -162,6 +162,7 @@ include scripts/records.mk
 include scripts/eco.mk
 include scripts/eco2.mk
 include scripts/reset_path.mk
+include scripts/gate_delay.mk
 
 .PHONY: model-test signoff-function ci picture
 
