@@ -207,7 +207,7 @@ signoff: gds
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/difrx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > build/signoff/difrx.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-gds eco2-gds > build/signoff/eco-gds.log 2>&1 || { tail -n 30 build/signoff/eco-gds.log; status=1; }; \
+	$(MAKE) --no-print-directory eco-gds eco2-synth eco2-gds > build/signoff/eco-gds.log 2>&1 || { tail -n 30 build/signoff/eco-gds.log; status=1; }; \
 	signoff run signoff/difrx_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
 	  > build/signoff/$(ECO_NAME).log 2>&1 & eco=$$!; \
 	signoff run signoff/difrx_$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) \

@@ -134,3 +134,26 @@ reset-path-release12: eco2-gds
 	    echo "no reset path into the capture register $$register: the check saw nothing"; exit 1; fi; \
 	done; \
 	echo "the port resets reach only the capture registers $(ECO2_CAPTURE)"
+
+# Gate-level runs with SDF delays: release 1.1 must fail by mixed words at the edges after a stall
+# reset, which are this ECO's reason; release 1.2 must pass at both corners
+ECO2_OWN_CHECKS += gate-delay-release11 gate-delay-release12
+.PHONY: gate-delay-release11 gate-delay-release12
+
+gate-delay-release11: eco-gds
+	@out=$(ECO2_CHECKS)/gate_delay_release11; status=0; mkdir -p $$out; \
+	$(MAKE) --no-print-directory gate-delay-sim GATE_ODB=$(ECO_DIR)/final/$(DESIGN).odb GATE_RTL_DIR=$(ECO_SRC) \
+	  GATE_OUT=$$out > $$out/make.log 2>&1 || status=$$?; \
+	tail -n 3 $$out/make.log; \
+	if [ $$status -ne 0 ] && grep -q '^GATE DELAY FAIL: [1-9][0-9]* failing edges, .* 0 broken runs' $$out/make.log; then \
+	  echo "release 1.1 shows mixed words at the edges after a stall reset, as recorded"; \
+	else \
+	  echo "release 1.1 did not fail the gate-level run as expected"; exit 1; \
+	fi
+
+gate-delay-release12: eco2-gds eco2-src
+	@out=$(ECO2_CHECKS)/gate_delay_release12; status=0; mkdir -p $$out; \
+	$(MAKE) --no-print-directory gate-delay-sim GATE_ODB=$(ECO2_FINAL) GATE_RTL_DIR=$(ECO2_SRC) \
+	  GATE_OUT=$$out > $$out/make.log 2>&1 || status=$$?; \
+	tail -n 3 $$out/make.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^GATE DELAY PASS' $$out/make.log; then exit 1; fi
