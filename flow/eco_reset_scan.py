@@ -481,7 +481,8 @@ report.mkdir(parents=True, exist_ok=True)
 (report / "removed.txt").write_text("".join(f"{name} {master}\n" for name, master in removed))
 step_db("cones")
 
-# Legalise the new cells alone
+# Legalise the new cells alone. From here on the steps are those of flow/eco_functional.py, which
+# stays as release 1.1 made it.
 
 new_names = set(added)
 locked = [inst for inst in block.getInsts()
