@@ -1,5 +1,5 @@
 diff --git a/model/difrx_model.py b/model/difrx_model.py
-index 2c94f74..e6d781d 100644
+index 2c94f74..57bac56 100644
 --- a/model/difrx_model.py
 +++ b/model/difrx_model.py
 @@ -785,6 +785,17 @@ def port_reset_registers():
@@ -81,6 +81,18 @@ index 2c94f74..e6d781d 100644
          if self.next_read_data is not None:
              self.read_data = self.next_read_data
  
+@@ -1136,8 +1154,10 @@ class Simulator:
+             lines = out[p]
+             for number, (after_edge, gap) in enumerate(stops):
+                 end = stops[number + 1][0] if number + 1 < len(stops) else len(lines)
++                # The first edge after the return still shows the sample of the last Farrow stage
++                # from before the stop, so the search starts at the second
+                 found = None
+-                for m in range(after_edge + 1, min(end, len(lines)) + 1):
++                for m in range(after_edge + 2, min(end, len(lines)) + 1):
+                     if lines[m - 1][0]:
+                         found = m
+                         break
 diff --git a/rtl/difrx_farrow.sv b/rtl/difrx_farrow.sv
 index ed4fcd3..8a1c69a 100644
 --- a/rtl/difrx_farrow.sv
@@ -220,6 +232,20 @@ index 6369b08..1723446 100644
      end
    end
  
+diff --git a/tb/difrx_tb.sv b/tb/difrx_tb.sv
+index 6835df3..414ddfd 100644
+--- a/tb/difrx_tb.sv
++++ b/tb/difrx_tb.sv
+@@ -182,7 +182,8 @@ module difrx_tb_port #(
+         return_edge = edge_number;
+         waiting_stop++;
+       end
+-      if (return_edge != 0) begin
++      // The returning edge still shows the last Farrow stage's sample from before the stop
++      if (return_edge != 0 && edge_number != return_edge) begin
+         if (valid) begin
+           if (edge_number - return_edge + 1 > worst_first_valid)
+             worst_first_valid = edge_number - return_edge + 1;
 diff --git a/tests/test_model.py b/tests/test_model.py
 index ae3ccd8..25b16df 100644
 --- a/tests/test_model.py

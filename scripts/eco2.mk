@@ -157,3 +157,34 @@ gate-delay-release12: eco2-gds eco2-src
 	  GATE_OUT=$$out > $$out/make.log 2>&1 || status=$$?; \
 	tail -n 3 $$out/make.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^GATE DELAY PASS' $$out/make.log; then exit 1; fi
+
+# Stop and restart record of release 1.2 from the copy's stopstart and stall_threshold runs, as
+# for release 1.1, with the gate-level result of release 1.2's sign-off run (STOPSTART_SIGNOFF,
+# default build/signoff/eco2, with SIGNOFF_RUN and SIGNOFF_COMMIT)
+ECO2_RECORD_DIR = $(ECO2_DIR)/record
+ECO2_RECORD_SOURCE = --source $(ECO2_SRC) --patch $(ECO2_PATCHES) --rtl-loop
+ECO2_RECORD_LOGS = $(foreach run,$(ECO_RECORD_RUNS),--run $(run)=$(ECO2_RECORD_DIR)/$(run).log)
+ECO2_RECORD_SIGNOFF = --signoff $(or $(STOPSTART_SIGNOFF),build/signoff/$(ECO2_NAME)) $(STOPSTART_SIGNOFF_ARGS)
+.PHONY: eco2-stopstart-runs eco2-stopstart-record eco2-stopstart-check
+
+$(ECO2_RECORD_DIR)/obj/difrx_tb: $(ECO2_DIR)/design.json $(ECO_BENCH_MODELS)
+	@mkdir -p $(ECO2_RECORD_DIR)
+	$(VERILATOR) --binary --timing --coverage-user -Wno-fatal -j 3 --top-module difrx_tb \
+	  --Mdir $(ECO2_RECORD_DIR)/obj -o difrx_tb $(ECO_BENCH_MODELS) $(ECO2_RTL) $(ECO2_SRC)/tb/difrx_tb.sv \
+	  > $(ECO2_RECORD_DIR)/build.log 2>&1 || { tail -20 $(ECO2_RECORD_DIR)/build.log; exit 1; }
+
+eco2-stopstart-runs: $(ECO2_RECORD_DIR)/obj/difrx_tb
+	@for run in $(ECO_RECORD_RUNS); do \
+	  log=$(ECO2_RECORD_DIR)/$$run.log; \
+	  $(ECO2_RECORD_DIR)/obj/difrx_tb +test=$$run +cases=$(ECO2_SRC)/tests/cases +period_ns=9.708 \
+	    +verilator+coverage+file+$(ECO2_RECORD_DIR)/$$run.coverage.dat > $$log 2>&1 || true; \
+	  printf '%-18s %s, %s hold lines\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" \
+	    "$$(grep -c 'LOOP HOLD' $$log || true)"; \
+	done
+
+eco2-stopstart-record: eco2-stopstart-runs
+	$(PYTHON) scripts/stopstart_record.py $(ECO2_RECORD_SOURCE) $(ECO2_RECORD_LOGS) $(ECO2_RECORD_SIGNOFF) \
+	  --command 'make eco2-stopstart-record' --out $(STOPSTART_RECORD)
+
+eco2-stopstart-check: eco2-stopstart-runs
+	$(PYTHON) scripts/stopstart_record.py $(ECO2_RECORD_SOURCE) $(ECO2_RECORD_LOGS) --check

@@ -603,7 +603,8 @@ def main():
                         help="bench run and its log, in the order of the record")
     parser.add_argument("--source", default=str(ROOT),
                         help="tree whose generator, model and cases made the runs (a patched copy)")
-    parser.add_argument("--patch", help="patch that made the tree from the checkout, for the record's text")
+    parser.add_argument("--patch", nargs="+", default=[],
+                        help="patches that made the tree from the checkout, in order, for the record's text")
     parser.add_argument("--rtl-loop", action="store_true",
                         help="read the loop registers that the RTL's covers print over each hold window")
     parser.add_argument("--signoff", help="sign-off output folder")
@@ -651,7 +652,7 @@ def main():
 
         commit = checkout_commit(ROOT)
         changes = local_changes(["rtl", "tb", "model", "tests", "design.json"]
-                                + ([args.patch] if args.patch else []))
+                                + args.patch)
         for entry in runs:
             entry["model"] = model_facts(entry["run"], entry["case"])
 
@@ -712,7 +713,7 @@ def main():
     listed = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
     run_text = f"commit {commit[:7]}"
     if args.patch:
-        run_text += f" with ``{args.patch}`` applied"
+        run_text += " with " + " and ".join(f"``{patch}``" for patch in args.patch) + " applied"
     if changes:
         run_text += f" and local changes to {', '.join(changes)}"
     signoff = f"``{args.signoff_run}`` (commit {args.signoff_commit})"
