@@ -29,3 +29,18 @@ difrx-eco1,setup_slack_ns,0.296477
 difrx-eco1,synth_cells,42584
 difrx-eco1,timed_endpoints,21459
 difrx-eco1,wire_length_um,2.28241e+06
+difrx-eco2,bench_first_valid_edges,26
+difrx-eco2,bench_stream_msps,30.7201
+difrx-eco2,cell_area_um2,636100
+difrx-eco2,core_area_um2,4.99067e+06
+difrx-eco2,die_area_um2,5.13588e+06
+difrx-eco2,excepted_endpoints,1204
+difrx-eco2,exceptions,14
+difrx-eco2,hold_slack_ns,0.077659
+difrx-eco2,max_delays_ns,9
+difrx-eco2,period_ns,9.708
+difrx-eco2,power_mw,58.3611
+difrx-eco2,setup_slack_ns,0.290715
+difrx-eco2,synth_cells,43004
+difrx-eco2,timed_endpoints,21471
+difrx-eco2,wire_length_um,2.29247e+06
