@@ -143,30 +143,33 @@ outputs other than ``h3_valid``. Rows E1, E2 and E6 above now name the fixes of 
 ==  ========  ==========================================  ==========================================  ===========================
 ID  Severity  Failing case                                Fix                                         Covered by
 ==  ========  ==========================================  ==========================================  ===========================
-F1  medium    The planned gate-level run steps the stall  The sweep covers a whole ``sclk`` period    the gate-level stall-reset
-              reset across an ``sclk`` edge, but          in 10 ps steps at both corners.             sweep (SDF, slow and fast
-              ``h3_valid`` sees it a reset tree and a     ``h3_valid``'s setup and hold check is      corners)
-              clear arc after the stall request, so a     left out of this run, so it takes the old
-              narrow sweep can miss the window. With the  or the new value, and every other check
-              library's timing checks, a flip-flop that   stays. Every edge is compared with the
-              samples in its window goes to X. An X is    model in ``valid``, ``data`` and
-              not 1, so a rule that fails only on         ``stream``, and any X fails. At the second
-              ``valid`` = 1 passes an X on ``valid`` or   edge after the stall request the next
-              ``data``, and it also passes nonzero        whole sample is accepted as well.
-              ``data`` with ``valid`` = 0 and a
-              ``stream`` that stops toggling.
-F2  medium    OpenSTA times no path through a register's  The check enables paths through clear arcs  the OpenSTA reset-path
-              clear arc unless                            and starts at the port's reset              check, as amended
-              ``sta_preset_clear_arcs_enabled`` is set,   synchroniser, which the stall request
-              so the planned check finds no path and      reaches through its clear and the
-              passes whatever the ECO wired. It also      configuration reset through its clock. Its
-              starts at the configuration reset request,  endpoints are the data and clear pins of
-              whose paths end at the synchroniser's data  every register on the output register's
-              input, and it looks only at data inputs. A  reset and the clock gate's enable. It must
-              port reset left on the clear of ``h2``,     report the path through ``h2_valid`` into
-              ``c0_at_h2``, ``mu_h2``, the slot register  ``h3_valid``, with its slack at both
-              or the enable synchroniser, or reaching     corners, and fails if it reports none or
-              the clock gate's enable, would not be       any other.
+F1  medium    The planned gate-level run steps the stall  The sweep steps by 10 ps over the spread    the gate-level stall-reset
+              reset across an ``sclk`` edge, but          of the reset at the D pins of ``h3_valid``  sweep (SDF, slow and fast
+              ``h3_valid`` sees it a reset tree and a     and the output registers, found by two      corners)
+              clear arc after the stall request, so a     calibration stops, with 200 ps on each
+              narrow sweep can miss the window. With the  side, and by 250 ps over +-2 ns, at both
+              library's timing checks, a flip-flop that   corners. Icarus runs no timing checks, so
+              samples in its window goes to X. An X is    the bench watches setup and hold at those
+              not 1, so a rule that fails only on         D pins itself, and a change at
+              ``valid`` = 1 passes an X on ``valid`` or   ``h3_valid``'s is only noted while a stop
+              ``data``, and it also passes nonzero        is stepped. Every edge is compared with
+              ``data`` with ``valid`` = 0 and a           the RTL in ``valid``, ``data`` and
+              ``stream`` that stops toggling.             ``stream``, and any X fails. At the first
+                                                          and second edge after the reset the next
+                                                          whole sample is accepted as well. A sweep
+                                                          over a whole period was not run.
+F2  medium    OpenSTA times no path through a register's  The check enables paths through clear       the OpenSTA reset-path
+              clear arc unless                            arcs, includes unconstrained paths and      check, as amended
+              ``sta_preset_clear_arcs_enabled`` is set,   starts at the stall and configuration
+              so the planned check finds no path and      requests. Its endpoints are the D pins of
+              passes whatever the ECO wired. It also      the output registers and of every register
+              starts at the configuration reset request,  one cycle in front of them, and the
+              whose paths end at the synchroniser's data  enables of their clock gates. It must find
+              input, and it looks only at data inputs. A  the path through ``h2_valid`` into
+              port reset left on the clear of ``h2``,     ``h3_valid`` of each port, and fails if it
+              ``c0_at_h2``, ``mu_h2``, the slot register  finds none or any other. Clear pins are
+              or the enable synchroniser, or reaching     not endpoints, and it times the slow
+              the clock gate's enable, would not be       corner only.
               reported.
 F3  low       Resets counted edge ``k`` from the port's   Edge ``k`` is counted from the clear of     the gate-level stall-reset
               reset asserting, but ``h3_valid`` sees the  ``h2_valid``. The specification gives the   sweep (F1)

@@ -4,9 +4,38 @@ Hand-off views of the block
 The die takes ``difrx`` as a hardened block, so it needs the block's layout, abstract, timing
 models, netlists, parasitics and constraints. ``make views`` writes all of them into
 ``build/views/`` from the final database ``FINAL_ODB`` and the GDS beside it. ``FINAL_ODB`` is
-release 1.1's, the ECO's ``build/eco1/final/difrx.odb``, unless it is given; release 1.0's views
-come from ``make views FINAL_ODB=build/flow/final/difrx.odb``. It takes the database by path and never runs a stage of the flow, and each
+release 1.2's, its ECO's ``build/eco2/final/difrx.odb``, unless it is given; release 1.1's views
+come from ``FINAL_ODB=build/eco1/final/difrx.odb`` and release 1.0's from
+``FINAL_ODB=build/flow/final/difrx.odb``. It takes the database by path and never runs a stage of the flow, and each
 OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
+
+Release 1.2
+-----------
+
+Run ``views12`` is ``make views`` at commit 327cfa7 on release 1.2's final database, that of the ECO
+in run ``eco2-dev`` (the run record Functional ECO of release 1.2). Every read-back passed:
+OpenROAD read the LEF (160 pins), the DEF and the netlist with supplies (206,110 instances),
+KLayout the GDS, and OpenSTA the eight Liberty models and the netlist, SPEF and SDC of each mode
+and corner, with every port slack within 0.05 ps of the project SDC's. The LEF check failed the
+damaged abstract and the model table failed the models without derates, as they must.
+
+Every figure of the model table lies within 1 ps of flat timing with the 5% derates, as for release
+1.1. Most port figures moved by a few picoseconds. ``sb_stream``'s late clock-to-output rose by
+99 ps, to 3.435 ns: its output net, which the ECO left as it was, reads 0.182 pF in the slow
+extraction against 0.165 pF in release 1.1, so the rise comes from coupling to wires routed again
+near it, which was not traced further. It stays within the port's 6.5 ns budget. Model figures in
+ns, ``func`` at the slow corner:
+
+=====================  ======================  ===========  ===========
+Ports                  Figure                  Release 1.1  Release 1.2
+=====================  ======================  ===========  ===========
+``s_axis_tdata`` ...   setup                   0.816        0.818
+``s_axis_tready``      clock to output, late   3.396        3.396
+``sa_*``               clock to output, late   3.590        3.573
+``sa_*``               clock to output, early  2.343        2.336
+``sb_*``               clock to output, late   3.336        3.435
+``sb_*``               clock to output, early  2.166        2.167
+=====================  ======================  ===========  ===========
 
 Release 1.1
 -----------

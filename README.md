@@ -7,7 +7,25 @@ stream's playout rate with a shared second-order loop, and plays the streams out
 asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one flat block,
 `difrx`, of 3,204.48 x 1,602.72 um with about 33,000 logic cells and eight macros.
 
-![Routed layout of release 1.1: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the cells that the ECO of release 1.1 added](runs/difrx_eco1.png)
+![Routed layout of release 1.2: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the cells that the ECO of release 1.2 added](runs/difrx_eco2.png)
+
+**Release 1.2 is commit 438b540.** It is release 1.1 with a second functional ECO: a port reset
+now enters the registers in front of a sample port's pins through one register alone, `h3_valid`,
+so the edge after a stall reset shows either the next sample whole or no sample (DIFRX
+specification, Release 1.2). In release 1.1 a stall reset that asserted just before an edge of a
+sample clock that had just returned could load a mixed word. A gate-level run with SDF delays
+found 344 such words on release 1.1's layout, `valid` = 0 with data still set or the wrong
+`stream` (`runs/gate_delay_release_1_1.rst`), and an OpenSTA check through the clear arcs found
+the port reset reaching 73 endpoints a port in front of the pins
+(`runs/reset_paths_release_1_1.rst`); both pass on release 1.2. The ECO also puts release 1.1's
+six added flip-flops on the scan chains and gives fast-corner hold back (+0.078 ns, against
++0.024 ns in release 1.1 and +0.051 ns in release 1.0). It is a patch, `eco/eco2.patch`, on top of
+`eco/eco1.patch`, and a scripted ECO on release 1.1's final database, which added 49 cells, removed
+31, moved none and routed 108 nets again (`runs/eco2_layout.rst`). One `make signoff` in a fresh
+clone of commit 438b540 with an empty build folder (run `clean7`) built releases 1.0, 1.1 and 1.2
+and printed **SIGNOFF PASS** for `difrx`, `difrx-eco1` and `difrx-eco2`, with all of the project's
+own checks passed, and `signoff run --release` passed for each on that build
+(`runs/signoff_release_1_2.rst`).
 
 **Release 1.1 is commit 9e9ca53.** It is release 1.0 with one functional ECO: a sample port's
 outputs now change only at an edge of the port's own clock, except at the chip reset (DIFRX
