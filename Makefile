@@ -21,10 +21,13 @@ export BUILD_DIR FLOW_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 
 OPENROAD = openroad -exit -no_init
 
-# Release 1.1 is the functional ECO eco1 on release 1.0's final database (scripts/eco.mk); the
-# views, the hand-off reports and the stop/restart record are made from its final database
+# Release 1.1 is the functional ECO eco1 on release 1.0's final database (scripts/eco.mk), and
+# release 1.2 the ECO eco2 on release 1.1's (scripts/eco2.mk), whose final database gives the views,
+# the hand-off reports and the stop/restart record
 ECO_NAME ?= eco1
 ECO_DIR ?= build/$(ECO_NAME)
+ECO2_NAME = eco2
+ECO2_DIR = build/$(ECO2_NAME)
 
 # Settings of one section of flow/config.mk, with their values
 settings_of = $(foreach name,$(shell awk '/^# [A-Za-z]+$$/{section=$$2} /^[A-Z_0-9]+ *\??=/{if (section=="$(1)") print $$1}' flow/config.mk),'$(name)=$($(name))')

@@ -4,8 +4,6 @@
 # regenerates the copy's cases from its model. The copy is synthesised on its own for sign-off's
 # equivalence check, and flow/eco_reset_scan.py makes the edits that eco/eco2.changes lists.
 
-ECO2_NAME = eco2
-ECO2_DIR = build/$(ECO2_NAME)
 ECO2_SRC = $(ECO2_DIR)/src
 ECO2_PATCHES = eco/eco1.patch eco/eco2.patch
 ECO2_CHANGES = eco/$(ECO2_NAME).changes
