@@ -463,6 +463,28 @@ instead of copying cones from the new netlist:
 
 Placement, routing, antennas and fill then run as for release 1.1, with every start cell locked.
 
+===========================  ==========================================================
+Item                         Run ``clean7``
+===========================  ==========================================================
+cells added                  49: 6 scan flip-flops, 2 inverters, 2 clock leaf buffers,
+                             38 buffers of the moved resets, 1 delay cell
+cells removed                31: the 6 plain flip-flops, 23 buffers of the port resets'
+                             trees and port A's 2 gates of the old stream input
+cells moved or resized       0
+nets whose wires were        108, in 6 minutes of global and detailed routing
+destroyed and routed again
+nets whose wires changed     212 (sign-off ``frozen``): the 108 and neighbours
+                             that detailed routing moved
+antenna rounds               1 (no net left over the ratio)
+ECO stage                    11 minutes at eight threads
+worst hold slack             +0.078 ns, fast corner (release 1.1: +0.024 ns, release 1.0:
+                             +0.051 ns)
+===========================  ==========================================================
+
+The run record Functional ECO of release 1.2 gives the times of each step and timing before and
+after, and sign-off's ``[frozen]`` table holds ports, pins, pin order, outline and placement to
+release 1.1's final database.
+
 Sizes and margins
 -----------------
 

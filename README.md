@@ -53,57 +53,61 @@ stage differs between these commits. The runs are recorded in `runs/signoff_rele
 
 ## Targets and results
 
-Figures are those of release 1.1, from run `clean4`: `make eco-gds` in a fresh clone with an
-empty build folder, then `make signoff` on that build (`runs/signoff_release_1_1.rst`), unless
-the last column says otherwise. The own checks' figures (clock and reset reports) are from the
-same layout. Release 1.0's figures are in `runs/signoff_release.rst`.
+Figures are those of release 1.2, from run `clean7`: `make signoff` in a fresh clone with an empty
+build folder (`runs/signoff_release_1_2.rst`), unless the last column says otherwise. The own
+checks' figures (clock and reset reports) are from the same layout. Release 1.1's figures are in
+`runs/signoff_release_1_1.rst` and release 1.0's in `runs/signoff_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.296 ns (`msg_req[2]` to `load_pos[0]`) | `clean4` `slack` |
-| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.80 ns (sclk_b) | `eco1-dev` hand-off reports (the layout of `clean4`) |
-| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean4` `slack` |
-| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.024 ns (`h3[15]` to `h3_valid`, scan path, fast) | `clean4` `slack` |
-| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.114 ns (`sb_data[26]`, shift, fast) | `clean4` `slack`, `clocks` |
-| Skew within a domain | 0.6 ns | 0.466 ns (scan_clk, slow); 0.425 ns on pclk | `clean4` `eco-clock-report` |
-| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.24 ns shift (slow) | `clean4` `eco-clock-report` |
-| Recovery and removal, every domain, both corners | met | met, worst removal +0.396 ns (pclk, fast) | `clean4` `eco-reset-report` |
-| Static IR drop per rail | 3% | 0.16% on VDD, 0.16% on VSS | `clean4` `ir` |
-| Stream throughput | 30.72 Msps | 30.72 Msps | `clean4` `bench` (`workload`) |
-| First valid sample after a sample-clock stop | 64 sclk | 26 sclk (`stopstart`), 24 (`stall_threshold`) | `clean4` `bench`, `runs/stopstart.rst` |
-| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL | `runs/stopstart.rst` |
-| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean4` `bench` |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.291 ns (`msg_req[2]` to `u_recovery.load_first[10]`) | `clean7` `slack` |
+| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.81 ns (sclk_b) | `eco2-dev` hand-off reports (the layout of `clean7`) |
+| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean7` `slack` |
+| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.078 ns (`u_port_a.u_wcount_sync.d[8]` to its synchroniser, shift, fast); +0.082 ns in func | `clean7` `slack` |
+| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.114 ns (`sb_data[26]`, shift, fast) | `clean7` `slack`, `clocks` |
+| Skew within a domain | 0.6 ns | 0.465 ns (scan_clk, slow); 0.425 ns on pclk | `clean7` `eco2-clock-report` |
+| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.24 ns shift (slow) | `clean7` `eco2-clock-report` |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.365 ns (sclk_b, fast) | `clean7` `slack`, `eco2-reset-report` |
+| Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.97 mV) | `clean7` `ir` |
+| Stream throughput | 30.72 Msps | 30.72 Msps | `clean7` `bench` (`workload`) |
+| First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean7` `bench` |
+| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | STOPSTART | `runs/stopstart.rst` |
+| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean7` `bench` |
+| No mixed sample at a port reset | | 0 failing edges at both corners over 236 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `clean7` `gate-delay-release12`, `reset-path-release12` |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
-| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 32,960 | `clean4` `size` (`logic_cells`) |
-| Every cell of the synthesised netlist, buffers and ties included | | 42,584 | `clean4` `size` (`synth_cells`) |
-| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean4` `goals` |
-| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which the ECO keeps) | `clean4` `check-floorplan` |
-| ECO against release 1.0 | no cell moved; ports, pins, order, outline kept | 0 moved, 47 added, 16 removed, 163 nets with new wires | `clean4` `frozen`, `goals` |
-| Antennas | none | none | `clean4` `antenna` |
-| Slew, capacitance, fanout | kit limits | met | `clean4` `electrical` |
-| Router's rule check | no marker | none | `clean4` `routing` |
-| DRC | no marker | none, in the main, well and six extra decks (4,000 s) | `clean4` `drc` |
-| LVS | clean | clean, 10 of 10 items | `clean4` `lvs` |
-| Power on the workload | | 58.35 mW | `clean4` `power` |
+| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `clean7` `size` (`logic_cells`) |
+| Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `clean7` `size` (`synth_cells`) |
+| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean7` `goals` |
+| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which both ECOs keep) | `clean7` `check-floorplan` |
+| ECO against release 1.1 | no cell moved; ports, pins, order, outline kept | 0 moved, 49 added, 31 removed, 212 nets with new wires | `clean7` `frozen`, `goals` |
+| Scan chains | balanced within a clock | eight chains, 533 to 498 flops, every register on one | `clean7` `eco2-scan-sim` |
+| Antennas | none | none | `clean7` `antenna` |
+| Slew, capacitance, fanout | kit limits | met | `clean7` `electrical` |
+| Router's rule check | no marker | none | `clean7` `routing` |
+| DRC | no marker | none, in the main, well and six extra decks | `clean7` `drc` |
+| LVS | clean | clean, 10 of 10 items | `clean7` `lvs` |
+| Power on the workload | | 58.36 mW | `clean7` `power` |
 
 The RTL of release 1.0 is frozen at commit 133c3c6 (see the specification, RTL freeze), and
 `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the flow stages that make its database are
 release 1.0's. Release 1.1's RTL, model, cases and bench are those files with `eco/eco1.patch`
-applied, in `build/eco1/src/`.
+applied, in `build/eco1/src/`, and release 1.2's those with `eco/eco2.patch` applied on top, in
+`build/eco2/src/`, where make regenerates the cases from the patched model.
 
 ## Hand-off views
 
-`make views` builds the views of release 1.1 from the ECO's final database,
-`build/eco1/final/difrx.odb`, into `build/views/` and reads each back with the tool that consumes
-it; `FINAL_ODB=build/flow/final/difrx.odb` gives release 1.0's. The run record
-Hand-off views of the block compares the Liberty models with flat timing, and DIFRX integration
-notes tell the die's owner how to use them.
+`make views` builds the views of release 1.2 from its ECO's final database,
+`build/eco2/final/difrx.odb`, into `build/views/` and reads each back with the tool that consumes
+it; `FINAL_ODB=build/eco1/final/difrx.odb` gives release 1.1's and
+`FINAL_ODB=build/flow/final/difrx.odb` release 1.0's. The run record Hand-off views of the block
+compares the Liberty models with flat timing, and DIFRX integration notes tell the die's owner how
+to use them.
 
 | View | File in `build/views/` | Made by |
 |---|---|---|
 | GDS, cells and SRAMs merged | `difrx.gds` | `make gds`, copied by `make views` |
 | LEF abstract | `difrx.lef` | `make views` |
-| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 1.1 (run `views-eco1`) and on release 1.0 (run `views11`) |
+| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 1.2 (run `views12`), release 1.1 (run `views-eco1`) and release 1.0 (run `views11`) |
 | Verilog netlist, plain and with supplies | `difrx.v`, `difrx_pwr.v` | `make views` |
 | SPEF, slow and fast corners | `difrx_slow.spef`, `difrx_fast.spef` | `make views` |
 | Stand-alone SDC of each mode and corner | `difrx_func_slow.sdc` and three more | `make views` |
@@ -118,7 +122,7 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case freshness, `signoff` on lock, design, bench, coverage and mutants, and the flow through placement with its checks |
+| `make ci` | the test command: model tests, case freshness, `signoff` on lock, design, bench, coverage and mutants, the same on the patched copies of releases 1.1 and 1.2 (lock, design, bench), and the flow through placement with its checks |
 | `make bench` | builds the bench with Verilator and runs all twelve cases |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan, floorplan on the fixed outline, power grid and placement into `build/flow/` |
@@ -126,15 +130,19 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco` | the ECO stage on the routed database: setup and hold repair on extracted parasitics, the touched nets routed again, antenna diodes on the detailed wires |
 | `make gds` | the final database, DEF, netlist and the GDS with the kit's cell and SRAM layouts |
 | `make eco-gds` | release 1.1: the patch `eco/eco1.patch` applied to a copy in `build/eco1/src`, its synthesis, and the functional ECO on release 1.0's final database, to the final database and GDS in `build/eco1/final/` |
-| `make signoff` | release 1.0 and its ECO to GDS, then `signoff run` on every check of `signoff/difrx.toml` (release 1.0) and `signoff/difrx_eco1.toml` (release 1.1) side by side, and the project's own checks on both; fails if any of them fails |
-| `make eco-signoff-function` | the patched copy's model tests and case freshness, and `signoff` on its lock, design and bench, as CI runs them |
+| `make eco2-gds` | release 1.2: `eco/eco1.patch` and `eco/eco2.patch` applied to a copy in `build/eco2/src`, its cases regenerated, and the ECO of `eco/eco2.changes` on release 1.1's final database, to `build/eco2/final/` |
+| `make signoff` | releases 1.0, 1.1 and 1.2 to GDS, then `signoff run` on every check of `signoff/difrx.toml`, `signoff/difrx_eco1.toml` and `signoff/difrx_eco2.toml` side by side, and the project's own checks on all three layouts while the sign-offs finish; fails if any of them fails |
+| `make eco-signoff-function`, `make eco2-signoff-function` | a patched copy's model tests and case freshness, and `signoff` on its lock, design and bench, as CI runs them |
+| `make gate-delay-sim` | gate-level simulation with SDF delays of a final database (`GATE_ODB`) against its RTL (`GATE_RTL_DIR`), stall resets stepped across an `sclk` edge at both corners; `gate-delay-release11` and `gate-delay-release12` run it on both releases |
+| `make reset-path-check` | OpenSTA through the clear arcs from the port resets into the registers in front of the sample pins (`RESET_PATH_ODB`, `RESET_PATH_CAPTURE`); `reset-path-release11`, `reset-path-release12` and `reset-path-case` run it on both releases and on a small netlist |
 | `make views` | the hand-off views of the final database (`FINAL_ODB`), each read back |
 | `make handoff-reports`, `make handoff-excerpts` | slack by mode, corner and group, clock trees and reset timing of the final database, and short excerpts of them for `runs/reports/` |
-| `make eco-stopstart-record` | runs the patched copy's `stopstart` and `stall_threshold` cases and writes `runs/stopstart.rst` with the RTL's loop registers and the gate-level result of a sign-off run (`make stopstart-record` does the same for release 1.0) |
+| `make eco2-stopstart-record` | runs release 1.2's copy's `stopstart` and `stall_threshold` cases and writes `runs/stopstart.rst` with the RTL's loop registers and the gate-level result of a sign-off run (`make eco-stopstart-record` and `make stopstart-record` do the same for releases 1.1 and 1.0) |
 | `make report` | slack by clock in both modes at the slow and fast corners (`REPORT_STAGE=place`, `route`, `eco` or `final`) |
 | `make clock-report`, `make reset-report` | skew and insertion delay of each tree in both modes, and recovery and removal of every domain, at the slow and fast corners, on the routed database |
 | `make fourstate`, `make scan-sim`, `make check-floorplan` | four-state simulation after reset, scan shift through the eight chains of the netlist, and the floorplan targets; each has a `-bad` twin that must see its check fail on a broken input |
 | `make eco-fourstate`, `eco-scan-sim`, `eco-clock-report`, `eco-reset-report`, `eco-loop-held-bad`, `eco-tests-release` | the same checks on release 1.1's RTL and layout; the loop-state assertion's twin; and the patched tests on release 1.0's design, which must fail by outputs that change between edges |
+| `make eco2-fourstate`, `eco2-scan-sim`, `eco2-clock-report`, `eco2-reset-report` | the same checks on release 1.2's RTL and layout, the scan shift through its own chain report |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=final`) |
 
 Each stage saves its database under `build/flow/STAGE/` and is run again only when the content of
@@ -151,6 +159,8 @@ GDS in run `clean3`, and sign-off about 73 minutes, of which DRC took the most.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking bench |
+| `gate_level/` | the bench of the gate-level run with SDF delays |
+| `eco/` | the patches and change lists of the functional ECOs of releases 1.1 and 1.2 |
 | `model/` | the reference model, clock-exact at the ports |
 | `tests/` | the case generator, generated cases and model tests |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
@@ -165,26 +175,36 @@ GDS in run `clean3`, and sign-off about 73 minutes, of which DRC took the most.
 Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
 say what was tried. The pending list is empty. What is still open or thin:
 
-- Hold at the fast corner has 24 ps to spare in release 1.1 (`h3[15]` to `h3_valid`, a scan
-  path), against 51 ps in release 1.0. The ECO's new synchroniser of port A hangs on the clock
-  leaf of `h3_valid` and delays that leaf; a trial with the new registers among the leaf's own
-  gave the same 24 ps on the new slot register's path to a bank (`runs/eco1_layout.rst`).
-- A stall reset that reaches `h3_valid` a few hundred picoseconds before an edge of a clock that
-  has just returned can still cut one sample short (`valid` = 1 with some `data` bits at 0). No
-  zero-delay run can show it, and no gate-level run with delays was made (DIFRX design review,
-  E1 and E2).
-- The ECO names the register pins that take new logic, and one split register, in
-  `eco/eco1.changes`; no tool derives them. Sign-off's `equiv` and `rtl` proved the result.
-- The two reset synchronisers that release 1.1 adds are not on a scan chain.
+- Release 1.2 removes three weaknesses of release 1.1: the mixed word at a stall reset near an
+  edge (DIFRX design review, E1 and E2), the six flip-flops off the scan chains (E6) and the hold
+  margin of 24 ps. What its own checks leave out:
+  - The gate-level run with delays takes one stop shape (the clock returning 1.5 to 2 `pclk`
+    cycles before the stall request, at one `pclk` phase), runs `sclk` at 16.180 ns to keep its
+    edges clear of the crossings, models no metastability, folds wire delays into the loading
+    cell, and steps finely only over the calibrated spread, not a whole period (design review F1).
+    The release's RTL stands in for the Python model there.
+  - The reset-path check times D pins and clock gate enables at the slow corner, one register deep
+    in front of the pins; it takes the requests and the synchroniser by name.
+  - No run checks that `scan_mode` holds the resets inactive at the synchronisers' outputs during
+    shift (F5), nor a write that disables and resets a port at once (F7).
+- The ECOs name what they change by hand, in `eco/eco1.changes` and `eco/eco2.changes`; no tool
+  derives it. Sign-off's `equiv` and `rtl` proved both results.
+- Release 1.2's ECO script repeats the placement, routing and antenna steps of release 1.1's,
+  which stays as it was. Port B's gate of release 1.1's old stream input stays in the layout,
+  driving only its antenna diode, since removing the diode made `repair_antennas` crash
+  (`runs/eco2_layout.rst`).
+- `sb_stream`'s late clock-to-output rose by 99 ps in release 1.2 from coupling to rerouted wires
+  near its net, within the 6.5 ns budget (the run record Hand-off views of the block).
 - The loop-state assertion checks the RTL's registers in RTL runs only; netlist runs and mutants
   rest on the model's record and the outputs.
-- Release 1.0's timing ECO takes 30 minutes (three antenna rounds); the functional ECO of release
-  1.1 took 12.5 (`runs/flow_eco.rst`, `runs/eco1_layout.rst`).
+- Release 1.0's timing ECO takes 30 minutes (three antenna rounds); the functional ECOs of
+  releases 1.1 and 1.2 take 12.5 and 11 minutes (`runs/flow_eco.rst`, `runs/eco1_layout.rst`,
+  `runs/eco2_layout.rst`).
 - The block carries no metal fill, because fill is the die's, and the kit's density rules were not
   run at this level (`signoff` notes "density was not checked"). DIFRX integration notes, Fill and
   density, list the rules that the die must meet over the block and its banks.
-- The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; runs
-  `clean3` and `clean4` ran them on the same GDS files and found no marker.
+- The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; run
+  `clean7` ran them on the same GDS files.
 - `write_timing_model` drops the derates and the early clock-to-output, so the Liberty models
   carry the 5% OCV only because `flow/views_derate.py` moves each arc to flat timing of the same
   database. The models were read by OpenSTA only, and the die must take the block's instance out
@@ -194,5 +214,5 @@ say what was tried. The pending list is empty. What is still open or thin:
 
 `signoff` is the sign-off command that this project needs; only its SIGNOFF PASS counts as signed
 off. The project's own checks (`make fourstate`, `scan-sim`, `clock-report`, `reset-report`,
-`check-floorplan` and their `-bad` twins, and the `eco-` checks of release 1.1) cover what it does
-not measure.
+`check-floorplan` and their `-bad` twins, the `eco-` checks of release 1.1, and the `eco2-`,
+`gate-delay-` and `reset-path-` checks of release 1.2) cover what it does not measure.
