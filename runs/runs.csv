@@ -23,3 +23,5 @@ signoff_release release (commit 82bf60e),sign-off --release on the clean3 build,
 signoff_release release1 (commit d220b67),make signoff on the clean3 build,0.299,0.000,0.051,0,0,634673
 eco1_layout eco1-dev (ECO at commit ffa2758 on the clean3 build),ECO to GDS and sign-off,0.296,0.000,0.024,0,0,635410
 signoff_release_1_1 clean4 (commit ffa2758; make signoff at 9e9ca53),release 1.0 and ECO from an empty build; sign-off,0.296,0.000,0.024,0,0,635410
+eco2_layout eco2-dev (ECO of commit a208465 on a copy of the clean4 build),ECO to GDS and full sign-off,0.291,0.000,0.078,0,0,636100
+signoff_release_1_2 clean7 (commit 438b540),releases 1.0 to 1.2 from an empty build; make signoff (difrx-eco1 killed for memory),0.291,0.000,0.078,0,0,636100

@@ -160,7 +160,7 @@ gate-delay-release12: eco2-gds eco2-src
 # for release 1.1, with the gate-level result of release 1.2's sign-off run (STOPSTART_SIGNOFF,
 # default build/signoff/eco2, with SIGNOFF_RUN and SIGNOFF_COMMIT)
 ECO2_RECORD_DIR = $(ECO2_DIR)/record
-ECO2_RECORD_SOURCE = --source $(ECO2_SRC) --patch $(ECO2_PATCHES) --rtl-loop
+ECO2_RECORD_SOURCE = --source $(ECO2_SRC) --patch $(ECO2_PATCHES) --rtl-loop --first-valid-from 2
 ECO2_RECORD_LOGS = $(foreach run,$(ECO_RECORD_RUNS),--run $(run)=$(ECO2_RECORD_DIR)/$(run).log)
 ECO2_RECORD_SIGNOFF = --signoff $(or $(STOPSTART_SIGNOFF),build/signoff/$(ECO2_NAME)) $(STOPSTART_SIGNOFF_ARGS)
 .PHONY: eco2-stopstart-runs eco2-stopstart-record eco2-stopstart-check

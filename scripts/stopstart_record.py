@@ -158,14 +158,17 @@ def check_log_case(log, case, run, path):
 
 # Stops
 
-def first_valid(case, port):
-    """Per stop, the sample-clock edges from the clock's return (edge 1) to the first valid sample."""
+FIRST_EDGE = [1]
+
+def first_valid(case, port, first_edge=1):
+    """Per stop, the sample-clock edges from the clock's return (edge 1) to the first valid sample
+    at or after first_edge."""
     lines = case["out"][port]
     stops = case["stops"][port]
     counts = []
     for number, (after_edge, _) in enumerate(stops):
         end = stops[number + 1][0] if number + 1 < len(stops) else len(lines)
-        found = next((m for m in range(after_edge + 1, end + 1) if lines[m - 1][0]), None)
+        found = next((m for m in range(after_edge + first_edge, end + 1) if lines[m - 1][0]), None)
         counts.append(None if found is None else found - after_edge)
     return counts
 
@@ -488,7 +491,7 @@ def heading(text, rule):
 
 def run_section(run, case, log, model, rtl_loop):
     """Stop table and acceptance of one run, and the verdicts it adds."""
-    counts = first_valid(case, 0) + first_valid(case, 1)
+    counts = first_valid(case, 0, FIRST_EDGE[0]) + first_valid(case, 1, FIRST_EDGE[0])
     bench_worst = int(log["figures"]["first_valid_edges"])
     if None in counts:
         raise InputError(f"{run}: the case's outputs show no valid sample after some stop, "
@@ -615,8 +618,11 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="check the runs and print their tables; read no sign-off and write no record")
     parser.add_argument("--command", default="make stopstart-record", help="command named in the record")
+    parser.add_argument("--first-valid-from", type=int, choices=(1, 2), default=1,
+                        help="edge after the return from which the first valid sample is sought, as the bench does")
     parser.add_argument("--out", help="record to write")
     args = parser.parse_args()
+    FIRST_EDGE[0] = args.first_valid_from
     if args.check == bool(args.out) or (not args.check and not args.signoff):
         parser.error("give --out and --signoff, or --check")
 
@@ -730,7 +736,9 @@ def main():
         f"its period, in ``pclk`` cycles of {runs[0]['case']['pclk_period']:,} ps. Start is the time of "
         "that last edge and Phase its distance from the preceding ``pclk`` edge. First valid counts "
         "sample-clock edges from the return of the clock (edge 1) to the first valid sample of the "
-        "port, as the bench does. The counts are read from the case's expected outputs, which the "
+        "port" + (", sought from edge 2 on, since edge 1 still shows the sample of the last Farrow "
+                  "stage from before the stop," if FIRST_EDGE[0] == 2 else "") +
+        " as the bench does. The counts are read from the case's expected outputs, which the "
         "passing run matched at every edge.")
     lines += paragraph(
         f"Stalls is the number of stall requests that the packet domain made during the stop, and "

@@ -23,9 +23,12 @@ six added flip-flops on the scan chains and gives fast-corner hold back (+0.078 
 `eco/eco1.patch`, and a scripted ECO on release 1.1's final database, which added 49 cells, removed
 31, moved none and routed 108 nets again (`runs/eco2_layout.rst`). One `make signoff` in a fresh
 clone of commit 438b540 with an empty build folder (run `clean7`) built releases 1.0, 1.1 and 1.2
-and printed **SIGNOFF PASS** for `difrx`, `difrx-eco1` and `difrx-eco2`, with all of the project's
-own checks passed, and `signoff run --release` passed for each on that build
-(`runs/signoff_release_1_2.rst`).
+(release 1.0's and 1.1's DEFs byte for byte those of run `clean4`), printed **SIGNOFF PASS** for
+`difrx` (30 checks) and `difrx-eco2` (31 checks), and passed all 26 of the project's own checks.
+Its full sign-off of `difrx-eco1` did not finish: the kernel's out-of-memory killer stopped it
+after 24 checks had passed and none had failed, because the release bars ran beside the three full
+runs. `signoff run --release` then passed for all three configurations on that build, `difrx-eco1`
+with all 31 of its checks (`runs/signoff_release_1_2.rst`).
 
 **Release 1.1 is commit 9e9ca53.** It is release 1.0 with one functional ECO: a sample port's
 outputs now change only at an edge of the port's own clock, except at the chip reset (DIFRX
@@ -71,9 +74,9 @@ checks' figures (clock and reset reports) are from the same layout. Release 1.1'
 | Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.97 mV) | `clean7` `ir` |
 | Stream throughput | 30.72 Msps | 30.72 Msps | `clean7` `bench` (`workload`) |
 | First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean7` `bench` |
-| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | STOPSTART | `runs/stopstart.rst` |
+| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed in `clean7` | `runs/stopstart.rst` |
 | Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean7` `bench` |
-| No mixed sample at a port reset | | 0 failing edges at both corners over 236 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `clean7` `gate-delay-release12`, `reset-path-release12` |
+| No mixed sample at a port reset | | 0 failing edges at both corners over 234 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `clean7` `gate-delay-release12`, `reset-path-release12` |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
 | Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `clean7` `size` (`logic_cells`) |
 | Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `clean7` `size` (`synth_cells`) |
@@ -149,7 +152,8 @@ Each stage saves its database under `build/flow/STAGE/` and is run again only wh
 its inputs (scripts, settings of its section of `flow/config.mk`, the previous stage's database)
 has changed. The flow runs at a fixed eight threads (`THREADS` in `flow/config.mk`), since the
 router's result depends on the thread count. From an empty build folder it took 77 minutes to the
-GDS in run `clean3`, and sign-off about 73 minutes, of which DRC took the most.
+GDS in run `clean3`; run `clean7`'s `make signoff` of all three releases took 187 minutes, of which
+the three sign-offs' DRC took the most.
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
 
@@ -175,6 +179,12 @@ GDS in run `clean3`, and sign-off about 73 minutes, of which DRC took the most.
 Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
 say what was tried. The pending list is empty. What is still open or thin:
 
+- Run `clean7`'s `make signoff` exited with an error: its full sign-off of `difrx-eco1` was
+  killed for memory after 24 of 31 checks had passed. `ir`, `gatesim`, `mutants`, `rtl`, `drc`
+  with the kit's extra decks, `goals` and `record` of release 1.1 ran in that build only under
+  `--release` (all passed, DRC without the extra decks); release 1.1's layout is byte for byte
+  run `clean4`'s, whose full sign-off passed them all. A full run of that configuration alone, or
+  `make signoff` with the release bars after it, is still to be made.
 - Release 1.2 removes three weaknesses of release 1.1: the mixed word at a stall reset near an
   edge (DIFRX design review, E1 and E2), the six flip-flops off the scan chains (E6) and the hold
   margin of 24 ps. What its own checks leave out:
