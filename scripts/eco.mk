@@ -52,13 +52,17 @@ $(ECO_DIR)/eco/$(DESIGN).odb: $(ECO_DIR)/eco/inputs.sha256
 eco-layout: $(ECO_DIR)/eco/$(DESIGN).odb
 
 # Parasitics and slack in a session of their own, then the final database and GDS
-$(ECO_DIR)/extract/timing.txt: $(ECO_DIR)/eco/$(DESIGN).odb flow/eco_functional_extract.tcl flow/extract.tcl flow/slack.tcl
-	@mkdir -p $(@D)
+$(ECO_DIR)/extract/inputs.sha256: $(ECO_DIR)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/eco_functional_extract.tcl flow/extract.tcl flow/slack.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC))
+
+$(ECO_DIR)/extract/timing.txt: $(ECO_DIR)/extract/inputs.sha256
 	$(call run,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_functional_extract.tcl,extract)
 	@cat $@
 
-$(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/extract/timing.txt flow/final.tcl flow/gds.py
-	@mkdir -p $(@D)
+$(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/extract/timing.txt FORCE
+	$(call stamp,$(ECO_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/gds.py flow/common.tcl)
+
+$(ECO_DIR)/final/$(DESIGN).gds: $(ECO_DIR)/final/inputs.sha256
 	$(call run,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/final.tcl,final)
 	$(call run,$(PYTHON_EXE) flow/gds.py,gds)
 
