@@ -28,6 +28,8 @@ ECO_NAME ?= eco1
 ECO_DIR ?= build/$(ECO_NAME)
 ECO2_NAME = eco2
 ECO2_DIR = build/$(ECO2_NAME)
+ECO3_NAME = eco3
+ECO3_DIR = build/$(ECO3_NAME)
 
 # Settings of one section of flow/config.mk, with their values
 settings_of = $(foreach name,$(shell awk '/^# [A-Za-z]+$$/{section=$$2} /^[A-Z_0-9]+ *\??=/{if (section=="$(1)") print $$1}' flow/config.mk),'$(name)=$($(name))')
@@ -164,6 +166,7 @@ include scripts/views.mk
 include scripts/records.mk
 include scripts/eco.mk
 include scripts/eco2.mk
+include scripts/eco3.mk
 include scripts/reset_path.mk
 include scripts/gate_delay.mk
 
@@ -177,7 +180,7 @@ signoff-function:
 	signoff run signoff/difrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # What CI runs on every landing
-ci: model-test cases-check signoff-function eco-signoff-function eco2-signoff-function ci-flow
+ci: model-test cases-check signoff-function eco-signoff-function eco2-signoff-function eco3-signoff-lock ci-flow
 
 # Layout picture of a stage's database, for runs/ and the README
 PICTURE_STAGE ?= place
@@ -203,7 +206,7 @@ SIGNOFF_JOBS = 4
 CHECK_JOBS = 1
 OWN_CHECKS = fourstate fourstate-bad capture-latency-bad scan-sim scan-sim-bad clock-report \
              clock-report-bad reset-report reset-report-bad check-floorplan check-floorplan-bad
-ALL_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO2_OWN_CHECKS)
+ALL_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS)
 .PHONY: signoff own-checks
 
 signoff: gds

@@ -444,8 +444,10 @@ instead of copying cones from the new netlist:
   a new branch of the output register's reset, one buffer from its root, which the fanout step
   then spreads over buffers of up to eight loads.
 * ``data``: each stream register's ``D`` takes the inverse of its port's slot register through a
-  new inverter. The release 1.1 gates that formed ``rst_n & ~stream`` drive nothing after that
-  and are swept, with the antenna diode that one of them fed.
+  new inverter. The release 1.1 gates that formed ``rst_n & ~stream`` drive nothing after that.
+  Port A's two are swept. Port B's ``a21oi`` (``eco1_cell_6``) stays, driving only its antenna
+  diode, because removing the diode left a gap in the diode names that made ``repair_antennas``
+  crash (run record Functional ECO of release 1.2).
 * ``scan``: release 1.1's six plain flip-flops are removed, and scan flip-flops with the same nets
   and the suffix ``_scan`` take their place. A scan flip-flop is 3.84 um wider, so it cannot always
   take the old site without moving, and the synchronisers move anyway. Each goes on the shorter
@@ -484,6 +486,110 @@ worst hold slack             +0.078 ns, fast corner (release 1.1: +0.024 ns, rel
 The run record Functional ECO of release 1.2 gives the times of each step and timing before and
 after, and sign-off's ``[frozen]`` table holds ports, pins, pin order, outline and placement to
 release 1.1's final database.
+
+Spare cells
+-----------
+
+Release 1.3 adds groups of spare cells to release 1.2's routed database, so that a later fix can
+be made in metal alone. The RTL does not change. Each group sits near the registers and bank pins
+of one clock region, holds the cells that the ECOs of releases 1.1 and 1.2 needed, and ties every
+input through tie cells of its own, with every output left open.
+
+Cell mix
+~~~~~~~~
+
+The mix follows the netlist's own and the two ECOs. Release 1.1 copied cones of ``a21oi`` and
+``nand2b`` gates with six flip-flops, three inverters and 32 ``buf_4``; release 1.2 needed six scan
+flip-flops, two inverters, 38 ``buf_4`` for moved resets and one delay cell. Wide arithmetic gates
+(``xnor2``, ``xor2``) and ``mux2`` are left out: a change in the datapath needs more cells than a
+group can give, and a ``nand2``, a ``nor2`` and the inverters build either.
+
+==========================  =========  ===========================  ========================================
+Cell                        A group    Release 1.2 netlist          Use
+==========================  =========  ===========================  ========================================
+``sg13g2_sdfrbpq_1``        1          4,052 (every register)       a new register, with reset and scan pins
+``sg13g2_inv_1``            2          3,198                        inversion, polarity of a new input
+``sg13g2_buf_4``            1          1,119                        repair buffer, spreading a new load
+``sg13g2_dlygate4sd3_1``    1          411                          hold repair, as the flow's repair uses
+``sg13g2_nand2_1``          1          5,857                        the commonest gate
+``sg13g2_nor2_1``           1          2,620
+``sg13g2_a21oi_1``          1          2,047                        the gate of release 1.1's cones
+``sg13g2_tielo``            2          1,792                        ties for the group's 16 inputs
+==========================  =========  ===========================  ========================================
+
+The eight spares take 71 sites (34.08 um of row) and the two ties another eight.
+
+Reach
+~~~~~
+
+A change that routes through a spare adds a wire to it and one back. At the slow corner an X1
+output (``sg13g2_inv_1``, ``nand2_1``, ``sdfrbpq_1``) drives like 4.4 kOhm, and a signal wire has
+0.173 fF and 2.07 Ohm per um (the kit's estimates for OpenROAD), so the wire costs 0.76 ps per um,
+and its own resistance adds under 3 ps at 150 um. We allow 115 ps for each leg, about half of an
+X1 stage's own delay at its typical load (0.22 ns at 23 fF), which gives a reach of 150 um,
+Manhattan. Every register and every connected bank pin must have a spare flip-flop of its own
+clock region within that reach. A gate of the group lies within a few microns of the flip-flop.
+
+The clock regions are those of the three functional clocks, traced from their ports through the
+trees in release 1.2's database:
+
+============  =========  =========  ==========================================  ======
+Region        Registers  Bank pins  Banks                                       Groups
+============  =========  =========  ==========================================  ======
+``pclk``      2,131      1,520      write port (``A_``) of all eight            70
+``sclk_a``    996        760        read port (``B_``) of streams 0 and 1       36
+``sclk_b``    996        760        read port of streams 2 and 3                38
+============  =========  =========  ==========================================  ======
+
+Placement
+~~~~~~~~~
+
+``make eco3-plan`` (``scripts/spare_plan.py``) writes the groups into ``eco/eco3.groups`` from
+release 1.2's final database. A candidate is the west end of a run of fillers wide enough for the
+flip-flop, with twice the group's width of free sites within 12 um. For each region in turn, the
+plan takes the candidate that reaches the most sinks not yet reached, until none is left, and then
+drops each group whose sinks the others reach. Centres reach within 140 um, so that the flip-flop,
+which takes the run at its centre, keeps every sink within 150 um. The groups fall over the logic
+band and in the column gaps and mid channel, by the banks' pins.
+
+The count follows from the reach: 144 groups, 1,152 spares and 288 tie cells. With port B's old
+gate (below), 1,153 spares are 2.9% of release 1.2's 39,783 logic cells (fillers, ties and diodes
+aside).
+
+``make eco3-gds`` (``flow/eco_spares.py``) places them on release 1.2's final database. Every
+start cell is locked. The fillers come out, as in the earlier ECOs, and each spare takes the free
+sites nearest its centre that a filler covered, every group's flip-flop first. The tie nets are
+routed, antennas repaired, fillers put back in the gaps, and the database extracted in a session
+of its own before the GDS is written. A database is kept after each step. The fillers that the
+spares replace are listed in ``build/eco3/place/removed_fillers.txt``. The block has no decap
+cells, so none is removed.
+
+Unused state
+~~~~~~~~~~~~
+
+A spare flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low. Its clock pin is
+on no tree, so the trees keep their cells and sinks, and it is held in reset, so ``Q`` stays 0 and
+neither simulation nor power sees it toggle. Every gate input is tied low too. The spares hold no
+state of the design, so they stay off the scan chains, and the scan shift check lists them by
+name.
+
+Port B's release 1.1 gate ``eco1_cell_6`` (``sg13g2_a21oi_1``) becomes a spare of its nearest
+group. Its three inputs leave release 1.1's nets, one of them the ``Q`` net of ``sb_stream``,
+and are tied through a tie cell beside it. Its output keeps the antenna diode, so no diode is
+removed and the diode names keep no gap.
+
+Using a spare
+~~~~~~~~~~~~~
+
+``make eco3-spares`` writes ``build/eco3/final/spares.txt`` from the final database: the group,
+region, cell, master and place of every spare, and for each flip-flop the nearest clock leaf and
+reset net of its region that still has a load free under the fanout limit of eight, with their
+distance. A metal-only change disconnects the pins it needs from the tie net, connects them to
+the logic (a flip-flop's ``CLK`` to that leaf, ``RESET_B`` to that reset), destroys the wires of
+every touched net and routes them again with the base layers held (``[frozen]`` keeps
+``base_layers``). A leaf with a free load can lie up to 120 um from the flip-flop, and the wire to
+it moves that leaf's arrival, so the change times clock skew again. A new register stays off the
+chains unless the change stitches it in through its ``SCD`` and ``SCE``.
 
 Sizes and margins
 -----------------

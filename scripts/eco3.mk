@@ -1,0 +1,106 @@
+# Spare-cell groups of release 1.3 on release 1.2's final database
+#
+# The RTL does not change, so release 1.2's patched copy and netlist stand for the design. The
+# groups are planned from release 1.2's database into eco/eco3.groups, which is committed, and
+# flow/eco_spares.py places them.
+
+ECO3_MIX = eco/$(ECO3_NAME).mix
+ECO3_GROUPS = eco/$(ECO3_NAME).groups
+ECO3_START = $(ECO2_DIR)/final/$(DESIGN).odb
+ECO3_FINAL = $(ECO3_DIR)/final/$(DESIGN).odb
+# Manhattan reach of a group centre in the plan, and of a placed spare flip-flop in the check
+# (DIFRX physical design, Spare cells)
+ECO3_PLAN_REACH_UM = 140
+ECO3_REACH_UM = 150
+ECO3_REUSE = eco1_cell_6
+
+.PHONY: eco3-plan eco3-plan-check eco3-layout eco3-gds eco3-spares eco3-signoff-lock
+
+# Group list from release 1.2's database, written into the repository
+eco3-plan: eco2-gds
+	$(OPENROAD_PYTHON) scripts/spare_plan.py --odb $(ECO3_START) --mix $(ECO3_MIX) \
+	  --reach-um $(ECO3_PLAN_REACH_UM) --room 2 $(ECO3_REUSE:%=--reuse %) --out $(ECO3_GROUPS)
+
+# The committed list must be what the plan writes today
+eco3-plan-check: eco2-gds
+	@mkdir -p $(ECO3_DIR)/plan
+	$(OPENROAD_PYTHON) scripts/spare_plan.py --odb $(ECO3_START) --mix $(ECO3_MIX) \
+	  --reach-um $(ECO3_PLAN_REACH_UM) --room 2 $(ECO3_REUSE:%=--reuse %) --out $(ECO3_DIR)/plan/groups
+	diff $(ECO3_GROUPS) $(ECO3_DIR)/plan/groups
+
+# Groups placed and tied, tie nets routed, antennas repaired and fillers put back
+$(ECO3_DIR)/eco/inputs.sha256: $(ECO2_DIR)/final/$(DESIGN).gds FORCE
+	$(call stamp,$(ECO3_START) $(ECO3_GROUPS) flow/eco_spares.py flow/common.tcl,$(call settings_of,ECO) $(call settings_of,Routing))
+
+$(ECO3_DIR)/eco/$(DESIGN).odb: $(ECO3_DIR)/eco/inputs.sha256
+	$(call run,ECO_DIR=$(ECO3_DIR) ECO_START_ODB=$(ECO3_START) ECO_GROUPS=$(ECO3_GROUPS) $(OPENROAD_PYTHON) flow/eco_spares.py,eco)
+	@cat $(@D)/eco.txt
+
+eco3-layout: $(ECO3_DIR)/eco/$(DESIGN).odb
+
+# Parasitics and slack in a session of their own, then the final database and GDS
+$(ECO3_DIR)/extract/inputs.sha256: $(ECO3_DIR)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/eco_functional_extract.tcl flow/extract.tcl flow/slack.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC))
+
+$(ECO3_DIR)/extract/timing.txt: $(ECO3_DIR)/extract/inputs.sha256
+	$(call run,BUILD_DIR=$(ECO3_DIR) $(OPENROAD) flow/eco_functional_extract.tcl,extract)
+	@cat $@
+
+$(ECO3_DIR)/final/inputs.sha256: $(ECO3_DIR)/extract/timing.txt FORCE
+	$(call stamp,$(ECO3_DIR)/eco/$(DESIGN).odb flow/final.tcl flow/gds.py flow/common.tcl)
+
+$(ECO3_DIR)/final/$(DESIGN).gds: $(ECO3_DIR)/final/inputs.sha256
+	$(call run,BUILD_DIR=$(ECO3_DIR) $(OPENROAD) flow/final.tcl,final)
+	$(call run,$(PYTHON_EXE) flow/gds.py,gds)
+
+eco3-gds: $(ECO3_DIR)/final/$(DESIGN).gds
+
+# Table of the spares for a later metal-only change
+eco3-spares: eco3-gds
+	$(OPENROAD_PYTHON) scripts/spare_table.py --odb $(ECO3_FINAL) --groups $(ECO3_GROUPS) \
+	  --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) --out $(ECO3_DIR)/final/spares.txt
+
+# What CI runs of the configuration: sign-off's lock check
+eco3-signoff-lock:
+	signoff run signoff/difrx_$(ECO3_NAME).toml --only lock --out build/signoff/$(ECO3_NAME)-lock
+
+# ---------------------------------------------------------------------------
+# The project's own checks on release 1.3's layout
+
+ECO3_CHECKS = build/checks/$(ECO3_NAME)
+ECO3_OWN_CHECKS = eco3-plan-check eco3-spare-reach eco3-spare-reach-bad eco3-scan-sim eco3-clock-report eco3-reset-report
+.PHONY: $(ECO3_OWN_CHECKS) eco3-picture
+
+# Every register and bank pin has a spare flip-flop of its clock region within reach
+eco3-spare-reach: eco3-spares
+
+# One group left out of the table must leave sinks out of reach
+eco3-spare-reach-bad: eco3-gds
+	@mkdir -p $(ECO3_CHECKS)/reach_bad
+	@if $(OPENROAD_PYTHON) scripts/spare_table.py --odb $(ECO3_FINAL) --groups $(ECO3_GROUPS) \
+	    --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) --leave-out g000 \
+	    --out $(ECO3_CHECKS)/reach_bad/spares.txt > $(ECO3_CHECKS)/reach_bad/check.log 2>&1; then \
+	  tail -n 5 $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check passed without group g000"; exit 1; \
+	elif grep -q '^SPARE REACH FAIL' $(ECO3_CHECKS)/reach_bad/check.log; then \
+	  grep '^SPARE REACH' $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check failed without group g000, as it must"; \
+	else \
+	  tail -n 20 $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check did not run"; exit 1; \
+	fi
+
+# The spares are off the chains, so the shift runs from release 1.2's chain report and lists them
+eco3-scan-sim: eco3-gds
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO3_FINAL) --chains $(ECO2_DIR)/place/scan_chains.txt \
+	  --off-chain $(ECO3_DIR)/place/spares.txt --out $(ECO3_CHECKS)/scan
+
+eco3-clock-report: eco3-gds
+	CLOCK_STAGE=$(ECO3_NAME) CLOCK_ODB=$(ECO3_FINAL) CLOCK_OUT=build/clockchecks/clock_$(ECO3_NAME) \
+	  $(CLOCK_OPENROAD) scripts/clock_tree_report.tcl
+
+eco3-reset-report: eco3-gds
+	RESET_STAGE=$(ECO3_NAME) RESET_ODB=$(ECO3_FINAL) RESET_OUT=build/clockchecks/reset_$(ECO3_NAME) \
+	  $(CLOCK_OPENROAD) scripts/reset_timing_report.tcl
+
+# Layout picture with the groups marked
+eco3-picture: $(ECO3_DIR)/final/$(DESIGN).gds
+	klayout -zz -rd def=$(ECO3_DIR)/final/$(DESIGN).def -rd lefs=$(LEFS) -rd marks=$(ECO3_DIR)/place/added.txt \
+	  -rd png=runs/difrx_$(ECO3_NAME).png -rd width=1000 -r scripts/layout_picture.py
