@@ -187,9 +187,9 @@ F4  low       Resets still said that the outputs go to 0  Both bullets of Resets
               under Where requests meet. In release 1.2
               that edge shows the sample of the last
               Farrow stage.
-F5  low       Release 1.1's synchronisers held 1 in       ``scan_mode`` holds every reset inactive    not covered; to be listed
-              shift because they were off the chains.     both at the clear of each reset             in DIFRX verification with
-              Now that they shift, a ``scan_mode`` hold   synchroniser and at its output (Resets,     E6
+F5  low       Release 1.1's synchronisers held 1 in       ``scan_mode`` holds every reset inactive    ``eco2-scan-reset-shift``;
+              shift because they were off the chains.     both at the clear of each reset             its bad run cuts port A's
+              Now that they shift, a ``scan_mode`` hold   synchroniser and at its output (Resets,     hold and loses 1,408 bits
               at their clear alone would let their        Scan).
               shifted output clear the output register,
               ``h3_valid``, the last Farrow stages, the
