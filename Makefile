@@ -166,6 +166,7 @@ include scripts/eco.mk
 include scripts/eco2.mk
 include scripts/reset_path.mk
 include scripts/gate_delay.mk
+include scripts/trace.mk
 
 .PHONY: model-test signoff-function ci picture
 
