@@ -169,6 +169,8 @@ include scripts/eco2.mk
 include scripts/eco3.mk
 include scripts/reset_path.mk
 include scripts/gate_delay.mk
+include scripts/scan_reset.mk
+include scripts/trace.mk
 
 .PHONY: model-test signoff-function ci picture
 
