@@ -21,9 +21,10 @@ export BUILD_DIR FLOW_DIR RTL_FILES SDC_FUNC SDC_SHIFT
 
 OPENROAD = openroad -exit -no_init
 
-# Release 1.1 is the functional ECO eco1 on release 1.0's final database (scripts/eco.mk), and
-# release 1.2 the ECO eco2 on release 1.1's (scripts/eco2.mk), whose final database gives the views,
-# the hand-off reports and the stop/restart record
+# Release 1.1 is the functional ECO eco1 on release 1.0's final database (scripts/eco.mk), release
+# 1.2 the ECO eco2 on release 1.1's (scripts/eco2.mk), and release 1.3 the spare cells eco3 on release
+# 1.2's (scripts/eco3.mk), whose final database gives the views, the hand-off reports and the
+# stop/restart record
 ECO_NAME ?= eco1
 ECO_DIR ?= build/$(ECO_NAME)
 ECO2_NAME = eco2
@@ -195,37 +196,34 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 	  -rd png=runs/difrx_$(PICTURE_STAGE).png -rd width=1000 -r scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
-# Sign-off: release 1.0 rebuilt to GDS, the ECOs of releases 1.1 and 1.2 on top of it, the signoff
-# command on every check of the three configurations, and the project's own checks on every layout.
-# Release 1.0's sign-off starts while the ECOs are made, and the own checks run while the three
-# sign-offs finish their DRC decks. Each step runs even when an earlier one failed; the target
-# fails if any did.
+# Sign-off: release 1.0 rebuilt to GDS, the ECOs of releases 1.1 to 1.3 on top of it, the signoff
+# command on every check of the four configurations and then its release bars, and the project's
+# own checks on every layout. scripts/signoff_jobs.txt lists the jobs with their measured peaks, and
+# scripts/signoff_schedule.py starts each one once its inputs are built and its peak fits in what
+# the running jobs leave of SIGNOFF_BUDGET_GIB. Two full sign-offs of 14 GiB, an ECO build or the
+# own checks fit together in 40 GiB of the machine's 47; a third sign-off does not. The target fails
+# if any job failed.
 
-SIGNOFF_OUT = build/signoff/difrx
-ECO_SIGNOFF_OUT = build/signoff/$(ECO_NAME)
-ECO2_SIGNOFF_OUT = build/signoff/$(ECO2_NAME)
 SIGNOFF_JOBS = 4
+SIGNOFF_BUDGET_GIB = 40
 CHECK_JOBS = 1
 OWN_CHECKS = fourstate fourstate-bad capture-latency-bad scan-sim scan-sim-bad clock-report \
              clock-report-bad reset-report reset-report-bad check-floorplan check-floorplan-bad
 ALL_OWN_CHECKS = $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS)
+SIGNOFF_NAMES = difrx $(ECO_NAME) $(ECO2_NAME) $(ECO3_NAME)
 .PHONY: signoff own-checks
 
-signoff: gds
+signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/difrx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > build/signoff/difrx.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-gds eco2-synth eco2-gds > build/signoff/eco-gds.log 2>&1 || { tail -n 30 build/signoff/eco-gds.log; status=1; }; \
-	signoff run signoff/difrx_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) \
-	  > build/signoff/$(ECO_NAME).log 2>&1 & eco=$$!; \
-	signoff run signoff/difrx_$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) \
-	  > build/signoff/$(ECO2_NAME).log 2>&1 & eco2=$$!; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	wait $$eco2 || status=1; \
-	for name in difrx $(ECO_NAME) $(ECO2_NAME); do tail -n 40 build/signoff/$$name.log; done; \
-	cat build/signoff/own-checks.log; \
+	$(PYTHON) scripts/signoff_schedule.py --jobs scripts/signoff_jobs.txt --budget-gib $(SIGNOFF_BUDGET_GIB) \
+	  --define JOBS=$(SIGNOFF_JOBS) --out build/signoff/schedule || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  for run in signoff release; do \
+	    echo "## $$run-$$name"; grep -h '^SIGNOFF' build/signoff/schedule/$$run-$$name.log || echo "no verdict"; \
+	  done; \
+	done; \
+	cat build/signoff/schedule/own-checks.log; \
 	exit $$status
 
 # Own checks, each into its own log. They run one at a time, since each make rewrites the stamps it

@@ -226,3 +226,83 @@ giving slot 0 two slot edges in a row while every position is invalid. So are sh
 with ``rst_n`` low at scan exit, a restart with the free-running slot, whose load delays the first
 valid sample by at most one edge, the gated clock running through a port reset, and the extra
 sample after a configuration reset, which is an in-order sample of the old binding.
+
+Release 1.3 spare cells
+-----------------------
+
+The plan of the spare-cell groups (DIFRX physical design, Spare cells) was reviewed by a reader who
+got only the specification and the plan, and who worked through a setup fix on the worst ``pclk``
+path, a new register on each sample clock, a gate in front of an SRAM pin, scan shift and capture
+with the spares present, and LVS, antennas and IR drop with floating outputs. The plan then
+changed as the fixes below say. Its first version had one flip-flop and two inverters a group,
+and no diode.
+
+===  ========  ==========================================  ==========================================  ===========================
+ID   Severity  Failing case                                Fix                                         Covered by
+===  ========  ==========================================  ==========================================  ===========================
+S1   high      Each sink had one spare flip-flop within    Two flip-flops a group, so that groups      ``eco3-spare-reach``, which
+               reach, while releases 1.1 and 1.2 each      overlap, and the table counts the spares    prints the spare flip-flops
+               needed three flip-flops at a port and 32    within reach of every sink and of every     within reach of every sink
+               to 38 ``buf_4``. A used spare left its      place where the two ECOs added a register.  and of each place of the
+               place with none.                            A change of 38 buffers at one place is      two ECOs' registers
+                                                           beyond the groups, as the plan now says.
+S2   high      A setup fix on a ``pclk`` path that misses  The plan says that the reach serves logic   not covered; no trial
+               by tens of picoseconds cannot use a spare   changes, and that such a fix is made by     change on a ``pclk`` path
+               in series, since a 150 um leg alone costs   rerouting or by a spare buffer that takes   was timed
+               115 ps.                                     loads off the critical net.
+S3   high      The nearest reset net of a spare flip-flop  The table names each reset net by the net   the OpenSTA reset-path
+               can be the port reset, whose clear is       at its root, and the plan requires a        check, run on the changed
+               asynchronous to the port's clock. A new     register in front of a pin to take the      database
+               register in front of a pin on it brings     output register's reset.
+               back the defect of release 1.0.
+S4   high      The nearest clock leaf can lie behind the   The table lists free and gated leaves       not covered; no disable
+               port's clock gate. A new ``valid``          apart, and the plan requires a free leaf    run with a used spare was
+               register there freezes when the port is     for registers in front of pins.             made
+               disabled, where the pin must read 0.
+S5   medium    A branch of 120 um adds about 21 fF to a    The plan requires a new branch of the leaf  sign-off's clock and slack
+               leaf of up to eight sinks and moves their   and a new timing of every sink of the leaf  checks of the change's own
+               arrival, hold at the fast corner first.     and reset net at both corners.              configuration
+S6   medium    A used spare flip-flop left off the chains  The plan requires stitching in the same     ``eco3-scan-sim``, which
+               is an X source in capture, and a check      change, and the scan check passes a listed  fails on a listed cell
+               that exempts spares by name still passes.   cell only while every input of it is tied.  whose inputs are not all
+                                                                                                       tied
+S7   medium    Reach was judged at the plan's centres,     Reach is measured from the placed           ``eco3-spare-reach`` on the
+               and the centre and the run's end were       flip-flops on the final database, the       final database; sign-off
+               both named as the group's place.            centre is defined once, and a spare takes   routing, DRC and LVS of
+                                                           only sites that a filler covered.           ``difrx-eco3``
+S8   medium    A metal-only change cannot add an antenna   Each group holds a diode with its pin       sign-off's antenna check of
+               diode.                                      free.                                       the change
+S9   medium    The frozen layers of a later change were    The plan names ``base_layers`` as what the  the change's own sign-off
+               not named.                                  change's ``[frozen]`` table keeps.          configuration
+S10  medium    No equivalence check was planned.           ``difrx-eco3`` runs sign-off's ``equiv``    sign-off ``equiv`` and
+                                                           against release 1.2's netlist and ``rtl``   ``rtl`` of ``difrx-eco3``
+                                                           against the RTL, and so must every change.
+S11  medium    The reused gate's loads, port A's gate and  The plan gives them. Its inputs leave the   sign-off timing of
+               the effect on ``sb_stream`` were not        three nets, the ``Q`` net of ``sb_stream``  ``difrx-eco3`` and the
+               stated, nor was its tie cell counted.       among them, and the tie cell is counted.    release 1.3 views
+S12  medium    Reach places a flip-flop near each bank     The plan says that a change across a word   not covered
+               pin, not enough gates to gate a whole bus.  needs more than the nearby groups hold.
+S13  low       The first text said that a ``nand2``, a     The plan gives the constructions of         not covered; no truth table
+               ``nor2`` and two inverters build an         ``xor2`` and ``mux2`` from one group.       of the constructions was
+               ``xor2`` or a ``mux2``; they do not.                                                    run
+S14  low       The wire resistance's share was given as    The plan gives 4 ps and the transition of   not covered by a run
+               under 3 ps, where the Elmore estimate is    about 0.3 ns at 150 um.
+               4.0 ps, and no transition was given.
+S15  low       Counts did not reconcile: 4,123 registers   The plan says that registers count both     the plan's and the table's
+               against 4,052 flip-flops, and bank pins     sizes and bank pins count tied pins, and    printed counts
+               that looked like every pin.                 how the logic cells are counted.
+S16  low       Faults of tied cells are untestable, and    Not fixed. The project runs no ATPG.        not covered
+               no fault accounting is given.
+S17  low       Leakage and static IR drop with the spares  Sign-off's power and IR checks of           sign-off ``power`` and
+               were not given.                             ``difrx-eco3`` give them, and the run       ``ir`` of ``difrx-eco3``
+                                                           record compares them with release 1.2.
+===  ========  ==========================================  ==========================================  ===========================
+
+The reader also worked through and found sound the unused state of a spare flip-flop (held in
+reset, off the trees, no toggle and no X), the tie-offs at eight loads a tie cell with open
+outputs for LVS, the reach arithmetic, a single gated bit in front of a bank's pin, one new
+register on each sample clock once rows S3, S4 and S6 are followed, and the flow of the ECO, with
+a database after each step, the list of removed fillers, the extraction in a session of its own
+and the reused gate's diode kept. The reader could not judge library figures, path slacks, the
+area and congestion near the banks, the SRAM's pins and its behaviour in scan, or how IR drop is
+run.

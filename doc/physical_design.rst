@@ -496,100 +496,128 @@ of one clock region, holds the cells that the ECOs of releases 1.1 and 1.2 neede
 input through tie cells of its own, with every output left open.
 
 Cell mix
-~~~~~~~~
+^^^^^^^^
 
 The mix follows the netlist's own and the two ECOs. Release 1.1 copied cones of ``a21oi`` and
-``nand2b`` gates with six flip-flops, three inverters and 32 ``buf_4``; release 1.2 needed six scan
-flip-flops, two inverters, 38 ``buf_4`` for moved resets and one delay cell. Wide arithmetic gates
-(``xnor2``, ``xor2``) and ``mux2`` are left out: a change in the datapath needs more cells than a
-group can give, and a ``nand2``, a ``nor2`` and the inverters build either.
+``nand2b`` gates with six flip-flops, three inverters and 32 ``buf_4``. Release 1.2 needed six scan
+flip-flops, two inverters, 38 ``buf_4`` for moved resets and one delay cell. Both changes needed
+three flip-flops at each port, so a group holds two and neighbouring groups overlap.
 
 ==========================  =========  ===========================  ========================================
 Cell                        A group    Release 1.2 netlist          Use
 ==========================  =========  ===========================  ========================================
-``sg13g2_sdfrbpq_1``        1          4,052 (every register)       a new register, with reset and scan pins
-``sg13g2_inv_1``            2          3,198                        inversion, polarity of a new input
+``sg13g2_sdfrbpq_1``        2          4,052 (and 71 of ``_2``)     a new register, with reset and scan pins
+``sg13g2_inv_1``            1          3,198                        inversion, polarity of a new input
 ``sg13g2_buf_4``            1          1,119                        repair buffer, spreading a new load
 ``sg13g2_dlygate4sd3_1``    1          411                          hold repair, as the flow's repair uses
-``sg13g2_nand2_1``          1          5,857                        the commonest gate
+``sg13g2_nand2_1``          1          5,857                        the commonest gate, or a second inverter
 ``sg13g2_nor2_1``           1          2,620
 ``sg13g2_a21oi_1``          1          2,047                        the gate of release 1.1's cones
-``sg13g2_tielo``            2          1,792                        ties for the group's 16 inputs
+``sg13g2_antennanp``        1          70                           a diode for a rerouted net
+``sg13g2_tielo``            3          1,792                        ties for the group's 20 inputs
 ==========================  =========  ===========================  ========================================
 
-The eight spares take 71 sites (34.08 um of row) and the two ties another eight.
+Wide gates are left out, since one group builds them. An ``xor2`` is the ``nor2`` feeding the
+``a21oi``'s ``B1`` with both inputs on ``A1`` and ``A2``. A ``mux2`` is the ``a21oi`` with the select
+and the first input on ``A1`` and ``A2`` and the ``nor2`` of the select and the inverted second input
+on ``B1``, followed by an inverter, the ``nand2`` with its inputs joined serving as the second
+inverter. A change across a datapath word needs more than the groups near it hold. The diode
+serves a rerouted net that breaks the antenna rule, since a metal-only change cannot add one.
+
+The group's cells take 106 sites (50.9 um of row) and the ties another 12.
 
 Reach
-~~~~~
+^^^^^
 
 A change that routes through a spare adds a wire to it and one back. At the slow corner an X1
 output (``sg13g2_inv_1``, ``nand2_1``, ``sdfrbpq_1``) drives like 4.4 kOhm, and a signal wire has
-0.173 fF and 2.07 Ohm per um (the kit's estimates for OpenROAD), so the wire costs 0.76 ps per um,
-and its own resistance adds under 3 ps at 150 um. We allow 115 ps for each leg, about half of an
-X1 stage's own delay at its typical load (0.22 ns at 23 fF), which gives a reach of 150 um,
-Manhattan. Every register and every connected bank pin must have a spare flip-flop of its own
-clock region within that reach. A gate of the group lies within a few microns of the flip-flop.
+0.173 fF and 2.07 Ohm per um (the kit's estimates for OpenROAD), so the wire costs 0.76 ps per um.
+Its own resistance adds 0.5 r c L squared, about 4 ps at 150 um. We allow 115 ps for each leg,
+about half of an X1 stage's own delay at its typical load (0.22 ns at 23 fF), which gives a reach
+of 150 um, Manhattan. An X1 output into 150 um of wire and a pin (about 30 fF) has a transition of
+about 0.3 ns at the slow corner, far inside the cells' Liberty limits. Every register and every
+bank pin with a net (tied pins included) must have a spare flip-flop of its own clock region
+within that reach, measured on the final database. The group's gates lie within 20 um of its
+flip-flops.
+
+The reach serves logic changes. A setup fix in metal alone cannot resize cells, and a spare buffer
+in series costs two legs and its own delay, so it pays only where it takes loads off the critical
+net. A fix of a few tens of picoseconds is better made by rerouting alone.
 
 The clock regions are those of the three functional clocks, traced from their ports through the
-trees in release 1.2's database:
+trees in release 1.2's database. Registers count both flip-flop sizes.
 
 ============  =========  =========  ==========================================  ======
 Region        Registers  Bank pins  Banks                                       Groups
 ============  =========  =========  ==========================================  ======
-``pclk``      2,131      1,520      write port (``A_``) of all eight            70
-``sclk_a``    996        760        read port (``B_``) of streams 0 and 1       36
+``pclk``      2,131      1,520      write port (``A_``) of all eight            72
+``sclk_a``    996        760        read port (``B_``) of streams 0 and 1       37
 ``sclk_b``    996        760        read port of streams 2 and 3                38
 ============  =========  =========  ==========================================  ======
 
 Placement
-~~~~~~~~~
+^^^^^^^^^
 
 ``make eco3-plan`` (``scripts/spare_plan.py``) writes the groups into ``eco/eco3.groups`` from
-release 1.2's final database. A candidate is the west end of a run of fillers wide enough for the
-flip-flop, with twice the group's width of free sites within 12 um. For each region in turn, the
-plan takes the candidate that reaches the most sinks not yet reached, until none is left, and then
-drops each group whose sinks the others reach. Centres reach within 140 um, so that the flip-flop,
-which takes the run at its centre, keeps every sink within 150 um. The groups fall over the logic
-band and in the column gaps and mid channel, by the banks' pins.
+release 1.2's final database. A candidate place is a run of fillers wide enough for the
+flip-flop, with twice the group's width of free sites within 12 um. A group's centre is the middle
+of the flip-flop's width at the west end of that run. For each region in turn, the plan takes the
+candidate that reaches the most sinks not yet reached, until none is left, and then drops each
+group whose sinks the others reach. Centres reach within 140 um, so that the flip-flops, placed
+first at the centre, keep every sink within 150 um. The groups fall over the logic band and in the
+column gaps and mid channel, by the banks' pins.
 
-The count follows from the reach: 144 groups, 1,152 spares and 288 tie cells. With port B's old
-gate (below), 1,153 spares are 2.9% of release 1.2's 39,783 logic cells (fillers, ties and diodes
-aside).
+The count follows from the reach: 147 groups, 1,176 spares, 147 diodes and 441 tie cells. With port
+B's old gate (below), 1,177 spares are 2.96% of release 1.2's 39,783 logic cells (fillers, ties and
+diodes aside). The specification's 32,000 cells count the RTL's logic before buffering and scan.
 
 ``make eco3-gds`` (``flow/eco_spares.py``) places them on release 1.2's final database. Every
 start cell is locked. The fillers come out, as in the earlier ECOs, and each spare takes the free
-sites nearest its centre that a filler covered, every group's flip-flop first. The tie nets are
+sites nearest its centre that a filler covered, every group's flip-flops first. The tie nets are
 routed, antennas repaired, fillers put back in the gaps, and the database extracted in a session
 of its own before the GDS is written. A database is kept after each step. The fillers that the
 spares replace are listed in ``build/eco3/place/removed_fillers.txt``. The block has no decap
-cells, so none is removed.
+cells, so none is removed. Metal1 carries only the cells' own shapes and rails here, so a spare
+on a filler's sites meets no wire, and the router reaches its pins from Metal2.
 
 Unused state
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 A spare flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low. Its clock pin is
 on no tree, so the trees keep their cells and sinks, and it is held in reset, so ``Q`` stays 0 and
-neither simulation nor power sees it toggle. Every gate input is tied low too. The spares hold no
-state of the design, so they stay off the scan chains, and the scan shift check lists them by
-name.
+neither simulation nor power sees it toggle. Every gate input is tied low too, and the diode's pin
+is left free. The spares hold no state of the design, so they stay off the scan chains. The scan
+shift check lists them by name and fails on any listed cell whose inputs are no longer tied, so a
+spare put to use must be stitched or taken off the list.
 
-Port B's release 1.1 gate ``eco1_cell_6`` (``sg13g2_a21oi_1``) becomes a spare of its nearest
-group. Its three inputs leave release 1.1's nets, one of them the ``Q`` net of ``sb_stream``,
-and are tied through a tie cell beside it. Its output keeps the antenna diode, so no diode is
-removed and the diode names keep no gap.
+Port B's release 1.1 gate ``eco1_cell_6`` (``sg13g2_a21oi_1``) becomes a spare of its nearest group.
+In release 1.2 its output drives only the diode ``ANTENNA_37``, while its inputs still load three
+nets of release 1.1, one of them ``eco1_q_2``, the ``Q`` net of ``sb_stream``. Its output net runs
+194 um beside that ``Q`` net on Metal4 and adds 98 ps to ``sb_stream``'s clock-to-output (run
+record sb_stream clock-to-output in release 1.2). The inputs leave those nets and are tied through a
+tie cell beside the gate. The output keeps the diode, so no diode is removed and the diode names
+keep no gap. Port A's two gates of the same function were swept in release 1.2.
 
 Using a spare
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
-``make eco3-spares`` writes ``build/eco3/final/spares.txt`` from the final database: the group,
-region, cell, master and place of every spare, and for each flip-flop the nearest clock leaf and
-reset net of its region that still has a load free under the fanout limit of eight, with their
-distance. A metal-only change disconnects the pins it needs from the tie net, connects them to
-the logic (a flip-flop's ``CLK`` to that leaf, ``RESET_B`` to that reset), destroys the wires of
-every touched net and routes them again with the base layers held (``[frozen]`` keeps
-``base_layers``). A leaf with a free load can lie up to 120 um from the flip-flop, and the wire to
-it moves that leaf's arrival, so the change times clock skew again. A new register stays off the
-chains unless the change stitches it in through its ``SCD`` and ``SCE``.
+``make eco3-spares`` writes ``build/eco3/final/spares.txt`` from the final database: group, region,
+cell, master and place of every spare, its distance from the group's flip-flop, and for each
+flip-flop the nearest net with a load free under the fanout limit of eight of each kind, namely the
+free and the gated clock leaves, the copies of ``scan_en``, and the resets by the net at their
+root. It also counts, at each place where releases 1.1 and 1.2 added a register, the spares within
+reach. A metal-only change follows these rules:
+
+* A register in front of an output pin takes a free leaf and the output register's reset, never
+  the port reset or a gated leaf, so that the pin changes only at a clock edge and keeps running
+  while the port is disabled (DIFRX specification, Resets and Output port).
+* The wire to a leaf is a new branch of that leaf, and the change times every sink of the leaf and
+  of the reset net again at both corners, hold at the fast corner first.
+* A new register is stitched into the chain of its clock through ``SCD`` and ``SCE`` in the same
+  change, and takes ``scan_en`` from the nearest copy with room.
+* A rerouted net that breaks the antenna rule takes the group's diode.
+* The change has a configuration of its own with ``[frozen]`` keeping ``base_layers`` (the same
+  cells in the same places, fill too), and sign-off's equivalence check compares it with its RTL.
 
 Sizes and margins
 -----------------

@@ -169,7 +169,10 @@ def place(master_name, name, center):
     return inst
 
 
+# A diode has no output, so its pin stays free for the net that a later change gives it
 def inputs(inst):
+    if not any(iterm.isOutputSignal() for iterm in inst.getITerms()):
+        return []
     return [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
 
 
@@ -236,6 +239,9 @@ placed_dir.mkdir(parents=True, exist_ok=True)
 (placed_dir / "added.txt").write_text("".join(
     f"{inst.getName()} {inst.getMaster().getName()} {inst.getBBox().xMin() / unit:.2f} {inst.getBBox().yMin() / unit:.2f}\n"
     for inst in added))
+(placed_dir / "off_chain.txt").write_text("".join(
+    f"{name} {master}\n" for name, master in sorted({(inst.getName(), inst.getMaster().getName())
+                                                     for inst in added + [inst for _, _, inst in spares]})))
 (placed_dir / "spares.txt").write_text("".join(
     f"{group_name} {region} {inst.getName()} {inst.getMaster().getName()}\n" for group_name, region, inst in spares))
 tcl("strict {DPL-} { check_placement -verbose }")

@@ -48,7 +48,27 @@ if {[info exists ::env(CLOCK_MODE)]} {
   # report_arrival gives early:late for each edge of each clock that reaches the pin.
   set arrivals {}
   set unclocked {}
+
+  # Spare flip-flops have their clock pins tied, so they must be reached by no clock
+  set off_tree {}
+  if {[info exists ::env(CLOCK_OFF_TREE)] && $::env(CLOCK_OFF_TREE) ne ""} {
+    set list [open $::env(CLOCK_OFF_TREE)]
+    foreach line [split [read $list] \n] {
+      if {[llength $line]} { dict set off_tree [lindex $line 0] 1 }
+    }
+    close $list
+  }
+  set spares {}
+  set clocked_spares {}
   foreach pin [all_registers -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $off_tree $cell]} {
+      lappend spares [get_full_name $pin]
+      utl::redirectStringBegin
+      report_arrival -digits 4 $pin
+      if {[string trim [utl::redirectStringEnd]] ne ""} { lappend clocked_spares [get_full_name $pin] }
+      continue
+    }
     utl::redirectStringBegin
     report_arrival -digits 4 $pin
     set text [string trim [utl::redirectStringEnd]]
@@ -111,6 +131,7 @@ if {[info exists ::env(CLOCK_MODE)]} {
       $least [expr {$total / [llength $sinks]}] $largest [expr {$largest - $least}] $earliest $latest]
   }
   puts $result "unclocked [llength $unclocked] [lrange $unclocked 0 4]"
+  puts $result "spares [llength $spares] [llength $clocked_spares] [lrange $clocked_spares 0 4]"
   puts $result "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
   close $result
   exit
@@ -142,6 +163,7 @@ set misses {}
 set faults {}
 set rows {}
 set ends {}
+set spare_counts {}
 dict for {case channel} $sessions {
   lassign $case mode corner
   if {[catch {close $channel}]} {
@@ -168,6 +190,9 @@ dict for {case channel} $sessions {
       }
     } elseif {[regexp {^unclocked (\d+)} $line -> count]} {
       if {$count > 0} { lappend faults "$mode $corner: $count clock pins reached by no clock ([lrange $line 2 end])" }
+    } elseif {[regexp {^spares (\d+) (\d+)} $line -> count clocked]} {
+      lappend spare_counts "$mode $corner $count"
+      if {$clocked > 0} { lappend faults "$mode $corner: $clocked spare clock pins reached by a clock ([lrange $line 3 end])" }
     } elseif {[regexp {^unannotated (\d+)} $line -> count]} {
       if {$count > 0} { lappend faults "$mode $corner: $count nets without parasitics ([lrange $line 2 end])" }
     } else {
@@ -189,6 +214,9 @@ foreach row $rows {
   puts [format "%-5s %-6s %-8s %5d %7.3f %7.3f %7.3f %7.3f" {*}$row]
 }
 puts [join $ends \n]
+if {[info exists ::env(CLOCK_OFF_TREE)] && $::env(CLOCK_OFF_TREE) ne ""} {
+  puts "Spare flip-flops off the trees, clock pins tied and reached by no clock: [join $spare_counts {, }]"
+}
 puts "Sessions took [expr {[clock seconds] - $started}] s"
 foreach fault $faults { puts "ERROR $fault" }
 if {[llength $faults]} {

@@ -69,7 +69,7 @@ eco3-signoff-lock:
 
 ECO3_CHECKS = build/checks/$(ECO3_NAME)
 ECO3_OWN_CHECKS = eco3-plan-check eco3-spare-reach eco3-spare-reach-bad eco3-scan-sim eco3-clock-report eco3-reset-report
-.PHONY: $(ECO3_OWN_CHECKS) eco3-picture
+.PHONY: $(ECO3_OWN_CHECKS) eco3-picture eco3-stopstart-record
 
 # Every register and bank pin has a spare flip-flop of its clock region within reach
 eco3-spare-reach: eco3-spares
@@ -90,10 +90,11 @@ eco3-spare-reach-bad: eco3-gds
 # The spares are off the chains, so the shift runs from release 1.2's chain report and lists them
 eco3-scan-sim: eco3-gds
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO3_FINAL) --chains $(ECO2_DIR)/place/scan_chains.txt \
-	  --off-chain $(ECO3_DIR)/place/spares.txt --out $(ECO3_CHECKS)/scan
+	  --off-chain $(ECO3_DIR)/place/off_chain.txt --out $(ECO3_CHECKS)/scan
 
 eco3-clock-report: eco3-gds
 	CLOCK_STAGE=$(ECO3_NAME) CLOCK_ODB=$(ECO3_FINAL) CLOCK_OUT=build/clockchecks/clock_$(ECO3_NAME) \
+	  CLOCK_OFF_TREE=$(ECO3_DIR)/place/off_chain.txt \
 	  $(CLOCK_OPENROAD) scripts/clock_tree_report.tcl
 
 eco3-reset-report: eco3-gds
@@ -104,3 +105,10 @@ eco3-reset-report: eco3-gds
 eco3-picture: $(ECO3_DIR)/final/$(DESIGN).gds
 	klayout -zz -rd def=$(ECO3_DIR)/final/$(DESIGN).def -rd lefs=$(LEFS) -rd marks=$(ECO3_DIR)/place/added.txt \
 	  -rd png=runs/difrx_$(ECO3_NAME).png -rd width=1000 -r scripts/layout_picture.py
+
+# Stop and restart record of release 1.3: release 1.2's RTL runs, and the gate-level runs of
+# release 1.3's sign-off
+eco3-stopstart-record: eco2-stopstart-runs
+	$(PYTHON) scripts/stopstart_record.py $(ECO2_RECORD_SOURCE) $(ECO2_RECORD_LOGS) \
+	  --signoff $(or $(STOPSTART_SIGNOFF),build/signoff/$(ECO3_NAME)) $(STOPSTART_SIGNOFF_ARGS) \
+	  --command 'make eco3-stopstart-record' --out $(STOPSTART_RECORD)

@@ -47,7 +47,7 @@ stopstart-record-bad:
 # Hand-off timing reports of the final database: slack by mode, corner and path group, clock trees,
 # and reset recovery and removal. The database is taken as it is, so no flow stage reruns.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_BUILD ?= $(ECO2_DIR)
+HANDOFF_BUILD ?= $(ECO3_DIR)
 HANDOFF_ODB = $(HANDOFF_BUILD)/final/$(DESIGN).odb
 HANDOFF_CASES = func_slow func_fast shift_slow shift_fast
 HANDOFF_TIMING = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(case)/report.log)

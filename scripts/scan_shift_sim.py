@@ -20,6 +20,19 @@ CHECKED_BITS = 320
 
 PASS, REJECTED, BROKEN = 0, 1, 2
 
+# Input pins of the cells that spare groups hold
+INPUT_PINS = {
+    "sg13g2_sdfrbpq_1": ("CLK", "D", "RESET_B", "SCD", "SCE"),
+    "sg13g2_inv_1": ("A",),
+    "sg13g2_buf_4": ("A",),
+    "sg13g2_dlygate4sd3_1": ("A",),
+    "sg13g2_nand2_1": ("A", "B"),
+    "sg13g2_nor2_1": ("A", "B"),
+    "sg13g2_a21oi_1": ("A1", "A2", "B1"),
+    "sg13g2_tielo": (),
+    "sg13g2_antennanp": (),
+}
+
 
 def stop(message):
     print(f"SCAN ERROR: {message}")
@@ -108,7 +121,7 @@ def is_scan_flop(cell):
     return cell.startswith("sg13g2_sdf")
 
 
-def trace_chains(instances, aliases):
+def trace_chains(instances, aliases, off_chain=()):
     """Follow every scan_in port through buffers and scan flops to a scan_out port."""
     def root(net):
         seen = set()
@@ -176,7 +189,11 @@ def trace_chains(instances, aliases):
                 return None, f"chain {chain}: {target} has no output connected"
         chains.append((flops, inverted))
 
-    unchained = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and name not in owner]
+    chained = sorted(name for name in off_chain if name in owner)
+    if chained:
+        return None, f"{len(chained)} cells listed off the chains are in one, e.g. {chained[0]} in chain {owner[chained[0]]}"
+    unchained = [name for name, (cell, _) in instances.items()
+                 if is_scan_flop(cell) and name not in owner and name not in off_chain]
     if unchained:
         return None, f"{len(unchained)} scan flops are in no chain, e.g. {unchained[0]}"
     return chains, None
@@ -316,6 +333,8 @@ def main():
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--write-only", action="store_true", help="write the netlist and stop")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--off-chain", help="cells that stay off the chains: spares and their ties, one a line, "
+                        "the name first")
     args = parser.parse_args()
 
     for tool in ("openroad", "yosys", "iverilog", "vvp"):
@@ -344,9 +363,29 @@ def main():
     print(f"{netlist}: {len(instances)} cells, "
           f"{sum(is_scan_flop(cell) for cell, _ in instances.values())} scan flops")
 
-    # Chains traced in the netlist against the flow's record
+    # Spares hold no state of the design, so they stay off the chains, with every input tied
     problems = []
-    chains, error = trace_chains(instances, aliases)
+    off_chain = set()
+    if args.off_chain:
+        names = [line.split()[0] for line in Path(args.off_chain).read_text().splitlines() if line.strip()]
+        if not names:
+            stop(f"{args.off_chain} lists no cell")
+        tie_nets = {pins.get("L_LO") or pins.get("L_HI") for cell, pins in instances.values()
+                    if cell in ("sg13g2_tielo", "sg13g2_tiehi")}
+        for name in names:
+            if name not in instances:
+                stop(f"{name} of {args.off_chain} is not in the netlist")
+            cell, pins = instances[name]
+            if cell not in INPUT_PINS:
+                stop(f"{name} of {args.off_chain} is a {cell}, which no spare group holds")
+            loose = [pin for pin in INPUT_PINS[cell] if pins.get(pin) not in tie_nets]
+            if loose:
+                problems.append(f"{name} ({cell}) has inputs that are not tied: {', '.join(loose)}")
+            print(f"off the chains: {name} ({cell}), a spare or its tie, which holds no state of the design")
+        off_chain = set(names)
+
+    # Chains traced in the netlist against the flow's record
+    chains, error = trace_chains(instances, aliases, off_chain)
     if error:
         problems.append(error)
         print(f"trace: {error}")

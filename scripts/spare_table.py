@@ -27,6 +27,8 @@ parser.add_argument("--groups", required=True)
 parser.add_argument("--spares", required=True, help="the ECO's list: group, region, cell, master")
 parser.add_argument("--reach-um", type=float, required=True)
 parser.add_argument("--leave-out", action="append", default=[], help="a group to leave out of the reach")
+parser.add_argument("--replay", action="append", default=[],
+                    help="an earlier ECO's list of added cells: its registers' places are counted against the spares")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -67,51 +69,97 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-# Nets that a spare flip-flop of a region can join: the clock leaves that drive the region's
-# registers and the resets of those registers, each with room under the fanout limit
+# Nets that a spare flip-flop of a region can join, each with room under the fanout limit: the
+# clock leaves that drive the region's registers, marked gated where a clock gate lies above them,
+# the resets of those registers by the net at their root, and the copies of scan_en
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def upstream(net):
+    """The cells above a net up to the first that is not a buffer, inverter or clock gate, and the
+    net at the top."""
+    cells = []
+    while True:
+        source = driver(net)
+        if source is None:
+            return cells, net
+        master = source.getInst().getMaster().getName()
+        if not master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_dlygate")):
+            return cells, net
+        cells.append(master)
+        inputs = [iterm for iterm in source.getInst().getITerms()
+                  if iterm.isInputSignal() and iterm.getMTerm().getName() in ("A", "CLK")]
+        if not inputs or inputs[0].getNet() is None:
+            return cells, net
+        net = inputs[0].getNet()
+
+
+def kind_of(pin, net):
+    cells, top = upstream(net)
+    if pin == "CLK":
+        return "gated leaf" if any("gcp" in cell for cell in cells) else "free leaf"
+    if pin == "SCE":
+        return "scan_en"
+    return f"reset {top.getName()}"
+
 
 sinks = clock_sinks(block, REGIONS)
-joinable = {region: {"CLK": {}, "RESET_B": {}} for region in REGIONS}
+joinable = {region: {} for region in REGIONS}
 for region, points in sinks.items():
     for kind, name, _, _ in points:
         if kind != "register":
             continue
         inst = block.findInst(name)
-        for pin in ("CLK", "RESET_B"):
+        for pin in ("CLK", "RESET_B", "SCE"):
             iterm = inst.findITerm(pin)
             net = iterm.getNet() if iterm is not None else None
-            if net is None or net.getName() in joinable[region][pin]:
+            if net is None or net.getName() in joinable[region] or driver(net) is None:
+                continue
+            if driver(net).getInst().getMaster().getName().startswith("sg13g2_tie"):
                 continue
             loads = [load for load in net.getITerms() if load.isInputSignal()]
             if len(loads) < MAX_FANOUT:
-                joinable[region][pin][net.getName()] = (len(loads), [center(load.getInst()) for load in loads])
+                joinable[region][net.getName()] = (kind_of(pin, net), len(loads),
+                                                   [center(load.getInst()) for load in loads])
 
 
-def nearest(region, pin, point):
-    best = None
-    for name, (count, places) in joinable[region][pin].items():
+def nearest(region, point):
+    best = {}
+    for name, (kind, count, places) in joinable[region].items():
         reach = min(distance(point, place) for place in places)
-        if best is None or reach < best[0]:
-            best = (reach, name, count)
+        if kind not in best or reach < best[kind][0]:
+            best[kind] = (reach, name, count)
     return best
 
 
 rows = []
+flop_of = {}
+for group, region, inst in spares:
+    if inst.getMaster().getName().startswith(REGISTER_PREFIXES):
+        flop_of.setdefault(group, center(inst))
 for group, region, inst in spares:
     x, y = center(inst)
     master = inst.getMaster().getName()
-    row = [group, region, inst.getName(), master, f"{x:.2f}", f"{y:.2f}"]
+    row = [group, region, inst.getName(), master, f"{x:.2f}", f"{y:.2f}",
+           f"{distance((x, y), flop_of[group]):.1f}" if group in flop_of else "-"]
     if master.startswith(REGISTER_PREFIXES):
-        for pin in ("CLK", "RESET_B"):
-            found = nearest(region, pin, (x, y))
-            row += [f"{found[1]} ({found[2]} loads, {found[0]:.1f} um)"] if found else ["none with room"]
+        for kind, (reach, name, count) in sorted(nearest(region, (x, y)).items()):
+            row.append(f"{kind}: {name} ({count} loads, {reach:.1f} um)")
     rows.append(row)
 
 with open(args.out, "w") as out:
     out.write(f"# Spare cells of {args.odb}, written by scripts/spare_table.py\n")
-    out.write("# group region cell master x_um y_um [clock leaf with room] [reset net with room]\n")
+    out.write("# group, region, cell, master, x and y (um), distance from the group's flip-flop (um); for a flip-flop\n"
+              "# the nearest net of each kind with a load free: free and gated clock leaves, scan_en, resets by root\n")
     for row in rows:
         out.write("\t".join(row) + "\n")
+reused = {inst.getName() for group, region, inst in spares if not inst.getName().startswith("spare_")}
+spread = max(float(row[6]) for row in rows if row[6] != "-" and row[2] not in reused)
+print(f"SPARE TABLE: {len(rows)} spares in {len(groups)} groups, each within {spread:.1f} um of its group's "
+      f"flip-flops, reused start cells aside ({', '.join(sorted(reused)) or 'none'})")
 
 # Reach: every register and bank pin within reach of a spare flip-flop of its region
 
@@ -128,9 +176,32 @@ for region, points in sinks.items():
         worst[region] = max(worst.get(region, 0.0), reach)
         if reach > args.reach_um:
             beyond.append((reach, region, kind, name))
+depth = {region: sorted(sum(1 for flop in flops[region] if distance((x, y), flop) <= args.reach_um)
+                        for _, _, x, y in sinks[region]) for region in REGIONS}
 for region in REGIONS:
+    counts = depth[region]
     print(f"SPARE REACH {region}: {len(sinks[region])} sinks, {len(flops[region])} spare flip-flops, "
-          f"farthest sink {worst[region]:.1f} um")
+          f"farthest sink {worst[region]:.1f} um; spare flip-flops within reach of a sink: "
+          f"least {counts[0]}, median {counts[len(counts) // 2]}, "
+          f"{sum(1 for count in counts if count < 3)} sinks with fewer than 3")
+
+# Places where releases 1.1 and 1.2 added registers, against the spares within reach there
+cells_by_master = {}
+for group, region, inst in spares:
+    if group not in args.leave_out:
+        cells_by_master.setdefault(inst.getMaster().getName(), []).append((region, center(inst)))
+for path in args.replay:
+    for line in open(path):
+        words = line.split()
+        if len(words) < 4 or not words[1].startswith(REGISTER_PREFIXES):
+            continue
+        name, point = words[0].replace("\\", ""), (float(words[2]), float(words[3]))
+        region = "sclk_a" if "_a" in name.split(".")[0] or "port_a" in name else "sclk_b"
+        near = {master: sum(1 for where, place in places if distance(point, place) <= args.reach_um
+                            and (where == region or not master.startswith(REGISTER_PREFIXES)))
+                for master, places in cells_by_master.items()}
+        print(f"SPARE REPLAY {path}: {name} ({region}) has within reach "
+              + ", ".join(f"{count} {master.replace('sg13g2_', '')}" for master, count in sorted(near.items())))
 for reach, region, kind, name in sorted(beyond, reverse=True)[:10]:
     print(f"  {region} {kind} {name} at {reach:.1f} um")
 if beyond:

@@ -2,9 +2,9 @@
 
 VIEWS_DIR ?= $(abspath $(BUILD_DIR)/../views)
 VIEWS_LOG = $(VIEWS_DIR)/logs
-# The final database of release 1.2, its ECO's, and the GDS beside it; FINAL_ODB=$(ECO_DIR)/final/...
-# gives release 1.1's views and FINAL_ODB=$(BUILD_DIR)/final/$(DESIGN).odb release 1.0's
-FINAL_ODB ?= $(ECO2_DIR)/final/$(DESIGN).odb
+# The final database of release 1.3, its ECO's, and the GDS beside it; FINAL_ODB=$(ECO2_DIR)/final/...
+# gives release 1.2's views, and so on down to FINAL_ODB=$(BUILD_DIR)/final/$(DESIGN).odb for release 1.0
+FINAL_ODB ?= $(ECO3_DIR)/final/$(DESIGN).odb
 FINAL_GDS = $(dir $(FINAL_ODB))$(DESIGN).gds
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
