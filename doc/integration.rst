@@ -273,6 +273,16 @@ the outline unchanged, and it also puts release 1.1's six added flip-flops on th
 which stay eight chains of at most 533 flops. The LEF, DEF, netlists, SPEF, Liberty and GDS of
 release 1.2 replace those of 1.1, and the port timing budgets are unchanged.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds spare cells for later metal-only changes and changes nothing that the die sees
+at the block's edge. Function, pins, their order, the outline, the supply pins and the port timing
+budgets are those of release 1.2. Inside, 1,176 spare cells, 147 diodes and 441 tie cells stand
+on sites where fillers stood, and one of release 1.1's gates that drove only a diode is tied off
+as a spare. The LEF is unchanged, and the DEF, netlists, SPEF, Liberty and GDS of release 1.3
+replace those of release 1.2. Power moves by the spares' leakage alone, since no spare toggles.
+
 Sample clock stops
 ------------------
 

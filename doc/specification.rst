@@ -698,3 +698,13 @@ of that slot register, so it keeps no slot phase of its own. ``eco/eco2.patch`` 
 model changes on top of ``eco/eco1.patch``, and the release is made as an ECO on release 1.1's
 routed layout, which also puts release 1.1's six flip-flops on the scan chains (see DIFRX
 physical design, Functional ECO of release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 does not change the block's function, ports or timing budgets. It adds 147 groups of
+spare cells to release 1.2's routed layout, so that a later fix can be made in the metal layers
+alone. A spare holds no state of the design. Every input is tied low and every output is open,
+its flip-flops are held in reset with their clock pins off the clock trees, and none is on a scan
+chain. The groups, their reach and the rules for using them are in DIFRX physical design, Spare
+cells.

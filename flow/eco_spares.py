@@ -179,7 +179,7 @@ def inputs(inst):
 def tie(group_name, pins, center, number):
     for start in range(0, len(pins), TIE_FANOUT):
         cell = place(TIE_CELL, f"spare_{group_name}_tie_{number}", center)
-        net = odb.dbNet_create(block, f"spare_{group_name}_tie_{number}")
+        net = odb.dbNet_create(block, f"spare_{group_name}_low_{number}")
         [iterm for iterm in cell.getITerms() if iterm.isOutputSignal()][0].connect(net)
         for iterm in pins[start:start + TIE_FANOUT]:
             iterm.connect(net)

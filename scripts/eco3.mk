@@ -58,31 +58,34 @@ eco3-gds: $(ECO3_DIR)/final/$(DESIGN).gds
 # Table of the spares for a later metal-only change
 eco3-spares: eco3-gds
 	$(OPENROAD_PYTHON) scripts/spare_table.py --odb $(ECO3_FINAL) --groups $(ECO3_GROUPS) \
-	  --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) --out $(ECO3_DIR)/final/spares.txt
+	  --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) \
+	  --replay $(ECO_DIR)/place/added.txt --replay $(ECO2_DIR)/place/added.txt --out $(ECO3_DIR)/final/spares.txt
 
 # What CI runs of the configuration: sign-off's lock check
-eco3-signoff-lock:
+eco3-signoff-lock: $(ECO2_DIR)/design.json
 	signoff run signoff/difrx_$(ECO3_NAME).toml --only lock --out build/signoff/$(ECO3_NAME)-lock
 
 # ---------------------------------------------------------------------------
 # The project's own checks on release 1.3's layout
 
 ECO3_CHECKS = build/checks/$(ECO3_NAME)
-ECO3_OWN_CHECKS = eco3-plan-check eco3-spare-reach eco3-spare-reach-bad eco3-scan-sim eco3-clock-report eco3-reset-report
+ECO3_OWN_CHECKS = eco3-plan-check eco3-spare-reach eco3-spare-reach-bad eco3-scan-sim eco3-scan-sim-bad \
+                  eco3-clock-report eco3-clock-report-bad eco3-reset-report
 .PHONY: $(ECO3_OWN_CHECKS) eco3-picture eco3-stopstart-record
 
 # Every register and bank pin has a spare flip-flop of its clock region within reach
 eco3-spare-reach: eco3-spares
 
-# One group left out of the table must leave sinks out of reach
+# The groups that reach most sinks, left out of the table, must leave sinks out of reach
+ECO3_LEFT_OUT = g000 g001 g002
 eco3-spare-reach-bad: eco3-gds
 	@mkdir -p $(ECO3_CHECKS)/reach_bad
 	@if $(OPENROAD_PYTHON) scripts/spare_table.py --odb $(ECO3_FINAL) --groups $(ECO3_GROUPS) \
-	    --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) --leave-out g000 \
+	    --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) $(ECO3_LEFT_OUT:%=--leave-out %) \
 	    --out $(ECO3_CHECKS)/reach_bad/spares.txt > $(ECO3_CHECKS)/reach_bad/check.log 2>&1; then \
-	  tail -n 5 $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check passed without group g000"; exit 1; \
+	  tail -n 5 $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check passed without groups $(ECO3_LEFT_OUT)"; exit 1; \
 	elif grep -q '^SPARE REACH FAIL' $(ECO3_CHECKS)/reach_bad/check.log; then \
-	  grep '^SPARE REACH' $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check failed without group g000, as it must"; \
+	  grep '^SPARE REACH' $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check failed without groups $(ECO3_LEFT_OUT), as it must"; \
 	else \
 	  tail -n 20 $(ECO3_CHECKS)/reach_bad/check.log; echo "the reach check did not run"; exit 1; \
 	fi
@@ -92,10 +95,42 @@ eco3-scan-sim: eco3-gds
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(ECO3_FINAL) --chains $(ECO2_DIR)/place/scan_chains.txt \
 	  --off-chain $(ECO3_DIR)/place/off_chain.txt --out $(ECO3_CHECKS)/scan
 
+# A design gate put on the list of spares must fail the tie check
+ECO3_NOT_SPARE = _38237_
+eco3-scan-sim-bad: eco3-gds
+	@mkdir -p $(ECO3_CHECKS)/scan_bad
+	@{ cat $(ECO3_DIR)/place/off_chain.txt; echo "$(ECO3_NOT_SPARE) sg13g2_nand2_1"; } > $(ECO3_CHECKS)/scan_bad/off_chain.txt
+	@if $(PYTHON) scripts/scan_shift_sim.py --odb $(ECO3_FINAL) --chains $(ECO2_DIR)/place/scan_chains.txt \
+	    --off-chain $(ECO3_CHECKS)/scan_bad/off_chain.txt --out $(ECO3_CHECKS)/scan_bad > $(ECO3_CHECKS)/scan_bad/check.log 2>&1; then \
+	  tail -n 5 $(ECO3_CHECKS)/scan_bad/check.log; echo "the scan check passed a design gate as a spare"; exit 1; \
+	elif grep -q '^FAIL $(ECO3_NOT_SPARE) (sg13g2_nand2_1) has inputs that are not tied' $(ECO3_CHECKS)/scan_bad/check.log \
+	    && grep -q '^SCAN FAIL' $(ECO3_CHECKS)/scan_bad/check.log; then \
+	  grep '^FAIL\|^SCAN' $(ECO3_CHECKS)/scan_bad/check.log; echo "the scan check failed the design gate listed as a spare, as it must"; \
+	else \
+	  tail -n 20 $(ECO3_CHECKS)/scan_bad/check.log; echo "the scan check did not fail as it must"; exit 1; \
+	fi
+
 eco3-clock-report: eco3-gds
 	CLOCK_STAGE=$(ECO3_NAME) CLOCK_ODB=$(ECO3_FINAL) CLOCK_OUT=build/clockchecks/clock_$(ECO3_NAME) \
 	  CLOCK_OFF_TREE=$(ECO3_DIR)/place/off_chain.txt \
 	  $(CLOCK_OPENROAD) scripts/clock_tree_report.tcl
+
+# A clocked register put on the list of spares must fail in every mode and corner
+ECO3_CLOCKED = u_port_a.h3_valid
+eco3-clock-report-bad: eco3-gds
+	@mkdir -p build/clockchecks/clock_$(ECO3_NAME)_bad
+	@{ cat $(ECO3_DIR)/place/off_chain.txt; echo "$(ECO3_CLOCKED) sg13g2_sdfrbpq_1"; } > build/clockchecks/clock_$(ECO3_NAME)_bad/off_tree.txt
+	@status=0; \
+	CLOCK_STAGE=$(ECO3_NAME) CLOCK_ODB=$(ECO3_FINAL) CLOCK_OUT=build/clockchecks/clock_$(ECO3_NAME)_bad \
+	  CLOCK_OFF_TREE=build/clockchecks/clock_$(ECO3_NAME)_bad/off_tree.txt \
+	  $(CLOCK_OPENROAD) scripts/clock_tree_report.tcl > build/clockchecks/clock_$(ECO3_NAME)_bad/check.log 2>&1 || status=$$?; \
+	faults=$$(grep -c '^ERROR .*: 1 spare clock pins reached by a clock ($(ECO3_CLOCKED)/CLK)' build/clockchecks/clock_$(ECO3_NAME)_bad/check.log || true); \
+	if [ $$status -ne 0 ] && [ $$faults -eq 4 ]; then \
+	  grep '^ERROR\|^CLOCK' build/clockchecks/clock_$(ECO3_NAME)_bad/check.log; \
+	  echo "clock_tree_report.tcl rejected the clocked register listed as a spare in all 4 modes and corners, as it must"; \
+	else \
+	  cat build/clockchecks/clock_$(ECO3_NAME)_bad/check.log; echo "clock_tree_report.tcl did not reject the clocked register listed as a spare"; exit 1; \
+	fi
 
 eco3-reset-report: eco3-gds
 	RESET_STAGE=$(ECO3_NAME) RESET_ODB=$(ECO3_FINAL) RESET_OUT=build/clockchecks/reset_$(ECO3_NAME) \

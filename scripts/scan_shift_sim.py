@@ -20,6 +20,9 @@ CHECKED_BITS = 320
 
 PASS, REJECTED, BROKEN = 0, 1, 2
 
+# Cells without logic, which write_verilog leaves out of the netlist
+PHYSICAL_ONLY = ("sg13g2_antennanp",)
+
 # Input pins of the cells that spare groups hold
 INPUT_PINS = {
     "sg13g2_sdfrbpq_1": ("CLK", "D", "RESET_B", "SCD", "SCE"),
@@ -367,9 +370,15 @@ def main():
     problems = []
     off_chain = set()
     if args.off_chain:
-        names = [line.split()[0] for line in Path(args.off_chain).read_text().splitlines() if line.strip()]
-        if not names:
-            stop(f"{args.off_chain} lists no cell")
+        listed = [line.split()[:2] for line in Path(args.off_chain).read_text().splitlines() if line.strip()]
+        if not listed or any(len(entry) != 2 for entry in listed):
+            stop(f"{args.off_chain} lists no cell, or a line without its master")
+        names = []
+        for name, master in listed:
+            if name not in instances and master in PHYSICAL_ONLY:
+                print(f"off the chains: {name} ({master}), a spare diode, which the netlist leaves out")
+                continue
+            names.append(name)
         tie_nets = {pins.get("L_LO") or pins.get("L_HI") for cell, pins in instances.values()
                     if cell in ("sg13g2_tielo", "sg13g2_tiehi")}
         for name in names:

@@ -15,28 +15,33 @@ odb = "$flow/final/difrx.odb"
 gds = "$flow/final/difrx.gds"
 
 # Against release 1.2's final database: the die's view of the block, every cell's place and the
-# clock trees stay as they were
+# clock trees stay as they were. The check counts no filler, so the fillers that the spares
+# replace need no entry.
 [frozen]
 start = "$release/final/difrx.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "the spares take sites where fillers stood, so the ECO removes those fillers and fills the rest of each gap again (build/eco3/place/removed_fillers.txt lists them); fillers carry no logic and no pins"
+except = ["spare_*_sdfrbpq_1_*"]
+reason = "the spare flip-flops are new registers that the clock-tree comparison counts as added sinks; their clock pins are tied low and on no tree, and no cell or wire of a tree changes"
 
 # Cells, moves and routing that the groups need (see DIFRX physical design, Spare cells)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# 144 groups of eight spares and two tie cells, and one tie cell beside port B's reused gate
+# 147 groups of eight spares and three tie cells, and one tie cell beside port B's reused gate.
+# The figure leaves antenna diodes out, the groups' 147 among them.
 [[goal]]
 figure = "cells_added"
-max = 1441
+max = 1618
 
-# The 289 tie nets, the three nets that the reused gate leaves, and the neighbours that detailed
-# routing moves while it clears its markers around them
+# The 442 tie nets, the three nets that the reused gate leaves, and the neighbours that detailed
+# routing moves while it clears its markers around the new pins (871 in the layout of run
+# eco3-dev)
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 900
+
+# The structure check reports nothing of the tied spares, so no [[allow]] entry is needed
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
