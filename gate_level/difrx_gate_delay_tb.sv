@@ -1,6 +1,7 @@
 `include "gate_probes.vh"
 
-// Stall resets near an sclk edge: the routed netlist with SDF delays against the release's RTL
+// Stall resets and PORT_CTRL writes near an sclk edge: the routed netlist with SDF delays against
+// the release's RTL
 
 `timescale 1ps/1ps
 
@@ -24,6 +25,20 @@ module difrx_gate_delay_port #(
   input  logic [WATCHED-1:0] clk_pins,
   input  logic              clear_pin,
   input  logic              capture_reset,
+  input  logic              rtl_config_request,
+  input  logic              rtl_port_enable,
+  input  logic              rtl_next_valid,
+  input  logic [31:0]       rtl_next_y,
+  input  logic              enable_first_d,
+  input  logic              enable_first_clk,
+  input  logic              enable_first_q,
+  input  logic              reset_first_d,
+  input  logic              reset_first_clk,
+  input  logic              reset_first_q,
+  input  int                inject_served,
+  input  longint            inject_header,
+  output int                inject_request,
+  output int                inject_kind,
   output logic              done,
   output int                failures
 );
@@ -34,6 +49,10 @@ module difrx_gate_delay_port #(
   localparam int OUTPUTS = WATCHED - 1;
   localparam int READY_EDGES = 8;
   localparam int VALID_TIMEOUT_EDGES = 600;
+  localparam int WRITE_EDGES = 6;
+  localparam int WRITE_READY_EDGES = 2000;
+  localparam int KIND_DISABLE_RESET = 1;
+  localparam int KIND_ENABLE = 2;
 
   string corner;
   logic [8*96-1:0] names [0:WATCHED-1];
@@ -95,6 +114,34 @@ module difrx_gate_delay_port #(
   logic [1:0] seen_valid;
   int recent_mismatch;
 
+  // PORT_CTRL writes: the RTL's write edge, the netlist's first stages, the outcome counts
+  string mode;
+  int writes;
+  longint write_cycles;
+  longint enable_arrival;
+  longint reset_arrival;
+  longint enable_clock;
+  longint reset_clock;
+  longint write_time;
+  longint enable_write_time;
+  longint enable_d_change;
+  longint reset_d_change;
+  longint enable_clock_rise;
+  longint reset_clock_rise;
+  int capture_edge;
+  int enable_taken_edge;
+  int reset_taken_edge;
+  int next_edge_outcome;
+  logic history_valid [0:7];
+  logic [31:0] history_y [0:7];
+  int resolved [0:1][0:1];
+  longint first_setup [0:1];
+  longint first_hold [0:1];
+  longint first_wire_d [0:1];
+  longint first_wire_clk [0:1];
+  int shown_next;
+  int shown_either;
+
   function automatic longint pclk_time(input longint index);
     return pclk_offset + index * pclk_period;
   endfunction
@@ -139,6 +186,20 @@ module difrx_gate_delay_port #(
     if (!$value$plusargs("coarse_step=%d", coarse_step)) coarse_step = 250;
     if (!$value$plusargs("coarse_span=%d", coarse_span)) coarse_span = 2000;
     if (!$value$plusargs("fine_margin=%d", fine_margin)) fine_margin = 200;
+    if (!$value$plusargs("mode=%s", mode)) mode = "stall";
+    if (mode != "stall" && mode != "ctrl") $fatal(1, "+mode=%s: stall or ctrl", mode);
+    inject_request = 0;
+    inject_kind = 0;
+    writes = 0;
+    write_time = -1;
+    capture_edge = -1;
+    shown_next = 0;
+    shown_either = 0;
+    for (int e = 0; e < 2; e++) for (int r = 0; r < 2; r++) resolved[e][r] = 0;
+    for (int i = 0; i < 8; i++) begin
+      history_valid[i] = 1'b0;
+      history_y[i] = '0;
+    end
 
     if (!$value$plusargs({"watch_", LETTER, "=%s"}, path)) $fatal(1, "no +watch_%s=<file>", LETTER);
     file = $fopen(path, "r");
@@ -155,6 +216,19 @@ module difrx_gate_delay_port #(
     status = $fscanf(file, "%d %d\n", cross_a, cross_b);
     if (status != 2) $fatal(1, "%s unreadable", path);
     $fclose(file);
+
+    // Setup and hold of the enable's and the reset's first stages, then the wires left out
+    if (mode == "ctrl") begin
+      logic [8*96-1:0] name;
+      if (!$value$plusargs({"first_", LETTER, "=%s"}, path)) $fatal(1, "no +first_%s=<file>", LETTER);
+      file = $fopen(path, "r");
+      if (file == 0) $fatal(1, "cannot read %s", path);
+      for (int i = 0; i < 2; i++) begin
+        status = $fscanf(file, "%s %d %d %d %d\n", name, first_setup[i], first_hold[i], first_wire_d[i], first_wire_clk[i]);
+        if (status != 5) $fatal(1, "%s: line %0d unreadable", path, i + 1);
+      end
+      $fclose(file);
+    end
 
     // Every sclk edge falls at one of three phases of pclk, a third of a pclk period apart. The
     // crossings into pclk settle at their first stages up to cross_a ps after an sclk edge, and
@@ -262,8 +336,10 @@ module difrx_gate_delay_port #(
   task automatic check_edge(input longint t, input logic [31:0] farrow);
     logic [33:0] gate_word;
     logic [33:0] rtl_word;
+    logic [33:0] next_word;
     int index;
     logic relaxed;
+    logic after_write;
     logic legal;
     string expected;
     gate_word = {gate_valid, gate_stream, gate_data};
@@ -272,7 +348,26 @@ module difrx_gate_delay_port #(
     index = 0;
     if (first_after >= 0 && t >= first_after) index = int'((t - first_after) / PERIOD) + 1;
     else if (first_after >= 0) index = 1 - int'((first_after - t) / PERIOD);
-    if (relaxed) begin
+
+    // The RTL takes a PORT_CTRL write at the first edge after it, and shows the last Farrow
+    // stage's sample two edges later. If both synchronisers of the netlist take the write one
+    // edge later, it shows the next sample whole one edge after that: valid from h1_valid and
+    // the enable three edges back, the data from h3's input two edges back.
+    after_write = capture_edge >= 0 && edge_count == capture_edge + 3;
+    if (capture_edge >= 0) index = edge_count - capture_edge;
+    next_word = history_valid[(edge_count - 3) % 8] ? {1'b1, rtl_stream, history_y[(edge_count - 2) % 8]}
+                                                    : {1'b0, rtl_stream, 32'd0};
+    history_valid[edge_count % 8] = rtl_next_valid;
+    history_y[edge_count % 8] = rtl_next_y;
+
+    if (after_write) begin
+      legal = !$isunknown(gate_word) && (gate_word === rtl_word || gate_word === next_word);
+      expected = $sformatf("%b/%08h/%b or %b/%08h/%b", rtl_valid, rtl_data, rtl_stream, next_word[33], next_word[31:0],
+                           next_word[32]);
+      if (gate_word === rtl_word && gate_word === next_word) next_edge_outcome = 3;
+      else if (gate_word === next_word) next_edge_outcome = 2;
+      else if (gate_word === rtl_word) next_edge_outcome = 1;
+    end else if (relaxed) begin
       legal = 1'b0;
       if ($isunknown(gate_word)) legal = 1'b0;
       else if (gate_valid == 1'b0 && gate_data == 32'd0) legal = 1'b1;
@@ -286,8 +381,8 @@ module difrx_gate_delay_port #(
       failing_edges++;
       recent_mismatch = edges_since_resume;
       fail_line($sformatf("offset %0d ps edge %0d%s at %0d ps: gate %b/%08h/%b, expected %s",
-                          current_offset, index, relaxed ? " (relaxed)" : "", t, gate_valid, gate_data, gate_stream,
-                          expected));
+                          current_offset, index, relaxed || after_write ? " (relaxed)" : "", t, gate_valid, gate_data,
+                          gate_stream, expected));
     end
     shown_stream = gate_stream;
     edges_since_resume++;
@@ -537,6 +632,193 @@ module difrx_gate_delay_port #(
     first_after = -1;
   endtask
 
+  // The RTL's write and the netlist's first stages
+  always @(posedge rtl_config_request) begin
+    if (mode == "ctrl" && started && write_time < 0) begin
+      write_time = $time;
+      capture_edge = edge_count + 1;
+    end
+  end
+
+  always @(negedge rtl_port_enable) if (mode == "ctrl" && started) enable_write_time = $time;
+  always @(negedge enable_first_d) if (write_time >= 0 && enable_d_change < 0) enable_d_change = $time;
+  always @(negedge reset_first_d) if (write_time >= 0 && reset_d_change < 0) reset_d_change = $time;
+  always @(posedge enable_first_clk) enable_clock_rise = $time;
+  always @(posedge reset_first_clk) reset_clock_rise = $time;
+  always @(negedge enable_first_q) if (write_time >= 0 && enable_taken_edge < 0) enable_taken_edge = edge_count;
+  always @(negedge reset_first_q) if (write_time >= 0 && reset_taken_edge < 0) reset_taken_edge = edge_count;
+
+  task automatic forget_write();
+    write_time = -1;
+    enable_write_time = -1;
+    capture_edge = -1;
+    enable_d_change = -1;
+    reset_d_change = -1;
+    enable_taken_edge = -1;
+    reset_taken_edge = -1;
+    next_edge_outcome = 0;
+  endtask
+
+  // A configuration packet with one write, or the writes that enable the port again, put on the
+  // bus by the top; the clock runs on the grid until its header is transferred
+  task automatic request_write(input int kind);
+    int waited;
+    inject_kind = kind;
+    inject_request++;
+    waited = 0;
+    while (inject_served != inject_request) begin
+      edge_at(grid_base + grid_index * PERIOD);
+      grid_index++;
+      waited++;
+      if (waited > 200) begin
+        fail_line($sformatf("configuration packet %0d not on the bus within 200 edges", inject_request));
+        ready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic enable_again();
+    request_write(KIND_ENABLE);
+    edges_since_resume = 0;
+    recent_mismatch = -1000;
+    seen_valid = 2'b00;
+  endtask
+
+  // First write on the grid: the write's pclk edge after its header, the first stages' D pins
+  // after the write and their clock pins after the sclk pin
+  task automatic calibrate_write();
+    int waited;
+    run_until_ready(VALID_TIMEOUT_EDGES * 4);
+    if (!ready) return;
+    forget_write();
+    request_write(KIND_DISABLE_RESET);
+    if (!ready) return;
+    waited = 0;
+    while (write_time < 0 || edge_count < capture_edge + WRITE_EDGES) begin
+      edge_at(grid_base + grid_index * PERIOD);
+      grid_index++;
+      waited++;
+      if (waited > 100) break;
+    end
+    enable_clock = enable_clock_rise - last_edge;
+    reset_clock = reset_clock_rise - last_edge;
+    if (write_time < 0 || enable_write_time != write_time || enable_d_change < 0 || reset_d_change < 0) begin
+      fail_line($sformatf("calibration write not seen whole: RTL reset request %0d ps, enable %0d ps, netlist D pins %0d and %0d ps",
+                          write_time, enable_write_time, enable_d_change, reset_d_change));
+      ready = 1'b0;
+      return;
+    end
+    write_cycles = pclk_before(write_time) - inject_header;
+    enable_arrival = enable_d_change - write_time;
+    reset_arrival = reset_d_change - write_time;
+    if (enable_taken_edge != capture_edge || reset_taken_edge != capture_edge) begin
+      fail_line($sformatf("grid edge %0d: the netlist took the calibration write at edges %0d and %0d",
+                          capture_edge, enable_taken_edge, reset_taken_edge));
+      ready = 1'b0;
+      return;
+    end
+    // The simulation's flip-flops take D at the clock pin. A real one may take either value while
+    // D changes in its setup and hold window, with the wires into D and the clock added back, so
+    // the fine steps span both.
+    begin
+      longint taken [0:1];
+      longint aperture_low [0:1];
+      longint aperture_high [0:1];
+      taken[0] = enable_arrival - enable_clock;
+      taken[1] = reset_arrival - reset_clock;
+      window_low = 1000000;
+      window_high = -1000000;
+      for (int i = 0; i < 2; i++) begin
+        aperture_low[i] = taken[i] + first_wire_d[i] - first_wire_clk[i] - first_hold[i];
+        aperture_high[i] = taken[i] + first_wire_d[i] - first_wire_clk[i] + first_setup[i];
+        if (taken[i] < window_low) window_low = taken[i];
+        if (aperture_low[i] < window_low) window_low = aperture_low[i];
+        if (taken[i] > window_high) window_high = taken[i];
+        if (aperture_high[i] > window_high) window_high = aperture_high[i];
+      end
+      $display("CALIBRATION port %s corner %s: write %0d pclk edges after its header; enable first stage D %0d ps after the write, clock %0d ps; reset first stage D %0d ps, clock %0d ps",
+               LETTER, corner, write_cycles, enable_arrival, enable_clock, reset_arrival, reset_clock);
+      $display("APERTURE port %s corner %s: the simulation takes the write at edges later than %0d ps (enable) and %0d ps (reset) after it; with setup and hold, enable %0d to %0d ps, reset %0d to %0d ps",
+               LETTER, corner, taken[0], taken[1], aperture_low[0], aperture_high[0], aperture_low[1], aperture_high[1]);
+    end
+    forget_write();
+    enable_again();
+    if (ready) calibrated = 1'b1;
+  endtask
+
+  // One write whose sclk edge falls offset ps after the RTL's write edge, and the edges after it
+  task automatic write_at(input longint offset);
+    longint predicted;
+    longint times [0:WRITE_EDGES-1];
+    longint nudged;
+    string outcome;
+    run_until_ready(WRITE_READY_EDGES);
+    if (!ready) return;
+    forget_write();
+    request_write(KIND_DISABLE_RESET);
+    if (!ready) return;
+    predicted = pclk_time(inject_header + write_cycles);
+
+    // No edge may meet a pclk edge, where the RTL would race
+    nudged = offset;
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      logic close;
+      close = 1'b0;
+      for (int k = 0; k < WRITE_EDGES; k++) begin
+        times[k] = predicted + nudged + k * PERIOD;
+        if ((times[k] - pclk_offset) % pclk_period < 3 || (times[k] - pclk_offset) % pclk_period > pclk_period - 3)
+          close = 1'b1;
+      end
+      if (!close) break;
+      nudged += 4;
+    end
+    current_offset = nudged;
+
+    // The clock stays low for one to two periods before the first of these edges, never less
+    while (grid_base + (grid_index + 1) * PERIOD <= times[0]) begin
+      edge_at(grid_base + grid_index * PERIOD);
+      grid_index++;
+    end
+    if (times[0] - last_edge < PERIOD) begin
+      fail_line($sformatf("offset %0d ps: the header came too late to place the edges", nudged));
+      ready = 1'b0;
+      return;
+    end
+    writes++;
+    for (int k = 0; k < WRITE_EDGES; k++) edge_at(times[k]);
+
+    if (write_time != predicted || enable_write_time != write_time) begin
+      fail_line($sformatf("offset %0d ps: RTL write at %0d ps (enable %0d ps), predicted %0d ps", nudged, write_time,
+                          enable_write_time, predicted));
+    end else if (enable_d_change - write_time != enable_arrival || reset_d_change - write_time != reset_arrival) begin
+      fail_line($sformatf("offset %0d ps: first stages' D pins %0d and %0d ps after the write, calibration gave %0d and %0d ps",
+                          nudged, enable_d_change - write_time, reset_d_change - write_time, enable_arrival, reset_arrival));
+    end else if (enable_taken_edge - capture_edge < 0 || enable_taken_edge - capture_edge > 1
+                 || reset_taken_edge - capture_edge < 0 || reset_taken_edge - capture_edge > 1) begin
+      fail_line($sformatf("offset %0d ps: the netlist's synchronisers took the write %0d and %0d edges after the RTL",
+                          nudged, enable_taken_edge - capture_edge, reset_taken_edge - capture_edge));
+    end else begin
+      resolved[enable_taken_edge - capture_edge][reset_taken_edge - capture_edge]++;
+      if (next_edge_outcome == 2) shown_next++;
+      if (next_edge_outcome == 3) shown_either++;
+    end
+    case (next_edge_outcome)
+      1: outcome = "the RTL's word";
+      2: outcome = "the next sample whole";
+      3: outcome = "a word both rules give";
+      default: outcome = "an illegal word";
+    endcase
+    $display("WRITE port %s corner %s: offset %0d ps, RTL write at %0d ps, enable taken %0d and reset %0d edges after the RTL, third edge after the capture shows %0s",
+             LETTER, corner, nudged, write_time, enable_taken_edge - capture_edge, reset_taken_edge - capture_edge, outcome);
+
+    // Back on the grid, well before the reset request falls
+    grid_index = next_grid(last_edge + PERIOD);
+    while (grid_index % 3 != 0) grid_index++;
+    forget_write();
+    enable_again();
+  endtask
+
   // Clock and stops
   initial begin
     wait (started);
@@ -548,21 +830,41 @@ module difrx_gate_delay_port #(
     recent_mismatch = -1000;
     seen_valid = 2'b00;
     shown_stream = 1'b0;
-    calibrate();
-    if (calibrated) begin
-      plan_offsets();
-      for (int i = 0; i < n_offsets; i++) begin
-        stop_at(offsets[i]);
-        if (!ready) begin
-          fail_line($sformatf("%0d of %0d stops not run", n_offsets - i, n_offsets));
-          break;
+    if (mode == "ctrl") begin
+      calibrate_write();
+      if (calibrated) begin
+        plan_offsets();
+        for (int i = 0; i < n_offsets; i++) begin
+          write_at(offsets[i]);
+          if (!ready) begin
+            fail_line($sformatf("%0d of %0d writes not run", n_offsets - i, n_offsets));
+            break;
+          end
         end
+        current_offset = 0;
+        run_until_ready(WRITE_READY_EDGES);
       end
-      current_offset = 0;
-      run_until_ready(VALID_TIMEOUT_EDGES);
+      $display("SUMMARY port %s corner %s share %0d: %0d writes, %0d failing edges, %0d watch failures, %0d failures",
+               LETTER, corner, share, writes, failing_edges, watch_failures, failures);
+      $display("OUTCOMES port %s corner %s share %0d: %0d same edge, %0d enable first, %0d reset first, %0d both later; next sample shown %0d, either %0d",
+               LETTER, corner, share, resolved[0][0], resolved[0][1], resolved[1][0], resolved[1][1], shown_next, shown_either);
+    end else begin
+      calibrate();
+      if (calibrated) begin
+        plan_offsets();
+        for (int i = 0; i < n_offsets; i++) begin
+          stop_at(offsets[i]);
+          if (!ready) begin
+            fail_line($sformatf("%0d of %0d stops not run", n_offsets - i, n_offsets));
+            break;
+          end
+        end
+        current_offset = 0;
+        run_until_ready(VALID_TIMEOUT_EDGES);
+      end
+      $display("SUMMARY port %s corner %s share %0d: %0d stops, %0d failing edges, %0d watch failures, %0d capture notes, %0d failures",
+               LETTER, corner, share, stops, failing_edges, watch_failures, watch_notes, failures);
     end
-    $display("SUMMARY port %s corner %s share %0d: %0d stops, %0d failing edges, %0d watch failures, %0d capture notes, %0d failures",
-             LETTER, corner, share, stops, failing_edges, watch_failures, watch_notes, failures);
     done = 1'b1;
 
     // The clock runs on until the other port is done too, or its stall timer would fire
@@ -635,6 +937,36 @@ module difrx_gate_delay_tb;
   wire [31:0] a_farrow = rtl.u_port_a.farrow_y;
   wire [31:0] b_farrow = rtl.u_port_b.farrow_y;
 
+  // The RTL's next sample, as h3 would load it, for an edge that shows it after a PORT_CTRL write
+  function automatic logic [15:0] rounded_sample(input logic signed [17:0] h3);
+    logic signed [17:0] rounded;
+    rounded = (h3 + 18'sd1) >>> 1;
+    if (rounded > 18'sd32767) return 16'h7FFF;
+    if (rounded < -18'sd32768) return 16'h8000;
+    return rounded[15:0];
+  endfunction
+
+  wire a_next_valid = rtl.u_port_a.h1_valid & rtl.u_port_a.enable;
+  wire b_next_valid = rtl.u_port_b.h1_valid & rtl.u_port_b.enable;
+  wire [31:0] a_next_y = {rounded_sample(rtl.u_port_a.u_farrow.g_channel[1].h3_next),
+                          rounded_sample(rtl.u_port_a.u_farrow.g_channel[0].h3_next)};
+  wire [31:0] b_next_y = {rounded_sample(rtl.u_port_b.u_farrow.g_channel[1].h3_next),
+                          rounded_sample(rtl.u_port_b.u_farrow.g_channel[0].h3_next)};
+
+  // Both synchronisers' first stages in the netlist
+  wire a_enable_d = `GATE_A_ENABLE_FIRST.D;
+  wire a_enable_clk = `GATE_A_ENABLE_FIRST.CLK;
+  wire a_enable_q = `GATE_A_ENABLE_FIRST.Q;
+  wire a_reset_d = `GATE_A_RESET_FIRST.D;
+  wire a_reset_clk = `GATE_A_RESET_FIRST.CLK;
+  wire a_reset_q = `GATE_A_RESET_FIRST.Q;
+  wire b_enable_d = `GATE_B_ENABLE_FIRST.D;
+  wire b_enable_clk = `GATE_B_ENABLE_FIRST.CLK;
+  wire b_enable_q = `GATE_B_ENABLE_FIRST.Q;
+  wire b_reset_d = `GATE_B_RESET_FIRST.D;
+  wire b_reset_clk = `GATE_B_RESET_FIRST.CLK;
+  wire b_reset_q = `GATE_B_RESET_FIRST.Q;
+
   longint pclk_period;
   longint pclk_offset;
   longint input_delay;
@@ -642,12 +974,22 @@ module difrx_gate_delay_tb;
   logic b_done;
   int a_failures;
   int b_failures;
+  int inject_request [0:1];
+  int inject_kind [0:1];
+  int inject_served [0:1];
+  longint inject_header [0:1];
 
   difrx_gate_delay_port #(.LETTER("a"), .WATCHED(`GATE_A_WATCHED)) u_port_a (
     .sclk(sclk_a), .started(started), .pclk_period(pclk_period), .pclk_offset(pclk_offset),
     .gate_valid(gate_sa_valid), .gate_stream(gate_sa_stream), .gate_data(gate_sa_data),
     .rtl_valid(rtl_sa_valid), .rtl_stream(rtl_sa_stream), .rtl_data(rtl_sa_data), .rtl_farrow(a_farrow),
     .d_pins(a_d_pins), .clk_pins(a_clk_pins), .clear_pin(a_clear), .capture_reset(a_capture_reset),
+    .rtl_config_request(rtl.config_request[0]), .rtl_port_enable(rtl.port_enable[0]),
+    .rtl_next_valid(a_next_valid), .rtl_next_y(a_next_y),
+    .enable_first_d(a_enable_d), .enable_first_clk(a_enable_clk), .enable_first_q(a_enable_q),
+    .reset_first_d(a_reset_d), .reset_first_clk(a_reset_clk), .reset_first_q(a_reset_q),
+    .inject_served(inject_served[0]), .inject_header(inject_header[0]),
+    .inject_request(inject_request[0]), .inject_kind(inject_kind[0]),
     .done(a_done), .failures(a_failures)
   );
 
@@ -656,6 +998,12 @@ module difrx_gate_delay_tb;
     .gate_valid(gate_sb_valid), .gate_stream(gate_sb_stream), .gate_data(gate_sb_data),
     .rtl_valid(rtl_sb_valid), .rtl_stream(rtl_sb_stream), .rtl_data(rtl_sb_data), .rtl_farrow(b_farrow),
     .d_pins(b_d_pins), .clk_pins(b_clk_pins), .clear_pin(b_clear), .capture_reset(b_capture_reset),
+    .rtl_config_request(rtl.config_request[1]), .rtl_port_enable(rtl.port_enable[1]),
+    .rtl_next_valid(b_next_valid), .rtl_next_y(b_next_y),
+    .enable_first_d(b_enable_d), .enable_first_clk(b_enable_clk), .enable_first_q(b_enable_q),
+    .reset_first_d(b_reset_d), .reset_first_clk(b_reset_clk), .reset_first_q(b_reset_q),
+    .inject_served(inject_served[1]), .inject_header(inject_header[1]),
+    .inject_request(inject_request[1]), .inject_kind(inject_kind[1]),
     .done(b_done), .failures(b_failures)
   );
 
@@ -670,6 +1018,11 @@ module difrx_gate_delay_tb;
   longint pclk_edge;
   int ready_failures;
   longint limit_ps;
+  logic [64:0] packet [0:7];
+  int packet_beats;
+  int packet_next;
+  int packet_port;
+  logic injecting;
   int file;
   int status;
 
@@ -683,6 +1036,11 @@ module difrx_gate_delay_tb;
     next_beat = 0;
     pclk_edge = 0;
     ready_failures = 0;
+    injecting = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      inject_served[p] = 0;
+      inject_header[p] = -1;
+    end
     for (int i = 0; i < 16; i++) config_word[i] = '0;
     for (int i = 0; i < MAX_BEATS; i++) beat[i] = '1;
     if (!$value$plusargs("case=%s", cases)) $fatal(1, "no +case=<case folder>");
@@ -720,14 +1078,60 @@ module difrx_gate_delay_tb;
     end
   end
 
-  // Packet source on the RTL's tready, inputs driven where the netlist's budget expects them
+  // A configuration packet of a port's run: the PORT_CTRL write that clears the enable bit and
+  // sets the reset bit, or the writes that enable the port again with a target fill of 64, so
+  // that its streams give valid samples again sooner
+  task automatic build_packet(input int port, input int kind);
+    logic [31:0] header;
+    packet_port = port;
+    packet_next = 0;
+    packet_beats = kind == 1 ? 4 : 6;
+    header = 32'h18100000 | 32'(6 + 2 * (packet_beats - 3));
+    packet[0] = {1'b0, header, 32'd0};
+    packet[1] = {1'b0, 32'h005A1C40, 32'h000000C0};
+    packet[2] = {1'b0, 64'd0};
+    if (kind == 1) begin
+      packet[3] = {1'b1, 32'h10 + 32'(port), 32'd2};
+    end else begin
+      packet[3] = {1'b0, 32'h0C + 32'(2 * port), 32'd64};
+      packet[4] = {1'b0, 32'h0C + 32'(2 * port + 1), 32'd64};
+      packet[5] = {1'b1, 32'h10 + 32'(port), 32'd1};
+    end
+  endtask
+
+  // Packet source on the RTL's tready, inputs driven where the netlist's budget expects them. A
+  // configuration packet goes in only between two packets of the case, and a presented beat is
+  // never taken back.
   always @(posedge pclk) begin
     longint k;
+    logic held;
     k = pclk_edge;
     pclk_edge++;
-    if (s_axis_tvalid && rtl_tready) next_beat++;
+    held = s_axis_tvalid && !rtl_tready;
+    if (s_axis_tvalid && rtl_tready && injecting) begin
+      if (packet_next == 0) begin
+        inject_header[packet_port] = k;
+        inject_served[packet_port] = inject_request[packet_port];
+      end
+      packet_next++;
+      if (packet_next == packet_beats) injecting = 1'b0;
+    end else if (s_axis_tvalid && rtl_tready) begin
+      next_beat++;
+    end
     #(input_delay);
-    if (next_beat < n_beats && k + 1 >= longint'(beat[next_beat][99:68])) begin
+    if (!injecting && !held && (next_beat == 0 || beat[next_beat - 1][64])) begin
+      for (int p = 0; p < 2; p++) begin
+        if (!injecting && inject_served[p] != inject_request[p]) begin
+          build_packet(p, inject_kind[p]);
+          injecting = 1'b1;
+        end
+      end
+    end
+    if (injecting) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tlast = packet[packet_next][64];
+      s_axis_tdata = packet[packet_next][63:0];
+    end else if (next_beat < n_beats && k + 1 >= longint'(beat[next_beat][99:68])) begin
       s_axis_tvalid = 1'b1;
       s_axis_tlast = beat[next_beat][64];
       s_axis_tdata = beat[next_beat][63:0];

@@ -1,5 +1,6 @@
 # Gate-level simulation with SDF delays of a release's final database against its own RTL: stall
-# resets stepped across an sclk edge on both sample ports, at the slow and the fast corner
+# resets (GATE_MODE stall) or PORT_CTRL writes that clear the enable bit and set the reset bit
+# (GATE_MODE ctrl) stepped across an sclk edge on both sample ports, at the slow and the fast corner
 
 GATE_ODB ?= $(ECO_DIR)/final/$(DESIGN).odb
 GATE_SPEF_DIR ?= $(dir $(GATE_ODB))../extract
@@ -13,7 +14,13 @@ GATE_JOBS ?= 8
 # OpenROAD sessions of the two corners run side by side
 GATE_THREADS ?= 4
 
-GATE_SDF_DIR = $(GATE_OUT)/sdf
+GATE_MODE ?= stall
+GATE_RUNS ?= $(GATE_OUT)/runs
+# Bench arguments as name=value, and a netlist mutant for a bad run
+GATE_PLUSARGS ?=
+GATE_PREPARE_ARGS ?=
+
+GATE_SDF_DIR ?= $(GATE_OUT)/sdf
 GATE_SRC = $(GATE_OUT)/src
 GATE_SDF = $(GATE_CORNERS:%=$(GATE_SDF_DIR)/$(DESIGN)_%.sdf)
 GATE_NETLIST = $(GATE_SDF_DIR)/$(DESIGN).v
@@ -44,7 +51,8 @@ gate-sdf: $(GATE_SDF)
 # per-corner SDF as Icarus takes it
 $(GATE_SRC)/sources.f: $(GATE_SDF) $(GATE_NETLIST) scripts/gate_delay_prepare.py $(GATE_RTL_DIR)/design.json
 	$(PYTHON) scripts/gate_delay_prepare.py --netlist $(GATE_NETLIST) --rtl-dir $(GATE_RTL_DIR) \
-	  --slow-sdf $(GATE_SDF_DIR)/$(DESIGN)_slow.sdf --fast-sdf $(GATE_SDF_DIR)/$(DESIGN)_fast.sdf --out $(GATE_SRC)
+	  --slow-sdf $(GATE_SDF_DIR)/$(DESIGN)_slow.sdf --fast-sdf $(GATE_SDF_DIR)/$(DESIGN)_fast.sdf --out $(GATE_SRC) \
+	  $(GATE_PREPARE_ARGS)
 
 $(GATE_VVP): $(GATE_SRC)/sources.f $(GATE_BENCH)
 	iverilog -g2012 -gspecify -I $(GATE_SRC) -s difrx_gate_delay_tb -o $@ $(GATE_BENCH) $$(cat $<) \
@@ -53,10 +61,11 @@ $(GATE_VVP): $(GATE_SRC)/sources.f $(GATE_BENCH)
 gate-delay-compile: $(GATE_VVP)
 
 # Both corners, each offset list split over GATE_SHARES simulations; fails on any failing edge,
-# watch violation, missing stall reset or run that did not end
+# watch violation, missing stall reset or write, or run that did not end
 gate-delay-sim: $(GATE_VVP)
 	$(PYTHON) scripts/gate_delay_run.py --vvp $(GATE_VVP) --src $(GATE_SRC) --case $(GATE_RTL_DIR)/tests/cases/$(GATE_CASE) \
-	  --corners $(GATE_CORNERS) --shares $(GATE_SHARES) --jobs $(GATE_JOBS) --out $(GATE_OUT)/runs
+	  --corners $(GATE_CORNERS) --shares $(GATE_SHARES) --jobs $(GATE_JOBS) --out $(GATE_RUNS) --mode $(GATE_MODE) \
+	  $(GATE_PLUSARGS:%=--plusarg %)
 
 # Whether Icarus runs the cells' timing checks: a setup violation on a kit flip-flop
 gate-delay-probe:

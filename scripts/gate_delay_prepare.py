@@ -16,6 +16,12 @@ GATE_TOP = "difrx_gate"
 OUTPUT_REGISTERS = [r"s{port}_data_reg\[(\d+)\]", r"s{port}_valid\b.*", r"s{port}_stream\b.*"]
 CAPTURE_REGISTER = r"u_port_{port}\.h3_valid\b.*"
 STALL_SYNCHRONISER = r"u_sclk_{port}_rst\..*"
+# First stages of the two synchronisers that a PORT_CTRL write crosses
+ENABLE_FIRST_STAGE = "u_port_{port}.u_enable_sync.meta"
+RESET_FIRST_STAGE = "u_sclk_{port}_rst.meta"
+# Registers that the h3 mutant moves onto the port reset, and the register whose reset it takes
+H3_REGISTERS = r"u_port_{port}\.u_farrow\.g_channel\[\d\]\.h3\[\d+\]"
+PORT_RESET_REGISTER = "u_port_{port}.h2_valid"
 
 
 def stop(message):
@@ -90,7 +96,25 @@ def escaped(net):
     return net if re.fullmatch(r"\w+", net) else ("\\" + net.lstrip("\\") + " ")
 
 
-def write_netlist(netlist, out):
+def move_h3_to_port_reset(cells):
+    """The netlist mutant of the configuration-write check: each port's h3 registers take the
+    port reset, as h2_valid does, so that a port reset clears the sample in the last stage."""
+    moved = 0
+    for port in "ab":
+        reset = [dict(pins)["RESET_B"] for _, name, pins in cells if name == PORT_RESET_REGISTER.format(port=port)]
+        if len(reset) != 1:
+            stop(f"port {port}: {PORT_RESET_REGISTER.format(port=port)} not found once")
+        pattern = re.compile(H3_REGISTERS.format(port=port))
+        for index, (cell, name, pins) in enumerate(cells):
+            if pattern.fullmatch(name):
+                cells[index] = (cell, name, [(pin, reset[0] if pin == "RESET_B" else net) for pin, net in pins])
+                moved += 1
+    if moved != 72:
+        stop(f"the h3 mutant moved {moved} registers, not 36 a port")
+    print(f"mutant: {moved} h3 registers on the port reset")
+
+
+def write_netlist(netlist, out, mutant=None):
     """The netlist under a new top name, its cells in group modules of GROUP_SIZE.
 
     Icarus's $sdf_annotate finds each instance by a linear search of its parent's children: on the
@@ -121,6 +145,8 @@ def write_netlist(netlist, out):
             cells.append((cell, name.lstrip("\\"), [(pin, net.strip()) for pin, net in pins]))
     if re.search(r"^\s*assign\b", text, flags=re.M):
         stop(f"{netlist} has assign statements, which the grouping does not carry")
+    if mutant == "h3-port-reset":
+        move_h3_to_port_reset(cells)
 
     # Nets seen outside each group: ports, macro pins and other groups
     groups = [cells[index:index + GROUP_SIZE] for index in range(0, len(cells), GROUP_SIZE)]
@@ -197,6 +223,11 @@ def write_probes(renamed, out):
         lines.append(f"`define GATE_{upper}_WATCHED {len(watched)}")
         lines.append(f"`define GATE_{upper}_CLEAR {reference(clear[0])}.RESET_B")
         lines.append(f"`define GATE_{upper}_CAPTURE_RESET {reference(capture[0])}.RESET_B")
+        for kind, pattern in (("ENABLE", ENABLE_FIRST_STAGE), ("RESET", RESET_FIRST_STAGE)):
+            name = pattern.format(port=port)
+            if name not in cells:
+                stop(f"port {port}: synchroniser first stage {name} not found")
+            lines.append(f"`define GATE_{upper}_{kind}_FIRST {reference(name)}")
         # bit i of each vector is the watched register i
         for kind in ("D", "CLK"):
             pins = ", ".join(f"{reference(name)}.{kind}" for name in reversed(watched))
@@ -390,13 +421,16 @@ def main():
     parser.add_argument("--slow-sdf", required=True, type=Path)
     parser.add_argument("--fast-sdf", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--mutant", choices=["h3-port-reset"], help="damage the netlist for a bad run")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
     models = write_models(args.out)
-    netlist, renamed = write_netlist(args.netlist, args.out)
+    netlist, renamed = write_netlist(args.netlist, args.out, args.mutant)
     probes = write_probes(renamed, args.out)
     watched = {port: (args.out / f"watched_{port}.txt").read_text().split() for port in "ab"}
+    watched.update({f"first_{port}": [ENABLE_FIRST_STAGE.format(port=port), RESET_FIRST_STAGE.format(port=port)]
+                    for port in "ab"})
     for corner, sdf in (("slow", args.slow_sdf), ("fast", args.fast_sdf)):
         write_sdf(sdf, renamed, watched, corner, args.out)
         write_crossings(sdf.with_suffix(".crossings"), corner, args.out)
