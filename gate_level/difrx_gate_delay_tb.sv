@@ -135,6 +135,7 @@ module difrx_gate_delay_port #(
   logic history_valid [0:7];
   logic [31:0] history_y [0:7];
   int resolved [0:1][0:1];
+  longint crossing [0:1];
   longint first_setup [0:1];
   longint first_hold [0:1];
   longint first_wire_d [0:1];
@@ -551,6 +552,20 @@ module difrx_gate_delay_port #(
         n++;
       end
     end
+    // The two first stages can take a write apart only between their crossings, which may be
+    // closer than a fine step, so each crossing and the picosecond after it are stepped too
+    if (mode == "ctrl") begin
+      for (int i = 0; i < 4; i++) begin
+        value = crossing[i / 2] + i % 2;
+        seen = 1'b0;
+        for (int j = 0; j < n; j++) if (all[j] == value) seen = 1'b1;
+        if (!seen && n < MAX_OFFSETS) begin
+          all[n] = value;
+          n++;
+        end
+      end
+    end
+
     // Sort
     for (int i = 1; i < n; i++) begin
       value = all[i];
@@ -727,6 +742,8 @@ module difrx_gate_delay_port #(
       longint aperture_high [0:1];
       taken[0] = enable_arrival - enable_clock;
       taken[1] = reset_arrival - reset_clock;
+      crossing[0] = taken[0];
+      crossing[1] = taken[1];
       window_low = 1000000;
       window_high = -1000000;
       for (int i = 0; i < 2; i++) begin
