@@ -156,6 +156,38 @@ gate-delay-release12: eco2-gds eco2-src
 	tail -n 3 $$out/make.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^GATE DELAY PASS' $$out/make.log; then exit 1; fi
 
+# PORT_CTRL writes that clear the enable bit and set the reset bit, stepped across an sclk edge on
+# release 1.2's database (design review F7); they share the SDF, sources and bench of the stall
+# runs. The bad run moves each port's h3 registers onto the port reset in the netlist, so the
+# last stage's sample loses its data at the edge where the pins still show it, and needs only the
+# fast corner and a few offsets to fail.
+GATE_CTRL_STEPS = fine_step=10 fine_margin=100
+ECO2_OWN_CHECKS += gate-delay-ctrl-release12 gate-delay-ctrl-bad
+.PHONY: gate-delay-ctrl-release12 gate-delay-ctrl-bad
+
+gate-delay-ctrl-release12: eco2-gds eco2-src
+	@out=$(ECO2_CHECKS)/gate_delay_ctrl_release12; status=0; mkdir -p $$out; \
+	$(MAKE) --no-print-directory gate-delay-sim GATE_ODB=$(ECO2_FINAL) GATE_RTL_DIR=$(ECO2_SRC) \
+	  GATE_OUT=$(ECO2_CHECKS)/gate_delay_release12 GATE_RUNS=$$out/runs GATE_MODE=ctrl \
+	  GATE_PLUSARGS='$(GATE_CTRL_STEPS)' > $$out/make.log 2>&1 || status=$$?; \
+	grep -E '^(slow|fast)' $$out/make.log; tail -n 1 $$out/make.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^GATE DELAY PASS' $$out/make.log; then exit 1; fi
+
+gate-delay-ctrl-bad: eco2-gds eco2-src
+	@out=$(ECO2_CHECKS)/gate_delay_ctrl_bad; status=0; rm -rf $$out/src $$out/*.vvp; mkdir -p $$out; \
+	$(MAKE) --no-print-directory gate-delay-sim GATE_ODB=$(ECO2_FINAL) GATE_RTL_DIR=$(ECO2_SRC) \
+	  GATE_OUT=$$out GATE_SDF_DIR=$(ECO2_CHECKS)/gate_delay_release12/sdf GATE_PREPARE_ARGS='--mutant h3-port-reset' \
+	  GATE_MODE=ctrl GATE_CORNERS=fast GATE_SHARES=1 GATE_PLUSARGS='coarse_span=0 fine_step=100 fine_margin=0' \
+	  > $$out/make.log 2>&1 || status=$$?; \
+	tail -n 3 $$out/make.log; \
+	if [ $$status -eq 1 ] && grep -q '^mutant: 72 h3 registers on the port reset' $$out/make.log \
+	    && grep -q '^GATE DELAY FAIL: [1-9][0-9]* failing edges, .* 0 broken runs' $$out/make.log \
+	    && grep -qE '^GATE FAIL port [ab] corner fast: offset -?[0-9]+ ps edge 2 at [0-9]+ ps: gate 1/00000000/' $$out/runs/summary.txt; then \
+	  echo "the h3 mutant shows valid 1 with data 0 at the edge after a PORT_CTRL write's reset, as it should"; \
+	else \
+	  echo "the h3 mutant did not fail the PORT_CTRL write run as expected"; exit 1; \
+	fi
+
 # Stop and restart record of release 1.2 from the copy's stopstart and stall_threshold runs, as
 # for release 1.1, with the gate-level result of release 1.2's sign-off run (STOPSTART_SIGNOFF,
 # default build/signoff/eco2, with SIGNOFF_RUN and SIGNOFF_COMMIT)
