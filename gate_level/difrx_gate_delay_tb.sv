@@ -114,7 +114,7 @@ module difrx_gate_delay_port #(
   logic [1:0] seen_valid;
   int recent_mismatch;
 
-  // PORT_CTRL writes: the RTL's write edge, the netlist's first stages, the outcome counts
+  // PORT_CTRL write state and outcome counts
   string mode;
   int writes;
   longint write_cycles;
@@ -792,7 +792,8 @@ module difrx_gate_delay_port #(
     end
     current_offset = nudged;
 
-    // The clock stays low for one to two periods before the first of these edges, never less
+    // The gap before the first of these edges is one to two periods, since the clock may stop
+    // but never run fast
     while (grid_base + (grid_index + 1) * PERIOD <= times[0]) begin
       edge_at(grid_base + grid_index * PERIOD);
       grid_index++;
