@@ -182,7 +182,7 @@ gate-delay-ctrl-bad: eco2-gds eco2-src
 	tail -n 3 $$out/make.log; \
 	if [ $$status -eq 1 ] && grep -q '^mutant: 72 h3 registers on the port reset' $$out/make.log \
 	    && grep -q '^GATE DELAY FAIL: [1-9][0-9]* failing edges, .* 0 broken runs' $$out/make.log \
-	    && grep -qE '^GATE FAIL port [ab] corner fast: offset -?[0-9]+ ps edge 2 at [0-9]+ ps: gate 1/00000000/' $$out/runs/summary.txt; then \
+	    && grep -qE '^GATE FAIL port [ab] corner fast: offset -?[0-9]+ ps edge 2 +at [0-9]+ ps: gate 1/00000000/' $$out/runs/summary.txt; then \
 	  echo "the h3 mutant shows valid 1 with data 0 at the edge after a PORT_CTRL write's reset, as it should"; \
 	else \
 	  echo "the h3 mutant did not fail the PORT_CTRL write run as expected"; exit 1; \
