@@ -180,7 +180,7 @@ gate-delay-ctrl-bad: eco2-gds eco2-src
 	  GATE_MODE=ctrl GATE_CORNERS=fast GATE_SHARES=1 GATE_PLUSARGS='coarse_span=0 fine_step=100 fine_margin=0' \
 	  > $$out/make.log 2>&1 || status=$$?; \
 	tail -n 3 $$out/make.log; \
-	if [ $$status -eq 1 ] && grep -q '^mutant: 72 h3 registers on the port reset' $$out/make.log \
+	if [ $$status -ne 0 ] && grep -q '^mutant: 72 h3 registers on the port reset' $$out/make.log \
 	    && grep -q '^GATE DELAY FAIL: [1-9][0-9]* failing edges, .* 0 broken runs' $$out/make.log \
 	    && grep -qE '^GATE FAIL port [ab] corner fast: offset -?[0-9]+ ps edge 2 +at [0-9]+ ps: gate 1/00000000/' $$out/runs/summary.txt; then \
 	  echo "the h3 mutant shows valid 1 with data 0 at the edge after a PORT_CTRL write's reset, as it should"; \
