@@ -206,10 +206,10 @@ F6  medium    The plan counts two slot registers among    The register that move
               two would differ after about half of all
               port resets, and every sample would carry
               the other stream's number.
-F7  low       A ``PORT_CTRL`` write that clears the       The specification gives both outcomes, as   not covered; a zero-delay
-              enable bit and sets the reset bit crosses   for any slot in flight when a port is       run resolves both at the
-              in two synchronisers. The enable            disabled, and says that the model resolves  same edge
-              synchroniser no longer resets with the      both synchronisers at the same edge
+F7  low       A ``PORT_CTRL`` write that clears the       The specification gives both outcomes, as   the gate-level
+              enable bit and sets the reset bit crosses   for any slot in flight when a port is       ``PORT_CTRL`` write sweep
+              in two synchronisers. The enable            disabled, and says that the model resolves  (SDF, slow and fast
+              synchroniser no longer resets with the      both synchronisers at the same edge         corners)
               port, so it can fall one edge before the    (Resets).
               reset asserts, and edge ``k`` then shows
               ``valid`` = 0 where the specification gave

@@ -136,7 +136,7 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make eco2-gds` | release 1.2: `eco/eco1.patch` and `eco/eco2.patch` applied to a copy in `build/eco2/src`, its cases regenerated, and the ECO of `eco/eco2.changes` on release 1.1's final database, to `build/eco2/final/` |
 | `make signoff` | releases 1.0, 1.1 and 1.2 to GDS, then `signoff run` on every check of `signoff/difrx.toml`, `signoff/difrx_eco1.toml` and `signoff/difrx_eco2.toml` side by side, and the project's own checks on all three layouts while the sign-offs finish; fails if any of them fails |
 | `make eco-signoff-function`, `make eco2-signoff-function` | a patched copy's model tests and case freshness, and `signoff` on its lock, design and bench, as CI runs them |
-| `make gate-delay-sim` | gate-level simulation with SDF delays of a final database (`GATE_ODB`) against its RTL (`GATE_RTL_DIR`), stall resets stepped across an `sclk` edge at both corners; `gate-delay-release11` and `gate-delay-release12` run it on both releases |
+| `make gate-delay-sim` | gate-level simulation with SDF delays of a final database (`GATE_ODB`) against its RTL (`GATE_RTL_DIR`), stall resets (`GATE_MODE=stall`) or `PORT_CTRL` writes that clear the enable bit and set the reset bit (`GATE_MODE=ctrl`) stepped across an `sclk` edge at both corners; `gate-delay-release11` and `gate-delay-release12` run the stall resets on both releases, `gate-delay-ctrl-release12` the writes on release 1.2 and `gate-delay-ctrl-bad` on a netlist mutant |
 | `make reset-path-check` | OpenSTA through the clear arcs from the port resets into the registers in front of the sample pins (`RESET_PATH_ODB`, `RESET_PATH_CAPTURE`); `reset-path-release11`, `reset-path-release12` and `reset-path-case` run it on both releases and on a small netlist |
 | `make views` | the hand-off views of the final database (`FINAL_ODB`), each read back |
 | `make handoff-reports`, `make handoff-excerpts` | slack by mode, corner and group, clock trees and reset timing of the final database, and short excerpts of them for `runs/reports/` |
