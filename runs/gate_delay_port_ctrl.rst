@@ -10,7 +10,7 @@ the RTL's word or, at the one edge where the specification allows it, the next s
 What was run
 ------------
 
-``make gate-delay-ctrl-release12 GATE_JOBS=4`` ran at commit 289fb3b on release 1.2's final
+``make gate-delay-ctrl-release12 GATE_JOBS=4`` ran at commit 1ebe1c0 on release 1.2's final
 database in ``build/eco2/final`` and its patched copy. It uses the SDF of both corners, the sources
 and the compiled bench of ``gate-delay-release12`` (see Gate-level simulation with delays, release
 1.1, for how they are made), with ``+mode=ctrl``.
@@ -118,9 +118,9 @@ At commit 18f589f it passed in 6 min 23 s, with the netlist's preparation and co
    GATE DELAY FAIL: 19 failing edges, 0 watch violations, 0 other failures, 0 broken runs
    the h3 mutant shows valid 1 with data 0 at the edge after a PORT_CTRL write's reset, as it should
 
-Two earlier runs gave the same 19 failing edges, but the target did not accept them, first for the
-padding that Icarus gives the empty tag after the edge number and then for the sub-make's exit
-status of 2.
+Two earlier runs gave the same 19 failing edges, but the target did not accept them. It expected
+the exit status 1 of the run script where the sub-make gives 2, and at first its pattern also
+missed the spaces that Icarus pads the empty tag after the edge number with.
 
 Every write and both calibration writes failed, at the second edge after the capture or, where
 both stages were late, at the third, except the three writes on port A that took the enable first
