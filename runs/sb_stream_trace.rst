@@ -181,8 +181,28 @@ What was not checked
   take both the coupling and that wire off the path, but the diode's removal is what made
   ``repair_antennas`` crash during the ECO's bring-up, and the budget does not call for it, so it
   was neither tried nor estimated.
-- The DIFRX physical design, Functional ECO of release 1.2, says that the release 1.1 gates of
+- The DIFRX physical design, Functional ECO of release 1.2, said that the release 1.1 gates of
   ``rst_n & ~stream`` are swept with the diode that one of them fed. The layout keeps port B's
-  gate and its diode, as the ECO's run record says. The document was not changed here.
+  gate and its diode, as the ECO's run record says. The document now says so.
 - The build folder's copies of releases 1.1 and 1.2 were taken as they are. Their DEFs were not
   compared with those of runs ``clean4`` and ``clean7`` here.
+
+Release 1.3
+-----------
+
+Release 1.3 makes ``eco1_cell_6`` a spare (DIFRX physical design, Spare cells), so its B1 pin
+leaves ``eco1_q_2``, whose wire to that pin is routed again. ``make sb-stream-trace`` at the
+spare ECO's layout of run ``eco3-dev`` (case ``release13``) reads the Q net at 0.107 pF (slow),
+and the late clock-to-output at the slow corner falls to 3.0586 ns, 336 ps below release 1.1's and
+435 ps below release 1.2's:
+
+=========  =================  ===========  ===========  ==========  ==========
+Release    Q net, slow (pF)   Setup, slow  Setup, fast  Hold, slow  Hold, fast
+=========  =================  ===========  ===========  ==========  ==========
+1.1        0.165              7.723        8.759        1.171       0.355
+1.2        0.182              7.665        8.742        1.204       0.365
+1.3        0.107              8.100        8.869        0.886       0.277
+=========  =================  ===========  ===========  ==========  ==========
+
+Slack in ns against the ``sb_*`` budget, ``func``. The early clock-to-output falls with it, so the
+hold slack at the port drops by 88 ps at the fast corner and stays positive.

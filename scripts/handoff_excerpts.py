@@ -18,6 +18,7 @@ CLOCK_LINES = [
     r"Mode\s+Corner\s+Clock\s+Sinks\s+Min\s+Mean\s+Max\s+Skew",
     rf"(?P<row>(func|shift)\s+(slow|fast))\s+\S+\s+\d+\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}",
     r"(func|shift) (slow|fast) \S+: earliest \S+, latest \S+",
+    r"Spare flip-flops off the trees, clock pins tied and reached by no clock: .+",
     r"(?P<skip>Sessions took \d+ s)",
     r"ERROR .+",
     r"(?P<verdict>CLOCK (PASS|FAIL: .+))",

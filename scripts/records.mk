@@ -65,10 +65,12 @@ $(HANDOFF_TIMING): $(HANDOFF_DIR)/%/report.log: $(HANDOFF_ODB) flow/report.tcl $
 
 # The clock script runs four one-thread sessions side by side and the reset script two of two
 # threads, whatever THREADS says. Limit the CPUs from outside (taskset) on a shared machine.
+# Release 1.3's spare flip-flops are listed, since their clock pins are tied.
 $(HANDOFF_DIR)/clock_report.txt: scripts/clock_tree_report.tcl $(HANDOFF_CHECK_INPUTS)
 	@mkdir -p $(@D)
 	@echo "$(@D): clock trees"
 	@CLOCK_STAGE=final CLOCK_ODB=$(HANDOFF_ODB) CLOCK_OUT=$(HANDOFF_DIR)/clock \
+	  CLOCK_OFF_TREE=$(wildcard $(HANDOFF_BUILD)/place/off_chain.txt) \
 	  $(OPENROAD) scripts/clock_tree_report.tcl > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
 	@mv $@.log $@
 

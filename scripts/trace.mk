@@ -1,16 +1,18 @@
-# Trace of sb_stream's clock-to-output from release 1.1 to 1.2
+# Trace of sb_stream's clock-to-output from release 1.1 to 1.2, and its figure in release 1.3
 
 TRACE_DIR = build/trace/sb_stream
 TRACE_NET = eco1_q_2
 TRACE_NEIGHBOURS = eco1_net_12 net12910
 TRACE_THREADS ?= 1
 TRACE_CORNERS = slow fast
-TRACE_CASES = release11 release12 release12_no_eco1_net_12 release12_no_new_neighbours release12_q_net_of_release11
+TRACE_CASES = release11 release12 release12_no_eco1_net_12 release12_no_new_neighbours release12_q_net_of_release11 \
+              release13
 
 .PHONY: sb-stream-trace
 
-trace_odb = $(if $(filter release11,$(1)),$(ECO_DIR),$(ECO2_DIR))/final/$(DESIGN).odb
-trace_spef = $(if $(filter release11,$(1)),$(ECO_DIR)/extract/$(2).spef,$(if $(filter release12,$(1)),$(ECO2_DIR)/extract/$(2).spef,$(TRACE_DIR)/spef/$(1)_$(2).spef))
+trace_build = $(if $(filter release11,$(1)),$(ECO_DIR),$(if $(filter release13,$(1)),$(ECO3_DIR),$(ECO2_DIR)))
+trace_odb = $(call trace_build,$(1))/final/$(DESIGN).odb
+trace_spef = $(if $(filter release11 release12 release13,$(1)),$(call trace_build,$(1))/extract/$(2).spef,$(TRACE_DIR)/spef/$(1)_$(2).spef)
 
 # Release 1.2's parasitics with the path's Q net edited, one file a case and corner
 $(TRACE_DIR)/spef/release12_no_eco1_net_12_%.spef: $(ECO2_DIR)/extract/%.spef scripts/sb_stream_spef.py
