@@ -44,3 +44,18 @@ difrx-eco2,setup_slack_ns,0.290715
 difrx-eco2,synth_cells,43004
 difrx-eco2,timed_endpoints,21471
 difrx-eco2,wire_length_um,2.29247e+06
+difrx-eco3,bench_first_valid_edges,26
+difrx-eco3,bench_stream_msps,30.7201
+difrx-eco3,cell_area_um2,667596
+difrx-eco3,core_area_um2,4.99067e+06
+difrx-eco3,die_area_um2,5.13588e+06
+difrx-eco3,excepted_endpoints,1204
+difrx-eco3,exceptions,14
+difrx-eco3,hold_slack_ns,0.078943
+difrx-eco3,max_delays_ns,9
+difrx-eco3,period_ns,9.708
+difrx-eco3,power_mw,58.3594
+difrx-eco3,setup_slack_ns,0.29095
+difrx-eco3,synth_cells,43004
+difrx-eco3,timed_endpoints,21471
+difrx-eco3,wire_length_um,2.30706e+06

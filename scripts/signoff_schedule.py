@@ -13,15 +13,10 @@ import os
 import subprocess
 import sys
 import time
+from pathlib import Path
 
-
-def meminfo():
-    info = {}
-    with open("/proc/meminfo") as f:
-        for line in f:
-            key, value = line.split(":", 1)
-            info[key] = int(value.split()[0])
-    return info["MemTotal"] - info["MemAvailable"]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from mem_sample import meminfo  # noqa: E402
 
 
 def tree_sizes(roots):
