@@ -119,6 +119,13 @@ same: slack by group within 5 ps, and clock insertion and skew of each tree with
 ``sb_stream``, whose ``Q`` net no longer reaches the reused gate, and whose late clock-to-output
 fell by 435 ps (run record sb_stream clock-to-output in release 1.2, Release 1.3).
 
+Detailed routing moved the wires of 431 nets of release 1.2, 45 clock nets among them, the
+``sclk_a`` root trunk included, while it cleared its markers around the new pins. No clock cell or
+sink changed (sign-off ``frozen``, ``clock_tree``), but the moved wires shift arrivals by a few
+picoseconds: ``sa_*``'s late clock-to-output rose by 10 ps in the views (the run record Hand-off
+views of the block, Release 1.3). Holding those wires, by making them special nets for the
+router, was not tried.
+
 Sign-off
 --------
 

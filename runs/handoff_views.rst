@@ -4,10 +4,40 @@ Hand-off views of the block
 The die takes ``difrx`` as a hardened block, so it needs the block's layout, abstract, timing
 models, netlists, parasitics and constraints. ``make views`` writes all of them into
 ``build/views/`` from the final database ``FINAL_ODB`` and the GDS beside it. ``FINAL_ODB`` is
-release 1.2's, its ECO's ``build/eco2/final/difrx.odb``, unless it is given; release 1.1's views
-come from ``FINAL_ODB=build/eco1/final/difrx.odb`` and release 1.0's from
+release 1.3's, its ECO's ``build/eco3/final/difrx.odb``, unless it is given; release 1.2's views
+come from ``FINAL_ODB=build/eco2/final/difrx.odb``, release 1.1's from
+``FINAL_ODB=build/eco1/final/difrx.odb`` and release 1.0's from
 ``FINAL_ODB=build/flow/final/difrx.odb``. It takes the database by path and never runs a stage of the flow, and each
 OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
+
+Release 1.3
+-----------
+
+Run ``views13`` is ``make views`` at commit 55dabf4 on release 1.3's final database, that of the
+spare-cell ECO in run ``eco3-dev`` (the run record Spare cells of release 1.3). Every read-back
+passed: OpenROAD read the LEF (160 pins), the DEF and the netlist with supplies (205,851
+instances, fewer than release 1.2's because the spares replaced fillers), KLayout the GDS, and
+OpenSTA the eight Liberty models and the netlist, SPEF and SDC of each mode and corner, with every
+port slack within 0.05 ps of the project SDC's. The LEF check failed the damaged abstract and the
+model table failed the models without derates, as they must. Every figure of the model table lies
+within 1 ps of flat timing with the 5% derates. Against release 1.2, ``sb_*``'s late
+clock-to-output fell from 3.435 to 3.062 ns, since the reused gate's input left ``sb_stream``'s
+``Q`` net, and ``sa_*``'s rose by 10 ps. Each ``sa_*`` pin lost 6 to 10 ps of slack alike, so the
+change is in the clock: detailed routing moved the wires of 45 clock nets while it cleared its
+markers around the new pins, ``sclk_a``'s root trunk among them, and ``sclk_a``'s latest sink now
+arrives 7 ps later (hand-off clock report). ``sa_stream`` keeps 7.698 ns of setup slack against
+its 6.5 ns budget, and the clock wires were not held. Model figures in ns, ``func`` at the slow corner:
+
+=====================  ======================  ===========  ===========
+Ports                  Figure                  Release 1.2  Release 1.3
+=====================  ======================  ===========  ===========
+``s_axis_tdata`` ...   setup                   0.818        0.814
+``s_axis_tready``      clock to output, late   3.396        3.399
+``sa_*``               clock to output, late   3.573        3.583
+``sa_*``               clock to output, early  2.336        2.336
+``sb_*``               clock to output, late   3.435        3.062
+``sb_*``               clock to output, early  2.167        2.168
+=====================  ======================  ===========  ===========
 
 Release 1.2
 -----------

@@ -7,7 +7,31 @@ stream's playout rate with a shared second-order loop, and plays the streams out
 asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one flat block,
 `difrx`, of 3,204.48 x 1,602.72 um with about 33,000 logic cells and eight macros.
 
-![Routed layout of release 1.2: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the cells that the ECO of release 1.2 added](runs/difrx_eco2.png)
+![Routed layout of release 1.3: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the 147 groups of spare cells](runs/difrx_eco3.png)
+
+**Release 1.3 is release 1.2's layout with 147 groups of spare cells, and is not yet signed off
+in one clean run.** Each group holds two scan flip-flops with reset, an inverter, a `buf_4`, a
+delay cell, a `nand2`, a `nor2`, an `a21oi` and a diode, tied low through three tie cells of its
+own, so that a later fix can be made in metal alone. The groups stand over the logic band and by
+the banks' pins so that every register and bank pin has a spare flip-flop of its own clock region
+within 150 um (DIFRX physical design, Spare cells, where the reach, mix and count are derived:
+1,177 spares, 2.96% of the logic cells). Port B's gate of release 1.1 that drove only a diode is
+tied off as a spare, which also took 435 ps off `sb_stream`'s clock-to-output
+(`runs/sb_stream_trace.rst`). The RTL does not change. A reviewer given only the specification
+and the plan worked five cases through it, and the plan changed by the findings (DIFRX design
+review, S1 to S17). The ECO, `make eco3-gds`, placed 1,765 cells on free sites of release 1.2's
+final database with every start cell locked, moved none, and routed 445 nets (`runs/eco3_layout.rst`).
+On that layout (run `eco3-dev`, commit 55dabf4, on the build folder of run `clean7`)
+`signoff run signoff/difrx_eco3.toml` printed **SIGNOFF PASS** (30 checks, `[frozen]` against
+release 1.2 and the ECO's goals among them), every slack, skew and IR figure stayed within a few
+picoseconds of release 1.2's, and all 38 of the project's own checks passed. The two open rows
+of release 1.2's review now have tests: the shift of the output-reset synchronisers with the
+registers that they clear (F5, `runs/scan_reset_shift.rst`) and `PORT_CTRL` writes that disable
+and reset a port stepped across an `sclk` edge at gate level with SDF delays (F7,
+`runs/gate_delay_port_ctrl.rst`). `make signoff` now schedules its jobs within 40 GiB of the
+machine's memory from measured peaks (`runs/signoff_memory.rst`). With two full sign-offs at a
+time it needs about six and a half hours, and the one clean run of releases 1.0 to 1.3 that
+signs release 1.3 off has not been made (see Open items).
 
 **Release 1.2 is commit 438b540.** It is release 1.1 with a second functional ECO: a port reset
 now enters the registers in front of a sample port's pins through one register alone, `h3_valid`,
@@ -56,53 +80,58 @@ stage differs between these commits. The runs are recorded in `runs/signoff_rele
 
 ## Targets and results
 
-Figures are those of release 1.2, from run `clean7`: `make signoff` in a fresh clone with an empty
-build folder (`runs/signoff_release_1_2.rst`), unless the last column says otherwise. The own
-checks' figures (clock and reset reports) are from the same layout. Release 1.1's figures are in
-`runs/signoff_release_1_1.rst` and release 1.0's in `runs/signoff_release.rst`.
+Figures are those of release 1.3, from run `eco3-dev`: `signoff run signoff/difrx_eco3.toml` and
+the project's own checks on the spare-cell ECO's layout (`runs/eco3_layout.rst`), unless the last
+column says otherwise. Release 1.2's figures, from run `clean7`, are in
+`runs/signoff_release_1_2.rst`, release 1.1's in `runs/signoff_release_1_1.rst` and release 1.0's
+in `runs/signoff_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.291 ns (`msg_req[2]` to `u_recovery.load_first[10]`) | `clean7` `slack` |
-| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.81 ns (sclk_b) | `eco2-dev` hand-off reports (the layout of `clean7`) |
-| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean7` `slack` |
-| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.078 ns (`u_port_a.u_wcount_sync.d[8]` to its synchroniser, shift, fast); +0.082 ns in func | `clean7` `slack` |
-| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.114 ns (`sb_data[26]`, shift, fast) | `clean7` `slack`, `clocks` |
-| Skew within a domain | 0.6 ns | 0.465 ns (scan_clk, slow); 0.425 ns on pclk | `clean7` `eco2-clock-report` |
-| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.24 ns shift (slow) | `clean7` `eco2-clock-report` |
-| Recovery and removal, every domain, both corners | met | met, worst removal +0.365 ns (sclk_b, fast) | `clean7` `slack`, `eco2-reset-report` |
-| Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.97 mV) | `clean7` `ir` |
-| Stream throughput | 30.72 Msps | 30.72 Msps | `clean7` `bench` (`workload`) |
-| First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean7` `bench` |
-| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed in `clean7` | `runs/stopstart.rst` |
-| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean7` `bench` |
-| No mixed sample at a port reset | | 0 failing edges at both corners over 234 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `clean7` `gate-delay-release12`, `reset-path-release12` |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.291 ns (`msg_req[2]` to `u_recovery.load_first[10]`) | `eco3-dev` `slack` |
+| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.81 ns (sclk_b) | `eco3-dev` hand-off reports |
+| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `eco3-dev` `slack` |
+| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.079 ns (`u_port_a.u_wcount_sync.d[8]` to its synchroniser, shift, fast); +0.083 ns in func | `eco3-dev` `slack` |
+| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.115 ns (`sb_data[26]`, shift, fast) | `eco3-dev` `slack`, `clocks` |
+| Skew within a domain | 0.6 ns | 0.470 ns (scan_clk, slow); 0.424 ns on pclk | `eco3-dev` `eco3-clock-report` |
+| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.25 ns shift (slow) | `eco3-dev` `eco3-clock-report` |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.385 ns (sclk_b, fast) | `eco3-dev` `slack`, `eco3-reset-report` |
+| Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.98 mV) | `eco3-dev` `ir` |
+| Stream throughput | 30.72 Msps | 30.72 Msps | `eco3-dev` `bench` (`workload`) |
+| First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `eco3-dev` `bench` |
+| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed in `eco3-dev` | `runs/stopstart.rst` |
+| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `eco3-dev` `bench` |
+| No mixed sample at a port reset | | 0 failing edges at both corners over 234 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `gate-delay-release12`, `reset-path-release12` (release 1.2's layout) |
+| A write that disables and resets a port | one of the outcomes that the specification gives | 314 writes stepped across an `sclk` edge on both ports at both corners, 0 failing edges | `gate-delay-ctrl-release12` (release 1.2's layout) |
+| `scan_mode` holds the port's resets at the synchronisers' outputs in shift | | no bit lost in 1,301 shift cycles with both synchronisers shifting 0 and 1 | `eco2-scan-reset-shift` (release 1.2's netlist) |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
-| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `clean7` `size` (`logic_cells`) |
-| Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `clean7` `size` (`synth_cells`) |
-| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean7` `goals` |
-| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which both ECOs keep) | `clean7` `check-floorplan` |
-| ECO against release 1.1 | no cell moved; ports, pins, order, outline kept | 0 moved, 49 added, 31 removed, 212 nets with new wires | `clean7` `frozen`, `goals` |
-| Scan chains | balanced within a clock | eight chains, 533 to 498 flops, every register on one | `clean7` `eco2-scan-sim` |
-| Antennas | none | none | `clean7` `antenna` |
-| Slew, capacitance, fanout | kit limits | met | `clean7` `electrical` |
-| Router's rule check | no marker | none | `clean7` `routing` |
-| DRC | no marker | none, in the main, well and six extra decks | `clean7` `drc` |
-| LVS | clean | clean, 10 of 10 items | `clean7` `lvs` |
-| Power on the workload | | 58.36 mW | `clean7` `power` |
+| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `eco3-dev` `size` (`logic_cells`) |
+| Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `eco3-dev` `size` (`synth_cells`) |
+| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `eco3-dev` `goals` |
+| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which every ECO keeps) | `clean7` `check-floorplan` |
+| Spare cells | about 2 to 3% of the logic cells, a spare flip-flop of each clock region within 150 um of every register and bank pin | 1,177 spares in 147 groups (2.96%), farthest sink 147.5 um, a median of 4 spare flip-flops within reach | `eco3-dev` `eco3-spare-reach` |
+| ECO against release 1.2 | no cell moved; ports, pins, order, outline, placement and clock trees kept | 0 moved, 1,618 added (diodes aside), 871 nets with new wires | `eco3-dev` `frozen`, `goals` |
+| Scan chains | balanced within a clock | eight chains, 533 to 498 flops, every register of the design on one, the spares off them | `eco3-dev` `eco3-scan-sim` |
+| Antennas | none | none | `eco3-dev` `antenna` |
+| Slew, capacitance, fanout | kit limits | met | `eco3-dev` `electrical` |
+| Router's rule check | no marker | none | `eco3-dev` `routing` |
+| DRC | no marker | none, in the main, well and six extra decks | `eco3-dev` `drc` |
+| LVS | clean | clean, 10 of 10 items | `eco3-dev` `lvs` |
+| Power on the workload | | 58.36 mW | `eco3-dev` `power` |
 
 The RTL of release 1.0 is frozen at commit 133c3c6 (see the specification, RTL freeze), and
 `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the flow stages that make its database are
 release 1.0's. Release 1.1's RTL, model, cases and bench are those files with `eco/eco1.patch`
 applied, in `build/eco1/src/`, and release 1.2's those with `eco/eco2.patch` applied on top, in
-`build/eco2/src/`, where make regenerates the cases from the patched model.
+`build/eco2/src/`, where make regenerates the cases from the patched model. Release 1.3 keeps
+release 1.2's RTL.
 
 ## Hand-off views
 
-`make views` builds the views of release 1.2 from its ECO's final database,
-`build/eco2/final/difrx.odb`, into `build/views/` and reads each back with the tool that consumes
-it; `FINAL_ODB=build/eco1/final/difrx.odb` gives release 1.1's and
-`FINAL_ODB=build/flow/final/difrx.odb` release 1.0's. The run record Hand-off views of the block
+`make views` builds the views of release 1.3 from its ECO's final database,
+`build/eco3/final/difrx.odb`, into `build/views/` and reads each back with the tool that consumes
+it; `FINAL_ODB=build/eco2/final/difrx.odb` gives release 1.2's, and so on down to
+`FINAL_ODB=build/flow/final/difrx.odb` for release 1.0. The run record Hand-off views of the block
 compares the Liberty models with flat timing, and DIFRX integration notes tell the die's owner how
 to use them.
 
@@ -110,7 +139,7 @@ to use them.
 |---|---|---|
 | GDS, cells and SRAMs merged | `difrx.gds` | `make gds`, copied by `make views` |
 | LEF abstract | `difrx.lef` | `make views` |
-| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 1.2 (run `views12`), release 1.1 (run `views-eco1`) and release 1.0 (run `views11`) |
+| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 1.3 (run `views13`), release 1.2 (run `views12`), release 1.1 (run `views-eco1`) and release 1.0 (run `views11`) |
 | Verilog netlist, plain and with supplies | `difrx.v`, `difrx_pwr.v` | `make views` |
 | SPEF, slow and fast corners | `difrx_slow.spef`, `difrx_fast.spef` | `make views` |
 | Stand-alone SDC of each mode and corner | `difrx_func_slow.sdc` and three more | `make views` |
@@ -125,7 +154,7 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case freshness, `signoff` on lock, design, bench, coverage and mutants, the same on the patched copies of releases 1.1 and 1.2 (lock, design, bench), and the flow through placement with its checks |
+| `make ci` | the test command: model tests, case freshness, `signoff` on lock, design, bench, coverage and mutants, the same on the patched copies of releases 1.1 and 1.2 (lock, design, bench), `signoff` on release 1.3's lock, and the flow through placement with its checks |
 | `make bench` | builds the bench with Verilator and runs all twelve cases |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan, floorplan on the fixed outline, power grid and placement into `build/flow/` |
@@ -134,26 +163,32 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make gds` | the final database, DEF, netlist and the GDS with the kit's cell and SRAM layouts |
 | `make eco-gds` | release 1.1: the patch `eco/eco1.patch` applied to a copy in `build/eco1/src`, its synthesis, and the functional ECO on release 1.0's final database, to the final database and GDS in `build/eco1/final/` |
 | `make eco2-gds` | release 1.2: `eco/eco1.patch` and `eco/eco2.patch` applied to a copy in `build/eco2/src`, its cases regenerated, and the ECO of `eco/eco2.changes` on release 1.1's final database, to `build/eco2/final/` |
-| `make signoff` | releases 1.0, 1.1 and 1.2 to GDS, then `signoff run` on every check of `signoff/difrx.toml`, `signoff/difrx_eco1.toml` and `signoff/difrx_eco2.toml` side by side, and the project's own checks on all three layouts while the sign-offs finish; fails if any of them fails |
+| `make eco3-plan`, `make eco3-gds`, `make eco3-spares` | release 1.3: the spare groups planned from release 1.2's final database into `eco/eco3.groups`, placed, tied and routed on it to `build/eco3/final/`, and the table of spares for a later metal-only change |
+| `make signoff` | releases 1.0 to 1.3 to GDS, `signoff run` on every check of `signoff/difrx.toml` and `signoff/difrx_eco1.toml` to `difrx_eco3.toml`, then each one's release bars (`--release`), and the project's own checks on every layout; `scripts/signoff_schedule.py` starts each job once its inputs are built and its measured memory peak fits in 40 GiB; fails if any job fails |
 | `make eco-signoff-function`, `make eco2-signoff-function` | a patched copy's model tests and case freshness, and `signoff` on its lock, design and bench, as CI runs them |
 | `make gate-delay-sim` | gate-level simulation with SDF delays of a final database (`GATE_ODB`) against its RTL (`GATE_RTL_DIR`), stall resets (`GATE_MODE=stall`) or `PORT_CTRL` writes that clear the enable bit and set the reset bit (`GATE_MODE=ctrl`) stepped across an `sclk` edge at both corners; `gate-delay-release11` and `gate-delay-release12` run the stall resets on both releases, `gate-delay-ctrl-release12` the writes on release 1.2 and `gate-delay-ctrl-bad` on a netlist mutant |
 | `make reset-path-check` | OpenSTA through the clear arcs from the port resets into the registers in front of the sample pins (`RESET_PATH_ODB`, `RESET_PATH_CAPTURE`); `reset-path-release11`, `reset-path-release12` and `reset-path-case` run it on both releases and on a small netlist |
 | `make views` | the hand-off views of the final database (`FINAL_ODB`), each read back |
 | `make handoff-reports`, `make handoff-excerpts` | slack by mode, corner and group, clock trees and reset timing of the final database, and short excerpts of them for `runs/reports/` |
-| `make eco2-stopstart-record` | runs release 1.2's copy's `stopstart` and `stall_threshold` cases and writes `runs/stopstart.rst` with the RTL's loop registers and the gate-level result of a sign-off run (`make eco-stopstart-record` and `make stopstart-record` do the same for releases 1.1 and 1.0) |
+| `make eco3-stopstart-record` | runs release 1.2's copy's `stopstart` and `stall_threshold` cases and writes `runs/stopstart.rst` with the RTL's loop registers and the gate-level result of release 1.3's sign-off run (`make eco2-stopstart-record`, `make eco-stopstart-record` and `make stopstart-record` do the same for releases 1.2, 1.1 and 1.0) |
 | `make report` | slack by clock in both modes at the slow and fast corners (`REPORT_STAGE=place`, `route`, `eco` or `final`) |
 | `make clock-report`, `make reset-report` | skew and insertion delay of each tree in both modes, and recovery and removal of every domain, at the slow and fast corners, on the routed database |
 | `make fourstate`, `make scan-sim`, `make check-floorplan` | four-state simulation after reset, scan shift through the eight chains of the netlist, and the floorplan targets; each has a `-bad` twin that must see its check fail on a broken input |
 | `make eco-fourstate`, `eco-scan-sim`, `eco-clock-report`, `eco-reset-report`, `eco-loop-held-bad`, `eco-tests-release` | the same checks on release 1.1's RTL and layout; the loop-state assertion's twin; and the patched tests on release 1.0's design, which must fail by outputs that change between edges |
 | `make eco2-fourstate`, `eco2-scan-sim`, `eco2-clock-report`, `eco2-reset-report` | the same checks on release 1.2's RTL and layout, the scan shift through its own chain report |
+| `make eco2-scan-reset-shift` | the scan shift of release 1.2's netlist with patterns that make the output-reset synchronisers shift 0 and 1 while every register that they clear holds 1; its `-bad` twin cuts the `scan_mode` hold |
+| `make eco3-spare-reach`, `eco3-scan-sim`, `eco3-clock-report`, `eco3-reset-report`, `eco3-plan-check` | the checks of release 1.3: reach of the spare flip-flops, scan shift and clock trees with the spares listed and their ties checked, reset timing, and the group list against a fresh plan; the first three have `-bad` twins |
+| `make sb-stream-trace` | `sb_stream`'s clock-to-output in releases 1.1 to 1.3 and its couplings |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE=final`) |
 
 Each stage saves its database under `build/flow/STAGE/` and is run again only when the content of
 its inputs (scripts, settings of its section of `flow/config.mk`, the previous stage's database)
 has changed. The flow runs at a fixed eight threads (`THREADS` in `flow/config.mk`), since the
 router's result depends on the thread count. From an empty build folder it took 77 minutes to the
-GDS in run `clean3`; run `clean7`'s `make signoff` of all three releases took 187 minutes, of which
-the three sign-offs' DRC took the most.
+GDS in run `clean3`, and release 1.3's ECO takes 21 minutes. A full sign-off takes 86 to 97
+minutes at `-j 4`, bound by the longest of the kit's extra DRC decks and by `rtl`, and peaks at
+14 GiB, so `make signoff` runs two at a time and takes about six and a half hours
+(`runs/signoff_memory.rst`).
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
 
@@ -164,7 +199,7 @@ the three sign-offs' DRC took the most.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking bench |
 | `gate_level/` | the bench of the gate-level run with SDF delays |
-| `eco/` | the patches and change lists of the functional ECOs of releases 1.1 and 1.2 |
+| `eco/` | the patches and change lists of the functional ECOs of releases 1.1 and 1.2, and the spare groups of release 1.3 |
 | `model/` | the reference model, clock-exact at the ports |
 | `tests/` | the case generator, generated cases and model tests |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
