@@ -537,8 +537,8 @@ about half of an X1 stage's own delay at its typical load (0.22 ns at 23 fF), wh
 of 150 um, Manhattan. An X1 output into 150 um of wire and a pin (about 30 fF) has a transition of
 about 0.3 ns at the slow corner, far inside the cells' Liberty limits. Every register and every
 bank pin with a net (tied pins included) must have a spare flip-flop of its own clock region
-within that reach, measured on the final database. The group's gates lie within 20 um of its
-flip-flops.
+within that reach, measured on the final database. The group's gates lie within 30 um of its
+first flip-flop.
 
 The reach serves logic changes. A setup fix in metal alone cannot resize cells, and a spare buffer
 in series costs two legs and its own delay, so it pays only where it takes loads off the critical
@@ -618,6 +618,26 @@ reach. A metal-only change follows these rules:
 * A rerouted net that breaks the antenna rule takes the group's diode.
 * The change has a configuration of its own with ``[frozen]`` keeping ``base_layers`` (the same
   cells in the same places, fill too), and sign-off's equivalence check compares it with its RTL.
+
+Result
+^^^^^^
+
+===========================  ==========================================================
+Item                         Run ``eco3-dev``
+===========================  ==========================================================
+cells added                  1,765: 1,176 spares, 147 diodes, 442 tie cells (sign-off
+                             counts 1,618, diodes aside)
+cells moved or resized       0, and one start cell reused
+nets routed                  445, in 10.5 minutes of global and detailed routing
+nets whose wires changed     871 (sign-off ``frozen``), 45 clock nets among them
+reach                        farthest sink 147.5 um from a spare flip-flop of its region,
+                             at least 1 and a median of 4 within 150 um
+ECO stage                    19 minutes at eight threads, extraction and GDS 2 more
+timing                       every slack within 6 ps of release 1.2's but shift setup
+                             at the slow corner (+11 ps), skew +5.5 ps
+===========================  ==========================================================
+
+The run record Spare cells of release 1.3 gives the steps and the figures before and after.
 
 Sizes and margins
 -----------------
