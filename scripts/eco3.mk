@@ -61,9 +61,10 @@ eco3-spares: eco3-gds
 	  --spares $(ECO3_DIR)/place/spares.txt --reach-um $(ECO3_REACH_UM) \
 	  --replay $(ECO_DIR)/place/added.txt --replay $(ECO2_DIR)/place/added.txt --out $(ECO3_DIR)/final/spares.txt
 
-# What CI runs of the configuration: sign-off's lock check
+# What CI runs of the configuration: sign-off's lock check, with its design check, since in a bare
+# clone the lock has nothing to compare and a run that judges nothing fails
 eco3-signoff-lock: $(ECO2_DIR)/design.json
-	signoff run signoff/difrx_$(ECO3_NAME).toml --only lock --out build/signoff/$(ECO3_NAME)-lock
+	signoff run signoff/difrx_$(ECO3_NAME).toml --only lock,design --out build/signoff/$(ECO3_NAME)-lock
 
 # ---------------------------------------------------------------------------
 # The project's own checks on release 1.3's layout
