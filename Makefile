@@ -200,9 +200,9 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 # command on every check of the four configurations and then its release bars, and the project's
 # own checks on every layout. scripts/signoff_jobs.txt lists the jobs with their measured peaks, and
 # scripts/signoff_schedule.py starts each one once its inputs are built and its peak fits in what
-# the running jobs leave of SIGNOFF_BUDGET_GIB. Two full sign-offs of 14 GiB, an ECO build or the
-# own checks fit together in 40 GiB of the machine's 47; a third sign-off does not. The target fails
-# if any job failed.
+# the running jobs leave of SIGNOFF_BUDGET_GIB. Two full sign-offs of 14 GiB and a release run of
+# 11, or an ECO build or the own checks, fit together in 40 GiB of the machine's 47; a third full
+# sign-off does not. The target fails if any job failed.
 
 SIGNOFF_JOBS = 4
 SIGNOFF_BUDGET_GIB = 40

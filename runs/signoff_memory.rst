@@ -27,6 +27,8 @@ Run                 Commit    What ran, under ``mem_sample.py``
 ``eco3-dev``        55dabf4   ``signoff run signoff/difrx_eco3.toml -j 4 --record``; SIGNOFF PASS,
                               30 checks
 ``own-all``         55dabf4   ``make own-checks``, all 38 own checks, releases 1.0 to 1.3
+``release-eco3``    e6d39b8   ``signoff run signoff/difrx_eco3.toml --release -j 4`` after
+                              ``eco3-dev``; SIGNOFF PASS, 31 checks
 ==================  ========  ================================================================
 
 A full sign-off
@@ -60,6 +62,13 @@ its end. By ten-minute windows the whole run of ``eco3-dev`` peaked at 8.8, 12.4
 11.9, 11.3, 10.2, 9.7 and 8.4 GiB, so a full sign-off holds about 12 GiB for most of its first
 hour.
 
+A release run
+-------------
+
+The release bars leave the kit's extra DRC decks out, so the DRC check runs the main and well decks
+only. Run ``release-eco3`` took 32 minutes and peaked at 9.9 GiB, 5.4 of them the signoff process
+and 3.9 the DRC decks, and by ten-minute windows at 8.7, 9.9, 7.6 and 5.3 GiB.
+
 The own checks
 --------------
 
@@ -88,20 +97,21 @@ The schedule
 ------------
 
 ``scripts/signoff_jobs.txt`` gives each job of ``make signoff`` a peak rounded up from these
-figures: 14 GiB for a full sign-off and for a release run, 6 GiB for a build, and 5 GiB for the own
-checks. ``scripts/signoff_schedule.py`` starts a job once the jobs it waits for have passed and its
+figures: 14 GiB for a full sign-off, 11 GiB for a release run, 6 GiB for a build, and 5 GiB for
+the own checks. ``scripts/signoff_schedule.py`` starts a job once the jobs it waits for have passed and its
 peak fits in what the running jobs leave of 40 GiB, and it samples every job as ``mem_sample.py``
-does. Two sign-offs and a build, or two sign-offs and the own checks, fit. A third sign-off does
-not, so ``make signoff`` never runs more than two at once. It writes the planned and measured peak
+does. Two full sign-offs with a release run, a build or the own checks fit. A third full
+sign-off does not, so ``make signoff`` never runs more than two at once. It writes the planned and measured peak
 of each job, its start and end, and the machine's used memory into
 ``build/signoff/schedule/schedule.txt``.
 
 With the run times above (release 1.0 to GDS in 72 minutes, the three ECOs in 15, 15 and 21, a full
-sign-off in about 90 and a release run in about 60), the schedule takes about six and a half
-hours. Allowing three sign-offs at once would save an hour, but their peaks sum to 42 GiB.
+sign-off in about 90 minutes, a release run in about 35 and the own checks in 61), the schedule
+takes about five hours. A third full sign-off at once would save more, but three peaks sum to
+42 GiB.
 
 Not measured
 ------------
 
-The release run's peak was taken as a full sign-off's. No ``make signoff`` has yet run with this
-schedule, so its total time is estimated from the separate runs.
+No ``make signoff`` has yet run with this schedule, so its total time is estimated from the
+separate runs, and the release run's figure comes from one configuration.

@@ -30,7 +30,7 @@ registers that they clear (F5, `runs/scan_reset_shift.rst`) and `PORT_CTRL` writ
 and reset a port stepped across an `sclk` edge at gate level with SDF delays (F7,
 `runs/gate_delay_port_ctrl.rst`). `make signoff` now schedules its jobs within 40 GiB of the
 machine's memory from measured peaks (`runs/signoff_memory.rst`). With two full sign-offs at a
-time it needs about six and a half hours, and the one clean run of releases 1.0 to 1.3 that
+time it needs about five hours, and the one clean run of releases 1.0 to 1.3 that
 signs release 1.3 off has not been made (see Open items).
 
 **Release 1.2 is commit 438b540.** It is release 1.1 with a second functional ECO: a port reset
@@ -187,7 +187,7 @@ has changed. The flow runs at a fixed eight threads (`THREADS` in `flow/config.m
 router's result depends on the thread count. From an empty build folder it took 77 minutes to the
 GDS in run `clean3`, and release 1.3's ECO takes 21 minutes. A full sign-off takes 86 to 97
 minutes at `-j 4`, bound by the longest of the kit's extra DRC decks and by `rtl`, and peaks at
-14 GiB, so `make signoff` runs two at a time and takes about six and a half hours
+14 GiB, so `make signoff` runs two at a time and takes about five hours
 (`runs/signoff_memory.rst`).
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
@@ -214,42 +214,44 @@ minutes at `-j 4`, bound by the longest of the kit's extra DRC decks and by `rtl
 Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
 say what was tried. The pending list is empty. What is still open or thin:
 
-- Run `clean7`'s `make signoff` exited with an error: its full sign-off of `difrx-eco1` was
-  killed for memory after 24 of 31 checks had passed. `ir`, `gatesim`, `mutants`, `rtl`, `drc`
-  with the kit's extra decks, `goals` and `record` of release 1.1 ran in that build only under
-  `--release` (all passed, DRC without the extra decks); release 1.1's layout is byte for byte
-  run `clean4`'s, whose full sign-off passed them all. A full run of that configuration alone, or
-  `make signoff` with the release bars after it, is still to be made.
-- Release 1.2 removes three weaknesses of release 1.1: the mixed word at a stall reset near an
-  edge (DIFRX design review, E1 and E2), the six flip-flops off the scan chains (E6) and the hold
-  margin of 24 ps. What its own checks leave out:
-  - The gate-level run with delays takes one stop shape (the clock returning 1.5 to 2 `pclk`
-    cycles before the stall request, at one `pclk` phase), runs `sclk` at 16.180 ns to keep its
-    edges clear of the crossings, models no metastability, folds wire delays into the loading
-    cell, and steps finely only over the calibrated spread, not a whole period (design review F1).
-    The release's RTL stands in for the Python model there.
+- Release 1.3 is not signed off in one run. No `make signoff` of releases 1.0 to 1.3 has yet been
+  started in a fresh clone with an empty build folder. Its layout, made on run `clean7`'s build
+  folder, passed `signoff run` with every check (run `eco3-dev`) and with the release bars (run
+  `release-eco3`, SIGNOFF PASS, 31 checks). With the memory
+  schedule the clean run needs about five hours (`runs/signoff_memory.rst`); it is the
+  next run to make, and its result decides the release.
+- Release 1.2's miss: ECO1_RESULT
+- No metal-only change has been made with the spares. The design review rows S2 (a setup fix by a
+  spare), S4 (a register on a gated leaf), S12 (gating a bus), S13 (the constructions of `xor2` and
+  `mux2`), S14 and S16 (faults of the tied cells; the project runs no ATPG) have no test.
+- The spare ECO's detailed routing moved the wires of 45 clock nets, `sclk_a`'s root trunk among
+  them, which put `sa_*`'s clock-to-output 10 ps later; the wires were not held
+  (`runs/eco3_layout.rst`).
+- What the own checks of release 1.2 leave out:
+  - The gate-level runs with delays take one stop shape for stall resets and one traffic for
+    `PORT_CTRL` writes, run `sclk` at 16.180 ns, model no metastability and fold wire delays into
+    the loading cell (design review F1). A port shows only the order in which its simulated
+    synchronisers change over, so port A's reset-first order of a `PORT_CTRL` write was argued from
+    the RTL, not run, and the bad netlist of the write run goes unseen where the enable falls
+    first (`runs/gate_delay_port_ctrl.rst`). The release's RTL stands in for the Python model,
+    which still resolves both synchronisers at one edge.
   - The reset-path check times D pins and clock gate enables at the slow corner, one register deep
     in front of the pins; it takes the requests and the synchroniser by name.
-  - No run checks that `scan_mode` holds the resets inactive at the synchronisers' outputs during
-    shift (F5), nor a write that disables and resets a port at once (F7).
-- The ECOs name what they change by hand, in `eco/eco1.changes` and `eco/eco2.changes`; no tool
-  derives it. Sign-off's `equiv` and `rtl` proved both results.
-- Release 1.2's ECO script repeats the placement, routing and antenna steps of release 1.1's,
-  which stays as it was. Port B's gate of release 1.1's old stream input stays in the layout,
-  driving only its antenna diode, since removing the diode made `repair_antennas` crash
-  (`runs/eco2_layout.rst`).
-- `sb_stream`'s late clock-to-output rose by 99 ps in release 1.2 from coupling to rerouted wires
-  near its net, within the 6.5 ns budget (the run record Hand-off views of the block).
+  - The shift of the output-reset synchronisers holds `rst_n` at 1 and runs no capture, so the
+    hold at the synchronisers' own clears is not exercised (`runs/scan_reset_shift.rst`).
+- The ECOs name what they change by hand, in `eco/eco1.changes`, `eco/eco2.changes` and
+  `eco/eco3.groups` (the last written by `make eco3-plan`); sign-off's `equiv` and `rtl` proved the
+  results. The ECO scripts of releases 1.2 and 1.3 repeat release 1.1's routing and antenna steps,
+  since the earlier scripts stay as they were.
 - The loop-state assertion checks the RTL's registers in RTL runs only; netlist runs and mutants
   rest on the model's record and the outputs.
-- Release 1.0's timing ECO takes 30 minutes (three antenna rounds); the functional ECOs of
-  releases 1.1 and 1.2 take 12.5 and 11 minutes (`runs/flow_eco.rst`, `runs/eco1_layout.rst`,
-  `runs/eco2_layout.rst`).
+- Release 1.0's timing ECO takes 30 minutes (three antenna rounds); the ECOs of releases 1.1, 1.2
+  and 1.3 take 12.5, 11 and 21 minutes.
 - The block carries no metal fill, because fill is the die's, and the kit's density rules were not
   run at this level (`signoff` notes "density was not checked"). DIFRX integration notes, Fill and
   density, list the rules that the die must meet over the block and its banks.
-- The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; run
-  `clean7` ran them on the same GDS files.
+- The release bars leave out the kit's extra DRC decks for a block of over 10,000 cells; the full
+  runs include them.
 - `write_timing_model` drops the derates and the early clock-to-output, so the Liberty models
   carry the 5% OCV only because `flow/views_derate.py` moves each arc to flat timing of the same
   database. The models were read by OpenSTA only, and the die must take the block's instance out
@@ -259,5 +261,6 @@ say what was tried. The pending list is empty. What is still open or thin:
 
 `signoff` is the sign-off command that this project needs; only its SIGNOFF PASS counts as signed
 off. The project's own checks (`make fourstate`, `scan-sim`, `clock-report`, `reset-report`,
-`check-floorplan` and their `-bad` twins, the `eco-` checks of release 1.1, and the `eco2-`,
-`gate-delay-` and `reset-path-` checks of release 1.2) cover what it does not measure.
+`check-floorplan` and their `-bad` twins, the `eco-` checks of release 1.1, the `eco2-`,
+`gate-delay-` and `reset-path-` checks of release 1.2, and the `eco3-` checks of release 1.3)
+cover what it does not measure.
