@@ -29,6 +29,8 @@ Run                 Commit    What ran, under ``mem_sample.py``
 ``own-all``         55dabf4   ``make own-checks``, all 38 own checks, releases 1.0 to 1.3
 ``release-eco3``    e6d39b8   ``signoff run signoff/difrx_eco3.toml --release -j 4`` after
                               ``eco3-dev``; SIGNOFF PASS, 31 checks
+``eco1-full``       55dabf4   ``signoff run signoff/difrx_eco1.toml -j 4`` on run ``clean7``'s
+                              build folder (release 1.1); SIGNOFF PASS, 31 checks
 ==================  ========  ================================================================
 
 A full sign-off
@@ -60,7 +62,8 @@ The DRC check runs the kit's decks four at a time, one KLayout process of 1.6 to
 its longest extra deck ends the run. The signoff process holds 5.4 GiB from its first minutes to
 its end. By ten-minute windows the whole run of ``eco3-dev`` peaked at 8.8, 12.4, 13.8, 12.8,
 11.9, 11.3, 10.2, 9.7 and 8.4 GiB, so a full sign-off holds about 12 GiB for most of its first
-hour.
+hour. Run ``eco1-full`` of release 1.1 peaked at 12.9 GiB (DRC 8.0, the signoff process 5.3) and
+took 96 minutes.
 
 A release run
 -------------

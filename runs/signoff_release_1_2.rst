@@ -100,3 +100,20 @@ output hold, shift, fast   +0.114   ``sb_data_reg[26]`` to ``sb_data[26]``
 Release 1.0's and release 1.1's figures in the same run equal those of runs ``clean3`` and
 ``clean4``: setup +0.299 and +0.296 ns, hold +0.051 and +0.024 ns. The run record Functional ECO
 of release 1.2 sets releases 1.1 and 1.2 side by side.
+
+Full sign-off of release 1.1 on the same build
+----------------------------------------------
+
+Run ``eco1-full`` is ``signoff run signoff/difrx_eco1.toml -j 4`` on run ``clean7``'s build
+folder, made alone with the memory sampler beside it (the run record Memory of the sign-off runs).
+It ran every check, the kit's extra DRC decks included, in 96 minutes and peaked at 12.9 GiB::
+
+    PASS  rtl          7 of 7 items passed, 4403 s
+    PASS  drc          3 of 3 items passed, 5772 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS difrx-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+So each of release 1.2's three configurations has passed a full sign-off on the build of run
+``clean7``. They did not pass in one ``make signoff``. Run ``mem-eco2`` repeated ``difrx-eco2`` on
+the same build with the same verdict (31 checks).

@@ -217,10 +217,14 @@ say what was tried. The pending list is empty. What is still open or thin:
 - Release 1.3 is not signed off in one run. No `make signoff` of releases 1.0 to 1.3 has yet been
   started in a fresh clone with an empty build folder. Its layout, made on run `clean7`'s build
   folder, passed `signoff run` with every check (run `eco3-dev`) and with the release bars (run
-  `release-eco3`, SIGNOFF PASS, 31 checks). With the memory
-  schedule the clean run needs about five hours (`runs/signoff_memory.rst`); it is the
-  next run to make, and its result decides the release.
-- Release 1.2's miss: ECO1_RESULT
+  `release-eco3`, SIGNOFF PASS, 31 checks). With the memory schedule the clean run needs about
+  five hours (`runs/signoff_memory.rst`). It is the next run to make, and its result decides the
+  release.
+- Release 1.2's miss is closed on the same build, not in one run. Run `eco1-full` ran every check
+  of `difrx-eco1` on run `clean7`'s build folder, the extra DRC decks included, and printed
+  SIGNOFF PASS (31 checks), so each of release 1.2's three configurations has passed a full
+  sign-off on that build; `make signoff` did not pass all three in one run
+  (`runs/signoff_memory.rst`).
 - No metal-only change has been made with the spares. The design review rows S2 (a setup fix by a
   spare), S4 (a register on a gated leaf), S12 (gating a bus), S13 (the constructions of `xor2` and
   `mux2`), S14 and S16 (faults of the tied cells; the project runs no ATPG) have no test.
