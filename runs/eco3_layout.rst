@@ -105,6 +105,11 @@ clock skew at the ports' registers      0.4375 ns     0.4430 ns     +5.5 ps
 ``pclk`` arrival, slow                  2.1852 ns     2.1864 ns     +1.1 ps
 ``sclk_a`` arrival, slow                1.9587 ns     1.9606 ns     +2.0 ps
 ``sclk_b`` arrival, slow                1.7881 ns     1.7899 ns     +1.8 ps
+``scan_clk`` arrival, ``shift``, slow   2.0699 ns     2.0707 ns     +0.8 ps
+``pclk`` arrival, fast                  0.9183 ns     0.9189 ns     +0.6 ps
+``sclk_a`` arrival, fast                0.8074 ns     0.8088 ns     +1.4 ps
+``sclk_b`` arrival, fast                0.7421 ns     0.7439 ns     +1.8 ps
+``scan_clk`` arrival, ``shift``, fast   0.8719 ns     0.8727 ns     +0.8 ps
 static IR drop                          1.973 mV      1.975 mV      +0.002 mV
 power on the workload                   58.361 mW     58.359 mW     -0.002 mW
 leakage                                 13.7 uW       14.0 uW       +0.4 uW

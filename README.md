@@ -17,9 +17,9 @@ the banks' pins so that every register and bank pin has a spare flip-flop of its
 within 150 um (DIFRX physical design, Spare cells, where the reach, mix and count are derived:
 1,177 spares, 2.96% of the logic cells). Port B's gate of release 1.1 that drove only a diode is
 tied off as a spare, which also took 435 ps off `sb_stream`'s clock-to-output
-(`runs/sb_stream_trace.rst`). The RTL does not change. A reviewer given only the specification
-and the plan worked five cases through it, and the plan changed by the findings (DIFRX design
-review, S1 to S17). The ECO, `make eco3-gds`, placed 1,765 cells on free sites of release 1.2's
+(`runs/sb_stream_trace.rst`). The RTL does not change. The plan was reviewed on five concrete cases with only the
+specification and the plan to hand, and it changed by the findings (DIFRX design review, S1 to
+S17). The ECO, `make eco3-gds`, placed 1,765 cells on free sites of release 1.2's
 final database with every start cell locked, moved none, and routed 445 nets (`runs/eco3_layout.rst`).
 On that layout (run `eco3-dev`, commit 55dabf4, on the build folder of run `clean7`)
 `signoff run signoff/difrx_eco3.toml` printed **SIGNOFF PASS** (30 checks, `[frozen]` against
