@@ -150,6 +150,8 @@ Not checked
 -----------
 
 No metal-only change was made with the spares. The layout was made on the build folder of run
-``clean7``, not from an empty one, and no ``make signoff`` in a fresh clone has yet built it.
+``clean7``. Run ``clean8``, ``make eco3-gds`` in a fresh clone of commit 7d19ef3 with an empty
+build folder, built releases 1.0 to 1.3 again, and each DEF equals that of runs ``clean7`` and
+``eco3-dev`` byte for byte. No ``make signoff`` in a fresh clone has yet run on it.
 
 .. image:: difrx_eco3.png

@@ -215,7 +215,8 @@ Each miss stands in `signoff/pending` with its figure and cause, and the run rec
 say what was tried. The pending list is empty. What is still open or thin:
 
 - Release 1.3 is not signed off in one run. No `make signoff` of releases 1.0 to 1.3 has yet been
-  started in a fresh clone with an empty build folder. Its layout, made on run `clean7`'s build
+  started in a fresh clone with an empty build folder; `make eco3-gds` in one (run `clean8`) rebuilt
+  releases 1.0 to 1.3 with every DEF byte for byte as before. Its layout, made on run `clean7`'s build
   folder, passed `signoff run` with every check (run `eco3-dev`) and with the release bars (run
   `release-eco3`, SIGNOFF PASS, 31 checks). With the memory schedule the clean run needs about
   five hours (`runs/signoff_memory.rst`). It is the next run to make, and its result decides the
