@@ -28,3 +28,4 @@ signoff_release_1_2 clean7 (commit 438b540),releases 1.0 to 1.2 from an empty bu
 eco3_layout eco3-dev (spare ECO of commit 55dabf4 on the clean7 build),ECO to GDS and full sign-off,0.291,0.000,0.079,0,0,667596
 signoff_release_1_2 eco1-full (difrx-eco1 full sign-off on the clean7 build),full sign-off of release 1.1 alone,0.296,0.000,0.024,0,0,635410
 eco3_layout clean8 (make eco3-gds in a fresh clone of 7d19ef3),releases 1.0 to 1.3 from an empty build; DEFs equal clean7 and eco3-dev,0.291,0.000,0.060,0,0,667596
+signoff_release_1_3 clean9 (commit 30f5ec5),releases 1.0 to 1.3 from an empty build; make signoff: four full and four release sign-offs PASS and 38 own checks,0.291,0.000,0.079,0,0,667596

@@ -113,8 +113,20 @@ sign-off in about 90 minutes, a release run in about 35 and the own checks in 61
 takes about five hours. A third full sign-off at once would save more, but three peaks sum to
 42 GiB.
 
+Measured in run ``clean9``
+--------------------------
+
+Run ``clean9`` (commit 30f5ec5, the run record Sign-off of release 1.3) is the first ``make
+signoff`` with this schedule. Each job stayed under its planned peak: the builds at 3.3 to 4.1
+GiB against 6, the full sign-offs at 12.5 to 13.1 against 14, the release runs at 8.4 to 10.2
+against 11 and the own checks at 3.7 against 5. The machine's used memory peaked at 30.7 GiB over
+the 0.4 GiB in use at the start, and no job was killed. At most two full sign-offs ran at once, as
+planned. The run took 2 hours 18 minutes, not the five hours estimated above, because every stage
+and check ran two to three times faster on that machine, at the same thread counts.
+
 Not measured
 ------------
 
-No ``make signoff`` has yet run with this schedule, so its total time is estimated from the
-separate runs, and the release run's figure comes from one configuration.
+The release runs' planned peak of 11 GiB comes from one configuration; run ``clean9`` measured all
+four below it. The flow's stages and the ECOs were sampled only as whole jobs by the schedule, not
+stage by stage.

@@ -9,8 +9,8 @@ asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one fl
 
 ![Routed layout of release 1.3: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the 147 groups of spare cells](runs/difrx_eco3.png)
 
-**Release 1.3 is release 1.2's layout with 147 groups of spare cells, and is not yet signed off
-in one clean run.** Each group holds two scan flip-flops with reset, an inverter, a `buf_4`, a
+**Release 1.3 is commit 30f5ec5.** It is release 1.2's layout with 147 groups of spare cells.
+Each group holds two scan flip-flops with reset, an inverter, a `buf_4`, a
 delay cell, a `nand2`, a `nor2`, an `a21oi` and a diode, tied low through three tie cells of its
 own, so that a later fix can be made in metal alone. The groups stand over the logic band and by
 the banks' pins so that every register and bank pin has a spare flip-flop of its own clock region
@@ -21,17 +21,19 @@ tied off as a spare, which also took 435 ps off `sb_stream`'s clock-to-output
 specification and the plan to hand, and it changed by the findings (DIFRX design review, S1 to
 S17). The ECO, `make eco3-gds`, placed 1,765 cells on free sites of release 1.2's
 final database with every start cell locked, moved none, and routed 445 nets (`runs/eco3_layout.rst`).
-On that layout (run `eco3-dev`, commit 55dabf4, on the build folder of run `clean7`)
-`signoff run signoff/difrx_eco3.toml` printed **SIGNOFF PASS** (30 checks, `[frozen]` against
-release 1.2 and the ECO's goals among them), every slack, skew and IR figure stayed within a few
-picoseconds of release 1.2's, and all 38 of the project's own checks passed. The two open rows
-of release 1.2's review now have tests: the shift of the output-reset synchronisers with the
-registers that they clear (F5, `runs/scan_reset_shift.rst`) and `PORT_CTRL` writes that disable
-and reset a port stepped across an `sclk` edge at gate level with SDF delays (F7,
-`runs/gate_delay_port_ctrl.rst`). `make signoff` now schedules its jobs within 40 GiB of the
-machine's memory from measured peaks (`runs/signoff_memory.rst`). With two full sign-offs at a
-time it needs about five hours, and the one clean run of releases 1.0 to 1.3 that
-signs release 1.3 off has not been made (see Open items).
+The two open rows of release 1.2's review now have tests: the shift of the output-reset
+synchronisers with the registers that they clear (F5, `runs/scan_reset_shift.rst`) and
+`PORT_CTRL` writes that disable and reset a port stepped across an `sclk` edge at gate level with
+SDF delays (F7, `runs/gate_delay_port_ctrl.rst`). `make signoff` schedules its jobs within 40 GiB
+of the machine's memory from measured peaks (`runs/signoff_memory.rst`). One `make signoff` in a
+fresh clone of commit 30f5ec5 with an empty build folder (run `clean9`) built releases 1.0 to 1.3,
+printed **SIGNOFF PASS** for `difrx` (30 checks), `difrx-eco1`, `difrx-eco2` and `difrx-eco3` (31
+checks each) in full runs with the kit's extra DRC decks and again with `--release`, and passed
+all 38 of the project's own checks, in 2 hours 18 minutes with the machine's used memory at most
+30.7 GiB and no job killed. `[frozen]` against release 1.2 and the ECO's goals passed, and every
+recorded figure equals that of the development run `eco3-dev` (`runs/signoff_release_1_3.rst`).
+This run also closes release 1.2's miss: the full sign-off of `difrx-eco1` that the out-of-memory
+killer stopped in run `clean7` passed in the same `make signoff` as the other three.
 
 **Release 1.2 is commit 438b540.** It is release 1.1 with a second functional ECO: a port reset
 now enters the registers in front of a sample port's pins through one register alone, `h3_valid`,
@@ -80,44 +82,45 @@ stage differs between these commits. The runs are recorded in `runs/signoff_rele
 
 ## Targets and results
 
-Figures are those of release 1.3, from run `eco3-dev`: `signoff run signoff/difrx_eco3.toml` and
-the project's own checks on the spare-cell ECO's layout (`runs/eco3_layout.rst`), unless the last
-column says otherwise. Release 1.2's figures, from run `clean7`, are in
+Figures are those of release 1.3, from run `clean9`: `signoff run signoff/difrx_eco3.toml` and
+the project's own checks on the spare-cell ECO's layout in the clean `make signoff` of commit 30f5ec5
+(`runs/signoff_release_1_3.rst`), unless the last column says otherwise; every figure equals that of
+the development run `eco3-dev` (`runs/eco3_layout.rst`). Release 1.2's figures, from run `clean7`, are in
 `runs/signoff_release_1_2.rst`, release 1.1's in `runs/signoff_release_1_1.rst` and release 1.0's
 in `runs/signoff_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.291 ns (`msg_req[2]` to `u_recovery.load_first[10]`) | `eco3-dev` `slack` |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.291 ns (`msg_req[2]` to `u_recovery.load_first[10]`) | `clean9` `slack` |
 | sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.81 ns (sclk_b) | `eco3-dev` hand-off reports |
-| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `eco3-dev` `slack` |
-| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.079 ns (`u_port_a.u_wcount_sync.d[8]` to its synchroniser, shift, fast); +0.083 ns in func | `eco3-dev` `slack` |
-| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.115 ns (`sb_data[26]`, shift, fast) | `eco3-dev` `slack`, `clocks` |
-| Skew within a domain | 0.6 ns | 0.470 ns (scan_clk, slow); 0.424 ns on pclk | `eco3-dev` `eco3-clock-report` |
-| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.25 ns shift (slow) | `eco3-dev` `eco3-clock-report` |
-| Recovery and removal, every domain, both corners | met | met, worst removal +0.385 ns (sclk_b, fast) | `eco3-dev` `slack`, `eco3-reset-report` |
-| Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.98 mV) | `eco3-dev` `ir` |
-| Stream throughput | 30.72 Msps | 30.72 Msps | `eco3-dev` `bench` (`workload`) |
-| First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `eco3-dev` `bench` |
+| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean9` `slack` |
+| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.079 ns (`u_port_a.u_wcount_sync.d[8]` to its synchroniser, shift, fast); +0.083 ns in func | `clean9` `slack` |
+| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.115 ns (`sb_data[26]`, shift, fast) | `clean9` `slack`, `clocks` |
+| Skew within a domain | 0.6 ns | 0.470 ns (scan_clk, slow); 0.424 ns on pclk | `clean9` `eco3-clock-report` |
+| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.25 ns shift (slow) | `clean9` `eco3-clock-report` |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.385 ns (sclk_b, fast) | `clean9` `slack`, `eco3-reset-report` |
+| Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.98 mV) | `clean9` `ir` |
+| Stream throughput | 30.72 Msps | 30.72 Msps | `clean9` `bench` (`workload`) |
+| First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean9` `bench` |
 | Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed in `eco3-dev` | `runs/stopstart.rst` |
-| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `eco3-dev` `bench` |
+| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean9` `bench` |
 | No mixed sample at a port reset | | 0 failing edges at both corners over 234 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `gate-delay-release12`, `reset-path-release12` (release 1.2's layout) |
 | A write that disables and resets a port | one of the outcomes that the specification gives | 314 writes stepped across an `sclk` edge on both ports at both corners, 0 failing edges | `gate-delay-ctrl-release12` (release 1.2's layout) |
 | `scan_mode` holds the port's resets at the synchronisers' outputs in shift | | no bit lost in 1,301 shift cycles with both synchronisers shifting 0 and 1 | `eco2-scan-reset-shift` (release 1.2's netlist) |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
-| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `eco3-dev` `size` (`logic_cells`) |
-| Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `eco3-dev` `size` (`synth_cells`) |
-| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `eco3-dev` `goals` |
-| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which every ECO keeps) | `clean7` `check-floorplan` |
-| Spare cells | about 2 to 3% of the logic cells, a spare flip-flop of each clock region within 150 um of every register and bank pin | 1,177 spares in 147 groups (2.96%), farthest sink 147.5 um, a median of 4 spare flip-flops within reach | `eco3-dev` `eco3-spare-reach` |
-| ECO against release 1.2 | no cell moved; ports, pins, order, outline, placement and clock trees kept | 0 moved, 1,618 added (diodes aside), 871 nets with new wires | `eco3-dev` `frozen`, `goals` |
-| Scan chains | balanced within a clock | eight chains, 533 to 498 flops, every register of the design on one, the spares off them | `eco3-dev` `eco3-scan-sim` |
-| Antennas | none | none | `eco3-dev` `antenna` |
-| Slew, capacitance, fanout | kit limits | met | `eco3-dev` `electrical` |
-| Router's rule check | no marker | none | `eco3-dev` `routing` |
-| DRC | no marker | none, in the main, well and six extra decks | `eco3-dev` `drc` |
-| LVS | clean | clean, 10 of 10 items | `eco3-dev` `lvs` |
-| Power on the workload | | 58.36 mW | `eco3-dev` `power` |
+| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `clean9` `size` (`logic_cells`) |
+| Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `clean9` `size` (`synth_cells`) |
+| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean9` `goals` |
+| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which every ECO keeps) | `clean9` `check-floorplan` |
+| Spare cells | about 2 to 3% of the logic cells, a spare flip-flop of each clock region within 150 um of every register and bank pin | 1,177 spares in 147 groups (2.96%), farthest sink 147.5 um, a median of 4 spare flip-flops within reach | `clean9` `eco3-spare-reach` |
+| ECO against release 1.2 | no cell moved; ports, pins, order, outline, placement and clock trees kept | 0 moved, 1,618 added (diodes aside), 871 nets with new wires | `clean9` `frozen`, `goals` |
+| Scan chains | balanced within a clock | eight chains, 533 to 498 flops, every register of the design on one, the spares off them | `clean9` `eco3-scan-sim` |
+| Antennas | none | none | `clean9` `antenna` |
+| Slew, capacitance, fanout | kit limits | met | `clean9` `electrical` |
+| Router's rule check | no marker | none | `clean9` `routing` |
+| DRC | no marker | none, in the main, well and six extra decks | `clean9` `drc` |
+| LVS | clean | clean, 10 of 10 items | `clean9` `lvs` |
+| Power on the workload | | 58.36 mW | `clean9` `power` |
 
 The RTL of release 1.0 is frozen at commit 133c3c6 (see the specification, RTL freeze), and
 `rtl/`, `tb/`, `model/`, `tests/`, `constraints/` and the flow stages that make its database are
@@ -185,10 +188,12 @@ Each stage saves its database under `build/flow/STAGE/` and is run again only wh
 its inputs (scripts, settings of its section of `flow/config.mk`, the previous stage's database)
 has changed. The flow runs at a fixed eight threads (`THREADS` in `flow/config.mk`), since the
 router's result depends on the thread count. From an empty build folder it took 77 minutes to the
-GDS in run `clean3`, and release 1.3's ECO takes 21 minutes. A full sign-off takes 86 to 97
-minutes at `-j 4`, bound by the longest of the kit's extra DRC decks and by `rtl`, and peaks at
-14 GiB, so `make signoff` runs two at a time and takes about five hours
-(`runs/signoff_memory.rst`).
+GDS in run `clean3`, and release 1.3's ECO took 21 minutes, on the machine of runs `clean3` to
+`clean8`; a full sign-off there took 86 to 97 minutes at `-j 4`, bound by the longest of the kit's
+extra DRC decks and by `rtl`, and peaks at 14 GiB, so `make signoff` runs two at a time
+(`runs/signoff_memory.rst`). On the machine of run `clean9` the same stages ran two to three times
+faster: release 1.0 to GDS in 29 minutes, each ECO in 8 to 11, a full sign-off in 39 to 50 and
+the whole `make signoff` in 2 hours 18 minutes (`runs/signoff_release_1_3.rst`).
 
 `build/` is a scratch folder; every result in it is rebuilt from the committed files.
 
@@ -214,18 +219,9 @@ minutes at `-j 4`, bound by the longest of the kit's extra DRC decks and by `rtl
 Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
 say what was tried. The pending list is empty. What is still open or thin:
 
-- Release 1.3 is not signed off in one run. No `make signoff` of releases 1.0 to 1.3 has yet been
-  started in a fresh clone with an empty build folder; `make eco3-gds` in one (run `clean8`) rebuilt
-  releases 1.0 to 1.3 with every DEF byte for byte as before. Its layout, made on run `clean7`'s build
-  folder, passed `signoff run` with every check (run `eco3-dev`) and with the release bars (run
-  `release-eco3`, SIGNOFF PASS, 31 checks). With the memory schedule the clean run needs about
-  five hours (`runs/signoff_memory.rst`). It is the next run to make, and its result decides the
-  release.
-- Release 1.2's miss is closed on the same build, not in one run. Run `eco1-full` ran every check
-  of `difrx-eco1` on run `clean7`'s build folder, the extra DRC decks included, and printed
-  SIGNOFF PASS (31 checks), so each of release 1.2's three configurations has passed a full
-  sign-off on that build; `make signoff` did not pass all three in one run
-  (`runs/signoff_memory.rst`).
+- Release 1.3's layouts were compared with the earlier builds by their figures, not byte for byte,
+  since those builds were no longer on the machine of run `clean9`; the run record gives the
+  SHA-256 sums of its DEFs, netlists and GDS for later runs to compare.
 - No metal-only change has been made with the spares. The design review rows S2 (a setup fix by a
   spare), S4 (a register on a gated leaf), S12 (gating a bus), S13 (the constructions of `xor2` and
   `mux2`), S14 and S16 (faults of the tied cells; the project runs no ATPG) have no test.
@@ -250,8 +246,9 @@ say what was tried. The pending list is empty. What is still open or thin:
   since the earlier scripts stay as they were.
 - The loop-state assertion checks the RTL's registers in RTL runs only; netlist runs and mutants
   rest on the model's record and the outputs.
-- Release 1.0's timing ECO takes 30 minutes (three antenna rounds); the ECOs of releases 1.1, 1.2
-  and 1.3 take 12.5, 11 and 21 minutes.
+- Release 1.0's timing ECO took 30 minutes (three antenna rounds) and the ECOs of releases 1.1,
+  1.2 and 1.3 12.5, 11 and 21 minutes on the machine of run `clean7`; in run `clean9`, 11, 8, 11
+  and 11 minutes.
 - The block carries no metal fill, because fill is the die's, and the kit's density rules were not
   run at this level (`signoff` notes "density was not checked"). DIFRX integration notes, Fill and
   density, list the rules that the die must meet over the block and its banks.
