@@ -158,4 +158,17 @@ Not run
 ``make views``, the hand-off reports and the stop/restart record were not rebuilt in this run:
 ``make signoff`` does not make them, and those of release 1.3 come from run ``eco3-dev``
 (the run records Hand-off views of the block and Stop and restart). The kit's metal density rules
-and the stricter antenna deck were not run at this level.
+were not run at this level.
+
+Antenna probe
+-------------
+
+After the run, the kit's antenna deck was run once by hand on release 1.3's GDS in a stricter
+reading, with the diode credit taken away, so that a driver that only a higher metal joins does not
+protect a gate (a copy of the deck edited at run time outside the repository; 9 minutes, 2.6 GB).
+It marked one net and no other: a gate inside bank ``u_bank_s3_odd``, about 15 um from its B-port
+control pins, whose cumulative ratio through Metal3 is 214 against the rule's 200. By its wires the
+net is ``net17993`` (``B_MEN`` and ``B_REN`` of that bank, driven by ``wire18001``, 343 um of
+Metal3 and 150 um of Metal4). Sign-off's ``antenna`` check and the kit's own deck pass it. It was
+not changed; a diode on the net would be a change of its own. The probe is not a check of the
+project, so it has no bad twin, and it was not run on releases 1.0 to 1.2.

@@ -222,6 +222,10 @@ say what was tried. The pending list is empty. What is still open or thin:
 - Release 1.3's layouts were compared with the earlier builds by their figures, not byte for byte,
   since those builds were no longer on the machine of run `clean9`; the run record gives the
   SHA-256 sums of its DEFs, netlists and GDS for later runs to compare.
+- The kit's antenna deck read without diode credit, run once by hand on release 1.3's GDS, marks
+  one net, `net17993` into bank `u_bank_s3_odd`'s `B_MEN` and `B_REN`, at a ratio of 214 against
+  200; sign-off's `antenna` check and the kit's own deck pass it, and it was not changed
+  (`runs/signoff_release_1_3.rst`, Antenna probe).
 - No metal-only change has been made with the spares. The design review rows S2 (a setup fix by a
   spare), S4 (a register on a gated leaf), S12 (gating a bus), S13 (the constructions of `xor2` and
   `mux2`), S14 and S16 (faults of the tied cells; the project runs no ATPG) have no test.
