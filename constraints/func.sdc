@@ -48,23 +48,25 @@ foreach {first last ref} [list 0 3 $pclk_ref 4 5 $sclk_a_ref 6 7 $sclk_b_ref] {
 
 # Crossings between pclk and the sample clocks. Each goes through a two-flop synchroniser (Gray
 # counts, enables, toggles, reset requests) or is a message held stable under a toggle
-# handshake, so none is a single-cycle path. The 9.0 ns bound, under one pclk period, makes all
-# bits of a Gray count arrive within one cycle of the faster clock.
+# handshake, so none is a single-cycle path. The bound has no lower end, so a Gray count's bits
+# may arrive anywhere from 0 to 8.0 ns after their launch, and the launch and capture trees may
+# add 0.6 ns of skew each. That spread of 9.2 ns stays under the write count's step of one pclk
+# period (9.708 ns), so a capture never mixes bits of two steps.
 
 # Write counts, handshakes, enables and reset requests to port A, bounded as above
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk_a]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk_a]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk_a]
 # Write counts, handshakes, enables and reset requests to port B, bounded as above
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk_b]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk_b]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk_b]
 # Read counts, sample counts and acknowledges from port A, bounded as above
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks sclk_a] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sclk_a] -to [get_clocks pclk]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks sclk_a] -to [get_clocks pclk]
 # Read counts, sample counts and acknowledges from port B, bounded as above
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks sclk_b] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sclk_b] -to [get_clocks pclk]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks sclk_b] -to [get_clocks pclk]
 

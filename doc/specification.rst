@@ -627,8 +627,9 @@ ports of the DIFRX interface. Every input is driven by an ``sg13g2_buf_4`` and e
 are held at 1 by case analysis, and every port is timed against ``scan_clk`` with 10 ns of
 input and output delay, a quarter of the period, for the tester's strobe. Skew within a domain
 is at most 0.6 ns and insertion delay at most 2.7 ns, in both modes. Crossings between
-``pclk`` and a sample clock are bounded to 9.0 ns, under one period of the faster clock, so the
-bits of a Gray count arrive within one ``pclk`` cycle of each other. Reset recovery and removal
+``pclk`` and a sample clock are bounded to 8.0 ns with no lower bound. With the skew limit in the
+launching and the capturing domain, the bits of a Gray count then arrive at most 9.2 ns apart,
+within the write count's step of one ``pclk`` period, so a capture never mixes two steps. Reset recovery and removal
 are met in every domain at both corners. The static IR drop is at most 3% on each rail. The
 floorplan, power grid and clock trees that meet these targets are described in DIFRX physical
 design.
