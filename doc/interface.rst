@@ -122,17 +122,22 @@ stopped                                             tick during the 12-cycle req
                                                     streams still drop acquisition. A stop of
                                                     64 cycles then resets the port anyway.
 Write and read of the same SRAM word                Never happens. Reads stay at least four
-                                                    samples below the port's copy of the write
-                                                    count, writes of new samples stay 2,048
-                                                    ahead of the read count, and a late beat is
-                                                    written only 16 samples or more ahead of it.
+                                                    and at most 2,048 samples below the port's
+                                                    copy of the write count. Writes of new
+                                                    samples, from an in-order packet or a late
+                                                    one that runs past the write count, stay
+                                                    within 2,048 of the read count, and a late
+                                                    beat is written only 16 samples or more
+                                                    ahead of it.
 Late packet against the read count                  A packet behind the write count is written
                                                     in place, beat by beat, where a beat is at
-                                                    least 16 samples ahead of the read count,
-                                                    and skipped otherwise. A packet wholly
-                                                    behind the read count is discarded. After
-                                                    four such packets in a row the stream
-                                                    re-acquires on its next packet.
+                                                    least 16 samples ahead of the read count
+                                                    and no more than 2,048 behind the write
+                                                    count, and skipped otherwise. A packet
+                                                    wholly behind the read count, or in a stall
+                                                    more than 2,048 behind the write count, is
+                                                    discarded. After four such packets in a row
+                                                    the stream re-acquires on its next packet.
 Overflow wait while the port's clock stops          The wait ends when the port is stalled (64
                                                     cycles) and the packet is written at once.
                                                     The other port is held up no longer than
@@ -148,9 +153,11 @@ Sample clock stops
 Either sample clock may stop, low, at any time. The other port is not affected. A stop of fewer
 than 64 ``pclk`` cycles is invisible except for the samples not emitted: the port resumes where it
 stopped. A longer stop resets the port; when the clock returns, the port leaves reset after two
-edges, the packet domain re-centres each acquired stream at the position a running port would
-have reached, and valid samples start again within 64 ``sclk`` cycles. The loop state (integrator
-and ratio) is held through the stop.
+edges, the packet domain re-centres each acquired stream at its target fill behind the last
+packet in order, advanced at the nominal rate for the time since that packet, and valid samples
+start again within 64 ``sclk`` cycles. The loop state (integrator and ratio) is held through the
+stop, apart from the update of a packet whose header was taken while the port still ran. The
+restart load carries the ratio without its proportional part.
 
 Apart from the chip reset, which clears them at once, the outputs never change while the clock is
 stopped. The last value before the stop stays on ``sa_*`` or ``sb_*`` until the first edge after

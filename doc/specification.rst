@@ -218,12 +218,12 @@ the stream's write count, ``Reff`` the read count that the writer uses (below) a
 #. Data packet of a stream that is not acquired, or with ``d(T, W) >= 2048`` (a jump forward
    beyond the buffer): acquire. The stream's pending load and ratio flags are cleared, a stop
    message is made pending, and the state becomes STOP.
-#. Data packet with ``d(T, Reff) < 0`` while the port is not stalled: discard as older than
-   the read count. The stream's
+#. Data packet with ``d(T, Reff) < 0`` while the port is not stalled, or with
+   ``d(T, W) < -2048`` while it is stalled: discard as old. The stream's
    count of consecutive old packets rises by one. At four the stream's acquisition is dropped
    and the count returns to 0. State DROP.
-#. Data packet with ``d(T, W) < 0`` (and ``d(T, Reff) >= 0``): late. State PAYLOAD with the
-   write cursor at ``T``.
+#. Data packet with ``d(T, W) < 0`` that is not old: late. State PAYLOAD with the write cursor
+   at ``T``.
 #. Data packet with ``d(T, W) >= 0``: in order (``T = W``) or with a gap of ``G = d(T, W)``
    samples. If the port is stalled, or ``d(T + L, Reff) <= 2048``, the packet fits. If it does not
    fit, an overflow load of position ``T - F`` is made pending and the state becomes OVERFLOW.
@@ -231,8 +231,9 @@ the stream's write count, ``Reff`` the read count that the writer uses (below) a
    for a fill and at ``T`` for the payload.
 
 Every accepted data packet (cases 3, 5 and 6) clears the stream's old-packet count, stores
-``T`` and the re-centring base (see Restart) and starts the loop update of the section below
-unless an exclusion applies. Case 4 and case 1 never update the loop.
+``T`` and starts the loop update of the section below unless an exclusion applies. Cases 3 and 6
+also store the re-centring base (see Re-centring), and a late packet leaves it as it was. Case 4
+and case 1 never update the loop.
 
 ``tready`` becomes 1 at the decision edge for DROP, CONFIG and PAYLOAD, and stays 0 for STOP,
 OVERFLOW and FILL.
@@ -261,13 +262,17 @@ both at address ``n[10:1]``. The cursor advances by 2 for every payload beat and
 written or not. All conditions below use the values from before the edge at which the beat is
 registered.
 
-* In-order and gap beats (``d(n, W) >= 0``) are always written, and ``W`` becomes ``n + 2`` at
-  the edge at which the macros write the beat.
-* A late beat (``d(n, W) < 0``) is written only if ``d(n, Reff) >= 16`` or the port is
-  stalled, else skipped. ``W`` does not move. While a port is stalled its read count is held at 0
-  by the reset, so the packet domain neither discards its packets as old nor guards late beats. The guard of 16 samples covers the
-  synchroniser delay of the read count, the write pipeline and the port's read-ahead, so a late
-  write never meets a read of the same word.
+* In-order and gap beats (``d(n, W) >= 0``) are written, and ``W`` becomes ``n + 2`` at the
+  edge at which the macros write the beat. A beat of a packet that is not acquiring is skipped
+  instead, with ``W`` left as it is, if its port is not stalled and ``d(n + 2, Reff) > 2048``.
+  This holds a late packet that runs on past ``W`` to the space limit of a packet in order.
+* A late beat (``d(n, W) < 0``) is written only if ``d(n, W) >= -2048`` and either
+  ``d(n, Reff) >= 16`` or the port is stalled, else skipped. ``W`` does not move. A word more
+  than 2,048 behind ``W`` already holds a newer sample. While a port is stalled its read count is
+  held at 0 by the reset, so the packet domain takes its packets as old by the write count alone
+  and does not hold late beats 16 samples ahead of the read count. The guard of 16 samples covers
+  the synchroniser delay of the read count, the write pipeline and the port's read-ahead, so a
+  late write never meets a read of the same word.
 
 Commit. At the edge at which the macros write the last payload beat of an acquiring packet, the
 stream becomes acquired, its integrator
@@ -323,7 +328,10 @@ The channel is *busy* while request and synchronised acknowledge differ, and for
 after they become equal (so the read count, which the port changed one ``sclk`` cycle before the
 acknowledge, has been decoded). At an edge where the channel is not busy and the port's reset
 request is low, the sender sends, in this order of priority, a pending stop, a pending load, or a
-pending ratio. Every message carries the stream's ratio as it is before that edge. Sending clears
+pending ratio. A stop or ratio message carries the stream's ratio as it is before that edge. A
+load carries ``clamp(0x40000000 + integ, 0x20000000, 0x7FFFFFFF)`` from before that edge, the
+ratio without its proportional part, because the load's position already removes the error that
+the proportional part was set to correct. Sending clears
 the flag of its kind and the ratio flag, except that a ratio flag set at the same edge by the
 loop stays set.
 
@@ -362,7 +370,7 @@ state before the edge:
 .. code-block:: text
 
    primed' = primed | d(base, first) >= 0
-   read    = enable & valid & primed' & d(W, base) >= 4
+   read    = enable & valid & primed' & 4 <= d(W, base) <= 2048
    sum     = frac + ratio                       (33 bits)
    advance = sum >> 30                          (0, 1 or 2)
 
@@ -594,16 +602,22 @@ stream of the port gets a pending position load with the re-centred position bel
 present first written position. Its loop state (integrator and ratio) is kept, and loop updates
 resume with the first packet captured after the load has completed.
 
-Re-centring. The loop holds ``R = T - F`` at the capture of header ``T``. A free-running 32-bit
-accumulator in the packet domain adds ``19547`` (30.72 / 103 x 65,536, rounded up) every ``pclk``
-cycle; its bits 31:16 count nominal sample periods of one stream. At every accepted data packet of
-stream ``s`` the packet domain stores ``rebase = T - F - acc[31:16]``, and a restart loads the
-position ``rebase + acc[31:16]``. That is ``T - F`` plus the samples that a running port would
-have consumed since the header, counted at the nominal rate. While the port was stalled its
-packets were written without a space check and the restart skips what arrived during the stop.
+Re-centring. A free-running 32-bit accumulator in the packet domain adds ``19547``
+(30.72 / 103 x 65,536, rounded up) every ``pclk`` cycle; its bits 31:16 count nominal sample
+periods of one stream. At the decision of an acquisition or of a packet in order or with a gap
+(cases 3 and 6) of stream ``s`` the packet domain stores ``rebase = T - F - acc[31:16]``, and a
+restart loads the position ``rebase + acc[31:16]``. The restart therefore lands at the target
+fill behind that packet, ``T - F``, advanced by the samples that a port running at the nominal
+rate would have consumed since its header, and not at the position where the stopped port would
+have been, which differs from it by the loop's error at that header. The load carries the ratio
+without its proportional part (see Messages), so the port does not correct that error a second
+time. A late packet moves no base, because its ``T`` says nothing about the fill. While the port
+was stalled its packets were written without a space check and the restart skips what arrived
+during the stop.
 
 Port in reset, packet arriving. While a port is stalled its streams' packets fit by definition
-and are written at once, and they never update the loop, because the port's count does not move.
+and are written at once, unless they are more than 2,048 samples behind the write count, and
+they never update the loop, because the port's count does not move.
 
 Timing targets
 --------------
