@@ -106,8 +106,9 @@ Rebinding a stream ID between two packets of the    The write drops the stream's
 stream                                              The next packet with the new ID acquires the
                                                     stream. A packet with the old ID is
                                                     discarded.
-Two streams bound to the same ID                    The lowest-numbered enabled stream takes
-                                                    every packet.
+Two streams bound to the same ID                    The lowest-numbered enabled stream of an
+                                                    enabled port whose binding matches takes
+                                                    the packet.
 Port reset write during traffic                     The port clears its pipeline at an ``sclk``
                                                     edge two or three edges later. The edge
                                                     after that still shows the sample in the

@@ -107,8 +107,8 @@ discarded.
 
 A data packet is discarded whole, and none of its beats is written, if its header word fails a
 check, its size is out of range or odd, its timestamp is odd, its class ID is unknown, or its
-stream ID is not bound to an enabled stream of an enabled port. The lowest-numbered stream whose
-binding matches takes the packet.
+stream ID is not bound to an enabled stream of an enabled port. The lowest-numbered enabled
+stream of an enabled port whose binding matches takes the packet.
 
 Configuration registers
 -----------------------
@@ -150,7 +150,8 @@ Clock          Source             Period       Domain
 ``scan_clk``   tester             40 ns        every register, in scan shift only
 =============  =================  ===========  =====================================================
 
-The three functional clocks are asynchronous to each other. Either sample clock may stop, low,
+``sclk_a`` and ``sclk_b`` may each differ from 61.44 MHz by up to 1,000 ppm. The three functional
+clocks are asynchronous to each other. Either sample clock may stop, low,
 at any moment and for any time. The reference model steps every clock edge in time order. Edges
 of different clocks at the same instant all sample the state from before that instant, which is
 what the RTL does in simulation. The bench places the edges so that no two coincide
@@ -189,8 +190,8 @@ the pins to the latched count is exactly two ``pclk`` cycles.
 Writer
 ------
 
-Packet control is one state machine. ``s_axis_tready`` is a register, 0 during and after the
-packet domain's reset.
+Packet control is one state machine. ``s_axis_tready`` is a register, 0 while the packet domain
+is in reset and 1 from the third ``pclk`` edge after ``rst_n`` rises.
 
 =============  ================================================================================
 State          Behaviour
@@ -286,8 +287,8 @@ is never more than 2,048 behind: at every edge where ``W`` advances and ``d(W, f
 
 Read count in the packet domain. ``rcount`` is the stream's read count from its port (below),
 synchronised and decoded. ``Reff`` is the stream's load position while a position load is pending
-or in flight, and ``rcount`` otherwise. A load is *in flight* while the channel is busy (see Messages) with a
-message of kind load.
+or in flight, and ``rcount`` otherwise. A stop or load is *in flight* while the channel is busy
+(see Messages) with a message of its kind.
 
 Clock recovery
 --------------
@@ -333,7 +334,8 @@ load carries ``clamp(0x40000000 + integ, 0x20000000, 0x7FFFFFFF)`` from before t
 ratio without its proportional part, because the load's position already removes the error that
 the proportional part was set to correct. Sending clears
 the flag of its kind and the ratio flag, except that a ratio flag set at the same edge by the
-loop stays set.
+loop stays set. A message sent at the edge where the port's reset request rises is lost; the
+restart load, or the next acquisition after a configuration reset, carries what it held.
 
 Where several rules write the same pending flag or load register at one edge, the later in this
 list wins: a send, a restart or port reset request, a loop update, a commit, a decision, a
@@ -555,8 +557,8 @@ edge.
 
 Port reset request. The packet domain holds a port's reset request high for 12 ``pclk`` cycles.
 At the edge where it rises, for each stream of the port, the message request bit is cleared and
-the message kind register is set to stop. A stall reset makes a message that was in flight (not
-yet acknowledged, request and synchronised acknowledge differing before the edge) pending again;
+the message kind register is set to stop. A stall reset makes a message that was not yet
+acknowledged (request and synchronised acknowledge differing before the edge) pending again;
 a configuration reset drops the acquisition of both streams and clears their stop, load and ratio
 flags. While the request is high nothing is sent to the port. Every write of the reset bit
 restarts the 12 cycles and repeats the actions of the rising edge.
@@ -604,7 +606,8 @@ resume with the first packet captured after the load has completed.
 
 Re-centring. A free-running 32-bit accumulator in the packet domain adds ``19547``
 (30.72 / 103 x 65,536, rounded up) every ``pclk`` cycle; its bits 31:16 count nominal sample
-periods of one stream. At the decision of an acquisition or of a packet in order or with a gap
+periods of one stream. The accumulator resets to 0, and the decision and the restart use its
+value from before their edge. At the decision of an acquisition or of a packet in order or with a gap
 (cases 3 and 6) of stream ``s`` the packet domain stores ``rebase = T - F - acc[31:16]``, and a
 restart loads the position ``rebase + acc[31:16]``. The restart therefore lands at the target
 fill behind that packet, ``T - F``, advanced by the samples that a port running at the nominal

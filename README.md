@@ -125,7 +125,7 @@ in `runs/signoff_release.rst`.
 | Recovery and removal, every domain, both corners | met | met, worst removal +0.385 ns (sclk_b, fast) | `clean9` `slack`, `eco3-reset-report` |
 | Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.98 mV) | `clean9` `ir` |
 | Stream throughput | 30.72 Msps | 30.72 Msps | `clean9` `bench` (`workload`) |
-| First valid sample after a sample-clock stop, counted from the second edge | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean9` `bench` |
+| First valid sample after a sample-clock stop, counted in sclk edges from the first edge after the stop (edge 1), which still shows the sample from before it | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean9` `bench` |
 | Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed in `eco3-dev` | `runs/stopstart.rst` |
 | Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean9` `bench` |
 | No mixed sample at a port reset | | 0 failing edges at both corners over 234 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `gate-delay-release12`, `reset-path-release12` (release 1.2's layout) |
