@@ -263,10 +263,15 @@ both at address ``n[10:1]``. The cursor advances by 2 for every payload beat and
 written or not. All conditions below use the values from before the edge at which the beat is
 registered.
 
-* In-order and gap beats (``d(n, W) >= 0``) are written, and ``W`` becomes ``n + 2`` at the
-  edge at which the macros write the beat. A beat of a packet that is not acquiring is skipped
-  instead, with ``W`` left as it is, if its port is not stalled and ``d(n + 2, Reff) > 2048``.
-  This holds a late packet that runs on past ``W`` to the space limit of a packet in order.
+* An in-order beat (``n = W``, zero beats of a fill included) is written, and ``W`` becomes
+  ``n + 2`` at the edge at which the macros write the beat. In these rules ``W`` already counts
+  the beat registered at the edge before, whose write moves ``W`` at this edge. A beat of a packet that is not
+  acquiring is skipped instead, with ``W`` left as it is, if its port is not stalled and
+  ``d(n + 2, Reff) > 2048``. This holds a late packet that runs on past ``W`` to the space limit
+  of a packet in order.
+* A beat past ``W`` (``d(n, W) > 0``) is skipped. It can only follow a skipped beat of the same
+  packet, and writing it would move ``W`` over the skipped words, which still hold samples from
+  2,048 positions earlier. The next packet then starts with a gap and a space test.
 * A late beat (``d(n, W) < 0``) is written only if ``d(n, W) >= -2048`` and either
   ``d(n, Reff) >= 16`` or the port is stalled, else skipped. ``W`` does not move. A word more
   than 2,048 behind ``W`` already holds a newer sample. While a port is stalled its read count is
@@ -384,9 +389,12 @@ state before the edge:
   first even address ``(base + base[0]) >> 1``, first odd address ``base >> 1``, each plus one
   for the second read, all modulo 1,024. Each bank has its own read enable and is read only for
   a position that the store does not give. No bank is read otherwise.
-* If ``enable & valid``: ``frac`` = ``sum[29:0]``, ``primed`` = ``primed'``, ``base`` advances
-  by ``min(advance, 1)`` at this edge, and by the rest at the next edge (the other slot's edge),
-  so the read count never moves by more than one per edge.
+* If ``enable & valid`` and ``d(W, base) > -2048``: ``frac`` = ``sum[29:0]``, ``primed`` =
+  ``primed'``, ``base`` advances by ``min(advance, 1)`` at this edge, and by the rest at the next
+  edge (the other slot's edge), so the read count never moves by more than one per edge. A stream
+  whose source has stopped thus holds its position 2,048 samples past ``W``, where ``d(W, base)``
+  cannot wrap back into the read window, and shows ``valid`` = 0 until a load moves ``base`` or
+  ``W`` passes it again.
 * If the port is disabled, the position valid flags of both streams are cleared at every edge,
   after any message.
 

@@ -82,6 +82,11 @@ def loop_ratio(integ, error, kp):
     return max(RATIO_MIN, min(RATIO_MAX, NOMINAL_RATIO + integ + ((error << 30) >> kp)))
 
 
+def load_ratio(integ):
+    """Ratio of a load message: the integrator's ratio, without the proportional part."""
+    return max(RATIO_MIN, min(RATIO_MAX, NOMINAL_RATIO + integ))
+
+
 def loop_update(integ, error, kp, ki):
     """One loop update: returns the new (integ, ratio)."""
     integ = loop_integrate(integ, error, ki)
@@ -395,9 +400,9 @@ class PacketDomain:
                 continue
             n.ratio_pending[s] = 0
             n.kind[s] = kind
-            n.msg_ratio[s] = c.ratio[s]
+            n.msg_ratio[s] = load_ratio(c.integ[s]) if kind == LOAD else c.ratio[s]
             n.req[s] = 1 - c.req[s]
-            self.sim.record_message(self.edge, s, kind, c)
+            self.sim.record_message(self.edge, s, kind, c, n.msg_ratio[s])
 
     # Stall detection, stall reset and restart
 
@@ -647,6 +652,13 @@ class PacketDomain:
         n.packet_fill = fill
         n.acquiring = 0
         update = False
+
+        # A stalled port's read count is held at 0, so only the write count tells an old packet
+        if c.stalled[p]:
+            old = d(time, write_count) < -2048
+        else:
+            old = d(time, read) < 0
+
         if not c.acquired[s] or d(time, write_count) >= 2048:
             outcome = "acquire"
             n.load_pending[s] = 0
@@ -654,7 +666,7 @@ class PacketDomain:
             n.stop_pending[s] = 1
             n.acquiring = 1
             n.state = STOPPING
-        elif d(time, read) < 0 and not c.stalled[p]:
+        elif old:
             count = c.old_count[s] + 1
             if count == 4:
                 n.acquired[s] = 0
@@ -662,7 +674,7 @@ class PacketDomain:
             n.old_count[s] = count
             n.state = DROP
             self.sim.record_packet(self.edge, c.header_beat, "old", old_count=c.old_count[s] + 1,
-                                   **record)
+                                   reff=read, write_count=write_count, **record)
             return
         elif d(time, write_count) < 0:
             outcome = "late"
@@ -689,9 +701,10 @@ class PacketDomain:
                 else:
                     n.state = PAYLOAD
 
-        # every accepted data packet
+        # every accepted data packet, and the re-centring base for all but a late one
         n.old_count[s] = 0
-        n.rebase[s] = (time - fill - (c.acc >> 16)) & MASK16
+        if outcome != "late":
+            n.rebase[s] = (time - fill - (c.acc >> 16)) & MASK16
         exclusion = None
         if not c.acquired[s] or outcome == "acquire":
             exclusion = "not_acquired"
@@ -711,10 +724,21 @@ class PacketDomain:
 
     def register_bank_write(self, c, n, s, data, commit, reff):
         position = c.cursor
-        if d(position, c.write_count[s]) >= 0:
-            enable = advance = 1
+
+        # The beat registered at the edge before moves W at this edge, so it counts as written
+        write_count = c.write_count[s]
+        if c.bank_write and c.bank_write[0] == s and c.bank_write[5]:
+            write_count = c.bank_write[6]
+        offset = d(position, write_count)
+        stalled = c.stalled[s >> 1]
+        if offset == 0:
+            # A late packet running on past W is held to the same space limit as one in order
+            enable = advance = int(c.acquiring or stalled or d(position + 2, reff[s]) <= 2048)
+        elif offset > 0:
+            # Only a skipped beat leaves the cursor past W, and a write here would leave a hole below it
+            enable = advance = 0
         else:
-            enable = int(d(position, reff[s]) >= 16 or c.stalled[s >> 1])
+            enable = int(offset >= -2048 and (d(position, reff[s]) >= 16 or stalled))
             advance = 0
         n.bank_write = (s, (position >> 1) & 1023, (data >> 32) & MASK32, data & MASK32,
                         enable, advance, (position + 2) & MASK16, commit)
@@ -860,8 +884,10 @@ class Port:
         base = c.base[j]
         frac = c.frac[j]
         primed = c.primed[j] or d(base, c.first[j]) >= 0
-        read = enable and c.valid[j] and primed and d(c.write_count[j], base) >= 4
-        if enable and c.valid[j]:
+        ahead = d(c.write_count[j], base)
+        read = enable and c.valid[j] and primed and 4 <= ahead <= 2048
+        # A position 2,048 past W stops there, so that d(W, base) cannot wrap back into the window
+        if enable and c.valid[j] and ahead > -2048:
             total = frac + c.ratio[j]
             advance = total >> 30
             step = min(advance, 1)
@@ -1036,8 +1062,8 @@ class Simulator:
     def record_port_event(self, port, kind, edge, **fields):
         self.port_events[port].append(dict(kind=kind, edge=edge, **fields))
 
-    def record_message(self, edge, stream, kind, c):
-        message = {"edge": edge, "kind": KIND_NAMES[kind], "ratio": c.ratio[stream]}
+    def record_message(self, edge, stream, kind, c, ratio):
+        message = {"edge": edge, "kind": KIND_NAMES[kind], "ratio": ratio}
         if kind == LOAD:
             message["position"] = c.load_position[stream]
             message["first"] = c.load_first[stream]

@@ -152,7 +152,7 @@ module difrx #(
   logic [1:0]       port_reset_write;
   logic [3:0]       acquisition_drop;
 
-  logic             decide_accept;
+  logic             decide_rebase;
   logic             decide_acquire;
   logic             decide_overflow;
   logic             decide_loop;
@@ -268,7 +268,7 @@ module difrx #(
     .stop_active(stop_active),
     .load_active(load_active),
     .stalled(stalled),
-    .decide_accept(decide_accept),
+    .decide_rebase(decide_rebase),
     .decide_acquire(decide_acquire),
     .decide_overflow(decide_overflow),
     .decide_loop(decide_loop),
@@ -293,7 +293,7 @@ module difrx #(
     .gain_p(gain_p),
     .gain_i(gain_i),
     .port_reset_write(port_reset_write),
-    .decide_accept(decide_accept),
+    .decide_rebase(decide_rebase),
     .decide_acquire(decide_acquire),
     .decide_overflow(decide_overflow),
     .decide_loop(decide_loop),

@@ -178,6 +178,7 @@ module difrx_port #(
     logic [32:0] sum;
     logic step;
     logic [15:0] base_next;
+    logic [15:0] ahead;
     logic lapping;
 
     // Write count copy (W >> 1)
@@ -198,13 +199,17 @@ module difrx_port #(
     // Slot edge decisions, from the state before the edge
     assign slot_edge = slot == 1'(j);
     assign primed_now = primed | ($signed(base - first) >= 16'sd0);
-    assign read[j] = slot_edge & enable & valid & primed_now & ($signed({write_count, 1'b0} - base) >= 16'sd4);
+    assign ahead = {write_count, 1'b0} - base;
+    assign read[j] = slot_edge & enable & valid & primed_now & ($signed(ahead) >= 16'sd4)
+                     & ($signed(ahead) <= 16'sd2048);
 
     // A fill and packet length beyond the buffer let the writer lap the read position and write
     // over stored words. We stop reusing 64 samples before that, which covers the lag of the
     // port's write count.
-    assign lapping = $signed({write_count, 1'b0} - base) >= 16'sd1984;
-    assign update = slot_edge & enable & valid;
+    assign lapping = $signed(ahead) >= 16'sd1984;
+    // A stream whose source has stopped holds its position 2,048 past W, so that the 16-bit
+    // distance never wraps back into the read window
+    assign update = slot_edge & enable & valid & ($signed(ahead) > -16'sd2048);
     assign sum = {3'b000, frac} + {1'b0, ratio};
     assign step = update ? (sum[32:30] != '0) : extra_step;
     assign base_next = load_message[j] ? msg_pos[j] : base + 16'(step);

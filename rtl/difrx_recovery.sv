@@ -16,7 +16,7 @@ module difrx_recovery (
   input  logic [1:0]       port_reset_write,
 
   // Decision
-  input  logic             decide_accept,
+  input  logic             decide_rebase,
   input  logic             decide_acquire,
   input  logic             decide_overflow,
   input  logic             decide_loop,
@@ -98,6 +98,7 @@ module difrx_recovery (
   logic [3:0][15:0] rebase;
   logic [3:0][31:0] integral;
   logic [3:0][31:0] ratio;
+  logic [3:0][31:0] load_ratio;
   logic [3:0]       ack_wait;
 
   logic [3:0]      in_flight;
@@ -262,6 +263,20 @@ module difrx_recovery (
 
   assign nominal_samples = nominal_count[31:16];
 
+  // Ratio of a load, without the proportional part. The load's position already removes the error
+  // that the proportional step was set to correct. Adding the nominal ratio only carries into
+  // bits 31:30, so the clamp reads them.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      unique case (integral[s][31:30])
+        2'b00: load_ratio[s] = {2'b01, integral[s][29:0]};
+        2'b01: load_ratio[s] = RATIO_MAX;
+        2'b10: load_ratio[s] = RATIO_MIN;
+        2'b11: load_ratio[s] = integral[s][29] ? {2'b00, integral[s][29:0]} : RATIO_MIN;
+      endcase
+    end
+  end
+
   // Channel state and read count used by the writer
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -304,7 +319,7 @@ module difrx_recovery (
           msg_kind[s] <= send_kind[s];
         end
         if (send[s]) begin
-          msg_ratio[s] <= ratio[s];
+          msg_ratio[s] <= (send_kind[s] == KIND_LOAD) ? load_ratio[s] : ratio[s];
         end
         if (send[s] && (send_kind[s] == KIND_LOAD)) begin
           msg_pos[s] <= load_pos[s];
@@ -371,7 +386,7 @@ module difrx_recovery (
         end
 
         // Writer decision
-        if (decide_accept && (decide_stream == 2'(s))) begin
+        if (decide_rebase && (decide_stream == 2'(s))) begin
           rebase[s] <= decide_position - nominal_samples;
         end
         if (decide_overflow && (decide_stream == 2'(s))) begin
@@ -508,18 +523,30 @@ module difrx_recovery (
   // Loop state held over a stop
   // From 16 cycles after the port's count last moved, the integrator and ratio of its streams stay
   // as they are until the count moves again or, after a stall, until the stream's restart load has
-  // completed. A commit starts the stream afresh and is the one write allowed. Only the assertion
-  // and the covers below read the restart record and the hold flags, so synthesis drops them.
+  // completed. Two writes are allowed: a commit, which starts the stream afresh, and the update of
+  // a packet decided while its port was not stalled, from a header taken while the port's count
+  // still moved. The source may hold tvalid low between header beats for any time, so that update
+  // can land well into the hold. Only the assertion and the covers below read the restart record,
+  // the hold flags and the allowed updates, so synthesis drops them.
   logic [3:0] restart_wait;
   logic [3:0] loop_hold;
+  logic       update_allowed;
+  logic       error_allowed;
+  logic       integral_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_wait <= '0;
+      update_allowed <= 1'b0;
+      error_allowed <= 1'b0;
+      integral_allowed <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         restart_wait[s] <= (restart[s / 2] & acquired[s]) | (restart_wait[s] & load_active[s]);
       end
+      update_allowed <= decide_loop & ~stalled[decide_stream[1]] & arrival_moved[decide_stream[1]];
+      error_allowed <= update_allowed;
+      integral_allowed <= error_allowed;
     end
   end
 
@@ -531,7 +558,10 @@ module difrx_recovery (
 
   for (genvar s = 0; s < 4; s++) begin : g_loop_held
     loop_state_held: assert property (@(posedge clk) disable iff (!rst_n)
-        loop_hold[s] |=> (integral[s] == $past(integral[s]) && ratio[s] == $past(ratio[s]))
+        loop_hold[s] |=> ((integral[s] == $past(integral[s])
+                           || $past(error_go && error_stream == 2'(s) && error_allowed))
+                          && (ratio[s] == $past(ratio[s])
+                              || $past(integral_go && integral_stream == 2'(s) && integral_allowed)))
                          || ($past(commit_valid && commit_stream == 2'(s)) && integral[s] == '0
                              && ratio[s] == RATIO_NOMINAL))
       else $error("loop state of stream %0d changed while its port is stopped: integrator %h to %h, ratio %h to %h",

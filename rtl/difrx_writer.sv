@@ -49,7 +49,7 @@ module difrx_writer (
   input  logic [1:0]       stalled,
 
   // Decision
-  output logic             decide_accept,
+  output logic             decide_rebase,
   output logic             decide_acquire,
   output logic             decide_overflow,
   output logic             decide_loop,
@@ -128,10 +128,13 @@ module difrx_writer (
   logic        payload_write;
   logic        write_beat;
   logic [1:0]  write_select;
+  logic [15:0] wcount_now;
   logic [15:0] cursor_minus_wcount;
   logic [15:0] cursor_minus_reff;
   logic        in_order;
+  logic        late_beat;
   logic        late_clear;
+  logic        space;
   logic [15:0] next_minus_first;
   logic        first_behind;
 
@@ -152,9 +155,10 @@ module difrx_writer (
   assign discard = beat_last | ~header_ok | ~(class_data | class_config) | (class_data & (~match_valid | timestamp[0]));
   assign jump = $signed(time_minus_wcount) >= 16'sd2048;
   assign acquire = ~acquired[match_stream] | jump;
-  // A stalled port holds its read count at 0 in reset, so neither the old-packet test nor the
-  // late-beat guard below applies to it
-  assign old = ($signed(time_minus_reff) < 16'sd0) & ~stalled[decide_port];
+  // A stalled port holds its read count at 0 in reset, so its packets are old only by the write
+  // count, where their words already hold newer samples
+  assign old = stalled[decide_port] ? ($signed(time_minus_wcount) < -16'sd2048)
+                                    : ($signed(time_minus_reff) < 16'sd0);
   assign late = $signed(time_minus_wcount) < 16'sd0;
   assign fits = stalled[decide_port] | ($signed(end_minus_reff) <= 16'sd2048);
   assign gap = time_minus_wcount != 16'd0;
@@ -162,7 +166,7 @@ module difrx_writer (
   assign data_decision = (state == DECIDE) & ~discard & class_data;
   assign old_packet = data_decision & ~acquire & old;
 
-  assign decide_accept = data_decision & ~old_packet;
+  assign decide_rebase = data_decision & (acquire | (~old & ~late));
   assign decide_acquire = data_decision & acquire;
   assign decide_overflow = data_decision & ~acquire & ~old & ~late & ~fits;
   assign decide_loop = data_decision & ~acquire & ~old & (late | fits);
@@ -298,10 +302,21 @@ module difrx_writer (
   assign payload_write = beat_valid & beat_payload;
   assign write_beat = fill_beat | payload_write;
   assign write_select = fill_beat ? packet_stream : beat_stream;
-  assign cursor_minus_wcount = cursor - wcount[write_select];
+  // W moves one edge after its beat is registered, so a beat registered at the edge before
+  // counts as written
+  assign wcount_now = (write_advance && (write_stream == write_select)) ? write_next : wcount[write_select];
+  assign cursor_minus_wcount = cursor - wcount_now;
   assign cursor_minus_reff = cursor - reff[write_select];
-  assign in_order = $signed(cursor_minus_wcount) >= 16'sd0;
-  assign late_clear = ($signed(cursor_minus_reff) >= 16'sd16) | stalled[write_select[1]];
+  assign in_order = cursor_minus_wcount == 16'd0;
+  assign late_beat = $signed(cursor_minus_wcount) < 16'sd0;
+
+  // New samples stay within 2,048 of the read count, late packets that run past W included
+  assign space = packet_acquiring | stalled[write_select[1]]
+                 | ($signed(cursor_minus_reff + 16'd2) <= 16'sd2048);
+
+  // A word more than 2,048 behind W already holds a newer sample
+  assign late_clear = ($signed(cursor_minus_wcount) >= -16'sd2048)
+                      & (($signed(cursor_minus_reff) >= 16'sd16) | stalled[write_select[1]]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,9 +328,9 @@ module difrx_writer (
       write_commit <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        bank_write[s] <= write_beat & (in_order | late_clear) & (write_select == 2'(s));
+        bank_write[s] <= write_beat & ((in_order & space) | (late_beat & late_clear)) & (write_select == 2'(s));
       end
-      write_advance <= write_beat & in_order;
+      write_advance <= write_beat & in_order & space;
       write_commit <= payload_write & packet_acquiring & beat_end;
       if (write_beat) begin
         bank_addr <= cursor[10:1];

@@ -94,4 +94,5 @@ reason = "the state register holds only the nine encoded states, so no input rea
 top = "difrx_tb"
 files = ["tb/difrx_tb.sv"]
 plusargs = ["+test=store_steps", "+test=store_messages", "+test=store_stall_late", "+test=reset_stop_acquire",
-            "+test=store_lapping"]
+            "+test=store_lapping", "+test=late_space", "+test=late_rebase", "+test=stall_old",
+            "+test=stream_starve", "+test=restart_ratio", "+test=header_hold"]

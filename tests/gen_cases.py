@@ -29,6 +29,8 @@ STORE_LAPPING = 1984
 STORE_CLEARS = ("load", "stop", "disable", "no_read", "lapping")
 STORE_TRACE = ["base", "frac", "ratio", "first", "primed", "valid", "enable", "slot", "write_count",
                "bank_write"]
+WRITE_TRACE = ["bank_write", "write_count", "rcount", "load_pending", "load_position", "req", "ack_sync",
+               "ack_unequal", "kind", "stalled"]
 
 # Return edges of the stall_threshold stops, in pclk cycles from the first stall request, and
 # their times after the pclk edge that opens the cycle: about a quarter, a half and three
@@ -531,8 +533,9 @@ def store_tally(case, result, port, hold_off=STORE_HOLD_OFF, clears=STORE_CLEARS
             base = before["base"][index]
             slot_edge = slot == index
             primed = before["primed"][index] or d16(base, before["first"][index]) >= 0
-            update = slot_edge and enable and before["valid"][index]
-            read = update and primed and d16(before["write_count"][index], base) >= 4
+            ahead = d16(before["write_count"][index], base)
+            update = slot_edge and enable and before["valid"][index] and ahead > -2048
+            read = update and primed and 4 <= ahead <= 2048
             kind = applied.get((edge, index))
 
             # Position state
@@ -552,7 +555,7 @@ def store_tally(case, result, port, hold_off=STORE_HOLD_OFF, clears=STORE_CLEARS
             # Clears, counted when they empty a valid store
             causes = {"load": kind == "load", "stop": kind == "stop", "disable": not enable,
                       "no_read": slot_edge and not read,
-                      "lapping": d16(before["write_count"][index], base) >= lapping}
+                      "lapping": ahead >= lapping}
             if stored[index]:
                 for cause, active in causes.items():
                     tally[f"clears by {cause}"] += active
@@ -592,6 +595,65 @@ def store_tally(case, result, port, hold_off=STORE_HOLD_OFF, clears=STORE_CLEARS
             settle = 0
         before = state
     return tally
+
+
+def unread_overwrites(result, stream):
+    """Bank writes of a stream that land on a word whose sample its port has not read yet:
+    (pclk edge, position, base). Needs bank_write, base and valid in the trace."""
+    port, index = stream >> 1, stream & 1
+    name = "sclk_" + "ab"[port]
+    base = valid = None
+    landing = None
+    found = []
+    for step in result["trace"]:
+        state = step["state"]
+        if step["clock"] == name:
+            base, valid = state["base"][index], state["valid"][index]
+            continue
+        if step["clock"] != "pclk":
+            continue
+        # The odd word of a beat at n held position n + 1 - 2,048 before the write
+        if landing is not None and valid and d16(landing + 1 - 2048, base) >= 0:
+            found.append((step["edge"], landing, base))
+        write = state["bank_write"]
+        landing = (write[6] - 2) & 0xFFFF if write and write[0] == stream and write[4] else None
+    return found
+
+
+def write_count_holes(case, result, stream):
+    """Positions that the write count of a stream passed while their words held another sample
+    than its planned data packets carry there (0 where none does): (pclk edge, position). Needs
+    bank_write and write_count in the trace."""
+    samples = {}
+    for entry in case.plan:
+        words = [data for _, data in entry.beats]
+        if len(words) < 4 or words[0] & 0xFFFFFFFF != case.stream_ids[stream] or (
+                (words[1] >> 32, words[1] & 0xFFFFFFFF) != DATA_CLASS):
+            continue
+        for index, data in enumerate(words[3:]):
+            samples[(words[2] + 2 * index) & 0xFFFF] = data >> 32
+            samples[(words[2] + 2 * index + 1) & 0xFFFF] = data & 0xFFFFFFFF
+    memory = ([None] * 1024, [None] * 1024)
+    landing = None
+    write_count = None
+    holes = []
+    for step in result["trace"]:
+        if step["clock"] != "pclk":
+            continue
+        state = step["state"]
+
+        # The write registered at the edge before lands at this one, where W moves for it
+        if landing and landing[0] == stream:
+            if landing[4]:
+                memory[0][landing[1]], memory[1][landing[1]] = landing[2], landing[3]
+            if landing[5]:
+                for offset in range(d16(state["write_count"][stream], write_count)):
+                    position = (write_count + offset) & 0xFFFF
+                    if memory[position & 1][(position >> 1) & 1023] != samples.get(position, 0):
+                        holes.append((step["edge"], position))
+        landing = state["bank_write"]
+        write_count = state["write_count"][stream]
+    return holes
 
 
 def first_valid_after(result, port, edge):
@@ -655,7 +717,9 @@ def check_stops(case, result, port, held=True, ki=16):
             loads = [message for message in result["messages"][stream]
                      if message["kind"] == "load" and message["edge"] > restart]
             if before and loads:
-                assert loads[0]["ratio"] == before[-1]["ratio"], f"ratio not held over the stop at {first}"
+                # The restart load carries the held integrator's ratio, without the proportional part
+                assert loads[0]["ratio"] == difrx_model.load_ratio(before[-1]["integ"]), (
+                    f"ratio not held over the stop at {first}")
                 after = [update for update in result["loop"][stream] if update["edge"] > restart]
                 if after:
                     update = after[0]
@@ -1521,6 +1585,33 @@ def store_messages():
     return case
 
 
+def bank_writes(result):
+    """Every beat registered for writing, with the write count and read count it was judged by:
+    (pclk edge, stream, position, W, Reff, enabled). Needs bank_write, write_count, rcount,
+    load_pending, load_position, req, ack_sync, ack_unequal and kind in the trace."""
+    beats = []
+    before = None
+    for step in result["trace"]:
+        if step["clock"] != "pclk":
+            continue
+        state = step["state"]
+        write = state["bank_write"]
+        if write and before is not None:
+            stream, enabled, position = write[0], write[4], (write[6] - 2) & 0xFFFF
+            busy = before["req"][stream] != before["ack_sync"][stream] or before["ack_unequal"][stream]
+            loading = before["load_pending"][stream] or (busy and before["kind"][stream] == difrx_model.LOAD)
+            reff = before["load_position"][stream] if loading else before["rcount"][stream]
+            beats.append((step["edge"], stream, position, before["write_count"][stream], reff, enabled))
+        before = state
+    return beats
+
+
+def skipped_beats(result, stream):
+    """Beats at or past the write count that the writer skipped."""
+    return [write for write in bank_writes(result)
+            if write[1] == stream and d16(write[2], write[3]) >= 0 and not write[5]]
+
+
 def payload_write_edge(result, entry, index):
     """pclk edge at which the macros write payload beat `index` of a planned packet."""
     return result["transferred"][entry.first_beat + 3 + index] + 3
@@ -1536,10 +1627,10 @@ def load_applied_after(result, port, stream, cycle):
 def store_stall_late():
     # Port A stalls twice, and the restart load of the first stall is still in flight when the
     # clock stops again, so the second stall sends it again and the port applies it when its
-    # clock returns. A late packet of that stream is decided while the port is stalled: its old
-    # timestamp pulls the re-centring base back, so after the restart its beats are guarded
-    # against a restart load far behind the position that the port reads, and they land in the
-    # words that the port has just read at the re-sent load's position.
+    # clock returns. The stream's packet in the second stall comes about 100 samples late, so the
+    # base it sets puts the second restart load well behind the re-sent one. A late packet of that
+    # stream, decided in the stall, is guarded against that restart load after the restart, and
+    # its beats land in the words that the port has just read at the re-sent load's position.
     case = Case("store_stall_late", 16)
     case.setup()
     case.n_pclk = 4000
@@ -1553,6 +1644,18 @@ def store_stall_late():
     stream, send = stop_in_flight(case, port, "load", 1, restart, 150)
     position = next(message["position"] for message in result["messages"][stream] if message["edge"] == send)
     returned = case.stop_span(port, case.stops[port][-1][0])[1]
+
+    # The stream's source falls behind before the first restart, so that its next packet comes
+    # in order but late, in the second stall
+    result = case.simulate(n_pclk=returned + 100)
+    stall = min(event["edge"] for event in port_events(result, port, "stall") if event["edge"] > send)
+    delayed = [entry for entry in case.plan if entry.stream == stream and entry.cycle >= send - 400]
+    shift = stall + 4 - min(entry.cycle for entry in delayed)
+    assert shift > 0
+    for entry in delayed:
+        entry.cycle += shift
+        if entry.cycle > case.n_pclk - 40:
+            case.plan.remove(entry)
 
     # The late packet starts 60 beats before the re-sent load's position, on the bus 60 cycles
     # before the clock returns. Its timestamp is then set so that the beat at that position is
@@ -1604,37 +1707,33 @@ def store_stall_late():
 
 def store_lapping():
     # Stream 0 has F = 2,000, so each of its 64-sample packets overflows. The overflow load puts
-    # the read position 2,000 samples behind the packet, whose last 16 samples then wrap round the
-    # buffer onto the words that the port is reading. The stream sends twice as fast as it plays,
-    # so that the read position passes its first written position early in the run. About one
-    # packet in three carries 8 samples, which fits and updates the loop. The ratio then leaves
-    # its nominal value, so mu varies and a stale word can show in any of the four taps.
+    # the read position 2,000 samples behind the packet, so its last beats would wrap round the
+    # buffer onto the words that the port is reading. The writer skips them at the space limit
+    # instead, so the lapping guard of the window store never has a stale word to catch. The
+    # stream sends twice as fast as it plays, and about one packet in three carries 8 samples.
     case = Case("store_lapping", 30)
     case.setup(fill=[2000, 256, 256, 256])
     case.n_pclk = 4500
-    case.traffic(40, case.n_pclk - 100, streams=[0], speed=2.0, length=lambda rng: rng.choice([64, 64, 8]))
-    case.traffic(40, case.n_pclk - 100, streams=[1, 2, 3])
-    case.trace_names = STORE_TRACE
+    case.traffic(40, case.n_pclk - 250, streams=[0], speed=2.0, length=lambda rng: rng.choice([64, 64, 8]))
+    case.traffic(40, case.n_pclk - 250, streams=[1, 2, 3])
+    case.trace_names = STORE_TRACE + WRITE_TRACE
     port = 0
 
-    def stale_without_guard(result):
+    def no_lapping(result):
         overflows = outcomes(result, "overflow", stream=0)
         assert len(outcomes(result, "overflow")) == len(overflows) >= 30, "stream 0 overflows too rarely"
-        assert len(result["loop"][0]) >= 10, "stream 0's ratio stays nominal"
+        skipped = skipped_beats(result, 0)
+        assert len(skipped) >= 100, f"only {len(skipped)} beats of stream 0 skipped at the space limit"
         real = store_tally(case, result, port)
         bare = store_tally(case, result, port, clears=tuple(cause for cause in STORE_CLEARS if cause != "lapping"))
-        assert not real["stale words"], f"{real['stale words']} stale words"
-        assert bare["stale words"], "no stale word without the lapping guard"
+        assert not real["stale words"] and not bare["stale words"], (
+            f"{real['stale words']} stale words, {bare['stale words']} without the lapping guard")
         assert real["reads in the lapping guard"] >= 100, "few reads in the lapping guard"
+        print(f"{case.name}: {len(overflows)} overflow loads of stream 0, {len(skipped)} beats past the write "
+              f"count skipped, {real['reads in the lapping guard']} reads with d(W, base) >= {STORE_LAPPING}, "
+              f"no stale word without the guard")
 
-        # Smallest guard that lets a stale word through in this run
-        leaking = next((guard for guard in range(STORE_LAPPING, 2050, 2)
-                        if store_tally(case, result, port, lapping=guard)["stale words"]), None)
-        print(f"{case.name}: {len(overflows)} overflow loads and {len(result['loop'][0])} loop updates of stream 0, "
-              f"{real['reads in the lapping guard']} reads with d(W, base) >= {STORE_LAPPING}, "
-              f"{bare['stale words']} stale words without the guard, stale words from a guard of {leaking} on")
-
-    case.checks.append(stale_without_guard)
+    case.checks.append(no_lapping)
     return case
 
 
@@ -1694,9 +1793,315 @@ def reset_stop_acquire():
     return case
 
 
+def late_space():
+    # Stream 0 alone on port A, F = 64. Packets of 104 samples come back to back, far faster than
+    # the port plays, as long as they fit. A packet of 506 samples then starts 8 samples behind
+    # the write count, so it is late, and its payload runs on about 2,400 samples past the read
+    # count. Its source pauses for 150 cycles two beats after the writer has begun to skip, and
+    # by then the read count has moved on so far that the next beats would fit again.
+    case = Case("late_space", 31)
+    case.bubbles = 0.05
+    case.setup(streams=[0], ports=(0,), fill=64)
+    case.trace_names = WRITE_TRACE + ["base", "valid"]
+    source = case.sources[0]
+    length = 104
+    pause = 150
+    case.send(40, source.packet(128), stream=0)
+    entries = []
+    for _ in range(40):
+        timestamp = source.next_time
+        entries.append(case.send(40, source.packet(length), stream=0, timestamp=timestamp, length=length))
+
+    # Keep the packets in front of the first that would overflow
+    result = case.simulate(n_pclk=3000)
+    first = min(record["beat"] for record in outcomes(result, "overflow"))
+    for entry in entries:
+        if entry.first_beat >= first:
+            case.plan.remove(entry)
+    kept = [entry for entry in entries if entry in case.plan]
+    timestamp = kept[-1].timestamp + length - 8
+    late = case.send(40, source.packet(506, timestamp=timestamp), stream=0, timestamp=timestamp, length=506)
+
+    # The pause, from the first skipped beat
+    result = case.simulate(n_pclk=3000, trace=case.trace_names)
+    first_skip = min(position for _, _, position, *_ in skipped_beats(result, 0))
+    held = 3 + d16(first_skip, timestamp) // 2 + 2
+    late.hold = (held, result["transferred"][late.first_beat + held - 1] + 1 + pause)
+    result = case.simulate(n_pclk=3000 + pause)
+    case.n_pclk = result["transferred"][late.first_beat + len(late.beats) - 1] + 400
+
+    def held_to_space(result):
+        assert not outcomes(result, "overflow", "gap", "old", "discard"), "a packet in front did not fit"
+        record = next(record for record in result["packets"] if record["beat"] == late.first_beat)
+        assert record["outcome"] == "late", f"the long packet is {record['outcome']}"
+        beyond = d16(record["time"] + 506, record["reff"])
+        assert beyond > 2048, f"the long packet ends only {beyond} samples past Reff"
+        transferred = result["transferred"]
+        idle = transferred[late.first_beat + held] - transferred[late.first_beat + held - 1] - 1
+        assert idle >= pause, f"tvalid low for {idle} cycles inside the long packet"
+
+        # No word below W left with a sample 2,048 older
+        holes = write_count_holes(case, result, 0)
+        assert not holes, (f"W passed {len(holes)} words that were not written, the first at position "
+                           f"{holes[0][1]} (pclk {holes[0][0]})")
+
+        skipped = skipped_beats(result, 0)
+        assert len(skipped) >= 50 and all(edge > record["edge"] for edge, *_ in skipped), (
+            f"{len(skipped)} beats skipped at the space limit")
+        resumed = transferred[late.first_beat + held] + 2
+        fitting = [write for write in skipped if write[0] >= resumed and d16(write[2] + 2, write[4]) <= 2048]
+        assert fitting, "no beat after the pause within the space limit"
+        ahead = max(d16(position + 2, reff) for edge, stream, position, write_count, reff, enabled
+                    in bank_writes(result) if enabled and edge > record["edge"] and d16(position, write_count) >= 0)
+        assert ahead <= 2048, f"a beat written {ahead} samples past Reff"
+        landed = unread_overwrites(result, 0)
+        assert not landed, (f"{len(landed)} writes over unread samples, the first at pclk {landed[0][0]}, "
+                            f"position {landed[0][1]} with the port at {landed[0][2]}")
+        print(f"{case.name}: {len(kept)} packets of {length} in order, then {record['time']} late with W at "
+              f"{record['write_count']} and Reff at {record['reff']}, {len(skipped)} of its beats skipped, "
+              f"the last written {ahead} samples past Reff, {len(fitting)} beats past W within the space "
+              f"limit after a pause of {idle} cycles")
+
+    case.checks.append(held_to_space)
+    return case
+
+
+def late_rebase():
+    # Four streams, F = 256. sclk_b stops for 200 cycles, so port B stalls. In the stall stream 2
+    # sends nothing in order, only a copy of the packet that it sent four packets earlier, and its
+    # in-order packets come once the clock has returned.
+    case = Case("late_rebase", 32)
+    case.setup()
+    case.n_pclk = 3200
+    case.traffic(40, case.n_pclk - 40)
+    case.trace_names = ["base", "valid"]
+    after_edge = case.stop(1, 2200, 200)
+    first, returned = case.stop_span(1, after_edge)
+    result = case.simulate(n_pclk=returned + 50)
+    stall = min(event["edge"] for event in port_events(result, 1, "stall") if event["edge"] > first)
+
+    earlier = sorted((entry for entry in case.plan if entry.stream == 2 and entry.cycle < first),
+                     key=lambda entry: entry.cycle)[-4]
+    for entry in case.plan:
+        if entry.stream == 2 and entry.cycle >= first:
+            entry.cycle = max(entry.cycle, returned + 20)
+    copy = case.send(stall + 10, list(earlier.beats), stream=2, timestamp=earlier.timestamp, length=64)
+
+    def no_replay(result):
+        restart = min((event for event in port_events(result, 1, "restart") if event["edge"] > stall),
+                      key=lambda event: event["edge"])
+        record = next(record for record in result["packets"] if record["beat"] == copy.first_beat)
+        assert record["outcome"] == "late" and stall < record["edge"] < restart["edge"], (
+            f"the copy is {record['outcome']} at pclk {record['edge']}, not late in the stall")
+        behind = d16(record["time"], record["write_count"])
+        assert -384 <= behind <= -128, f"the copy is {behind} samples from W"
+
+        # The port's read position for stream 2 when its clock stopped
+        shown = next(step["state"]["base"][0] for step in result["trace"]
+                     if step["clock"] == "sclk_b" and step["edge"] == after_edge)
+        load = dict(restart["loads"])[2]
+        assert d16(load, shown) >= 0, f"restart at {load}, {d16(shown, load)} samples behind the stop at {shown}"
+        print(f"{case.name}: copy of {record['time']} ({behind} from W) late in the stall, port B stopped at "
+              f"{shown}, restarted at {load}, {d16(load, shown)} samples on")
+
+    case.checks.append(no_replay)
+    return case
+
+
+def stall_old():
+    # Four streams, F = 256. sclk_b stops for 150 cycles, so port B stalls, and in the stall
+    # stream 3 gets a packet 2,176 samples behind its write count, whose words hold the samples
+    # 2,048 later that the port has not played.
+    case = Case("stall_old", 33)
+    case.setup()
+    case.n_pclk = 3000
+    case.traffic(40, case.n_pclk - 40)
+    case.trace_names = WRITE_TRACE
+    after_edge = case.stop(1, 2000, 150)
+    first, returned = case.stop_span(1, after_edge)
+    result = case.simulate(n_pclk=returned + 50)
+    stall = min(event["edge"] for event in port_events(result, 1, "stall") if event["edge"] > first)
+
+    source = case.sources[3]
+    newest = max(entry.timestamp + entry.length for entry in case.plan if entry.stream == 3 and entry.cycle < stall)
+    timestamp = newest - 2176
+    stale = case.send(stall + 10, source.packet(64, timestamp=timestamp), stream=3, timestamp=timestamp, length=64)
+
+    def dropped(result):
+        restart = min(event["edge"] for event in port_events(result, 1, "restart") if event["edge"] > stall)
+        record = next(record for record in result["packets"] if record["beat"] == stale.first_beat)
+        assert stall < record["edge"] < restart, "the packet is not decided in the stall"
+        behind = d16(record["time"], record["write_count"])
+        assert record["outcome"] == "old", f"a packet {behind} samples behind W is {record['outcome']} in a stall"
+        assert behind < -2048
+        assert len(outcomes(result, "old", "discard")) == 1, "another packet was discarded"
+        assert len(outcomes(result, "acquire")) == 4, "a stream acquired again"
+        overwritten = [write for write in bank_writes(result) if write[5] and d16(write[2], write[3]) < -2048]
+        assert not overwritten, f"{len(overwritten)} beats written more than 2,048 behind W"
+        print(f"{case.name}: packet {behind} samples behind W dropped as old at pclk {record['edge']}, "
+              f"stall at {stall}, restart at {restart}")
+
+    case.checks.append(dropped)
+    return case
+
+
+def stream_starve():
+    # Streams 2 and 3 on port B. Stream 3's source stops after 9,000 cycles, once it has filled
+    # every word of its banks, and port B plays on until a position that kept stepping would have
+    # run 63,488 samples past stream 3's write count, where a 16-bit d(W, base) comes back to
+    # 2,048. The last packet of stream 3 comes with F = 32 and kp = 6, so its error of about 224
+    # clamps the ratio near 2 and the position runs out twice as fast as at the nominal rate.
+    case = Case("stream_starve", 34)
+    case.setup(streams=[2, 3], ports=(1,))
+    case.traffic(40, 9000, streams=[3])
+    last = max((entry for entry in case.plan if entry.stream == 3), key=lambda entry: entry.cycle)
+    case.configure(None, [(TARGET_FILL + 3, 32), (LOOP_GAIN + 3, difrx_model.loop_gain(6, 16))], before=last)
+    case.trace_names = ["base", "frac", "ratio", "slot", "valid", "write_count"]
+    margin = 512
+
+    # From a short run, the slot edges until the position would be back within 2,048 of W, and
+    # a margin of 512 samples
+    probe = 11000
+    start = case.sources[2].next_time
+    case.traffic(40, probe, streams=[2])
+    result = case.simulate(n_pclk=probe, trace=case.trace_names)
+    state = [step["state"] for step in result["trace"] if step["clock"] == "sclk_b"][-1]
+    ahead = d16(state["base"][1], state["write_count"][1])
+    assert 0 < ahead < 2000 and state["ratio"][1] > 0x70000000, "stream 3 does not run out at twice the rate"
+    slots = (0x10000 - 2048 + margin - ahead) * (1 << 30) // state["ratio"][1]
+    case.n_pclk = probe + (2 * slots * SCLK_PS) // PCLK_PS + 300
+    case.plan = [entry for entry in case.plan if entry.stream != 2]
+    case.sources[2].next_time = start
+    case.traffic(40, case.n_pclk - 40, streams=[2])
+
+    def held_and_invalid(result):
+        edges = result["edge_times"]["sclk_b"]
+        steps = [step for step in result["trace"] if step["clock"] == "sclk_b"]
+        written = pclk_time(max(record["edge"] for record in outcomes(result, "in_order", stream=3))) + 10 * SAMPLE_PS
+        empty = min(step["edge"] for step in steps if step["time"] > written and step["state"]["valid"][1]
+                    and d16(step["state"]["write_count"][1], step["state"]["base"][1]) < 4)
+
+        shown = [edge for edge, (valid, stream, _) in enumerate(result["out"][1], start=1)
+                 if valid and stream == 1 and edge > empty + 12]
+        assert not shown, (f"{len(shown)} valid samples of the starved stream, the first "
+                           f"{(edges[shown[0] - 1] - edges[empty - 1]) / 1e6:.1f} us after its buffer ran out")
+
+        # The position stops 2,048 past W, after any extra step at the next edge, and stays there
+        held = 1 + next(index for index, step in enumerate(steps) if step["edge"] > empty
+                        and d16(step["state"]["write_count"][1], step["state"]["base"][1]) <= -2048)
+        stopped = steps[held]["state"]
+        past = d16(stopped["base"][1], stopped["write_count"][1])
+        assert past <= 2049, f"stream 3's position stopped {past} samples past W"
+        position = [(name, stopped[name][1]) for name in ("base", "frac", "write_count")]
+        moved = [step["edge"] for step in steps[held:]
+                 if [(name, step["state"][name][1]) for name in ("base", "frac", "write_count")] != position]
+        assert not moved, f"stream 3's position moves again at sclk_b edge {moved[0]}"
+
+        # Slot edges before the end at which a position that kept stepping at the held ratio
+        # would have been back within 2,048 of W
+        slot_edges = sum(before["state"]["slot"] == 1 for before in steps[held:-1])
+        ratio = stopped["ratio"][1]
+        needed = next(count for count in range(slot_edges + 1)
+                      if past + ((stopped["frac"][1] + count * ratio) >> 30) >= 0x10000 - 2048)
+        assert slot_edges - needed >= 100, (
+            f"a position that kept stepping would come back within 2,048 of W only {slot_edges - needed} "
+            f"slot edges before the end")
+
+        print(f"{case.name}: stream 3 ran out at sclk_b edge {empty}, its position stopped {past} past W at edge "
+              f"{steps[held]['edge']}, no valid sample of it in the {(edges[-1] - edges[empty - 1]) / 1e6:.0f} us "
+              f"to the end, {slot_edges - needed} slot edges after a stepping position would have read again")
+
+    case.checks.append(held_and_invalid)
+    return case
+
+
+def restart_ratio():
+    # Four streams of 512-sample packets at the nominal rate, F = 128, reset gains. One packet's
+    # proportional step corrects about twice its error, so the fill at the headers swings by about
+    # 80 samples either side of F. The port of the first stream whose error reaches 64 stops for
+    # 150 cycles right after that header's loop update, with the ratio well above its integrator's.
+    case = Case("restart_ratio", 35)
+    case.setup(fill=128)
+    case.n_pclk = 5000
+    case.traffic(40, case.n_pclk - 40, length=512)
+    case.check_first_valid = 1
+    result = case.simulate()
+    stream, update = min(((stream, update) for stream in range(4) for update in result["loop"][stream]
+                          if update["error"] >= 64), key=lambda pair: pair[1]["edge"])
+    port = stream >> 1
+    case.stop(port, update["edge"] + 2, 150)
+    following = next(entry for entry in case.plan if entry.stream == stream
+                     and result["transferred"][entry.first_beat] > update["edge"])
+    case.plan = [entry for entry in case.plan if entry.cycle <= following.cycle]
+    case.n_pclk = result["transferred"][following.first_beat + len(following.beats) - 1] + 300
+
+    def no_loss(result):
+        assert not outcomes(result, "old", "discard"), "a packet was discarded after the restart"
+        assert len(outcomes(result, "acquire")) == 4, "a stream acquired again"
+        restart = min(event["edge"] for event in port_events(result, port, "restart") if event["edge"] > update["edge"])
+        load = next(message for message in result["messages"][stream]
+                    if message["kind"] == "load" and message["edge"] > restart)
+        assert load["ratio"] == difrx_model.load_ratio(update["integ"]), "the load does not carry the integrator"
+        proportional = update["ratio"] - load["ratio"]
+        assert proportional >= 1 << 28, f"a proportional part of only {proportional / (1 << 30):.3f}"
+        record = next(record for record in result["packets"] if record["beat"] == following.first_beat)
+        after = next(after for after in result["loop"][stream] if after["edge"] > record["edge"])
+        assert abs(after["error"]) < 32, f"error {after['error']} at the first header after the restart"
+        worst = check_first_valid(case, result)
+        print(f"{case.name}: stream {stream} error {update['error']}, ratio {update['ratio'] / (1 << 30):.3f}, "
+              f"restart load at ratio {load['ratio'] / (1 << 30):.4f}, next error {after['error']}, "
+              f"first valid {worst} edges after the stop")
+
+    case.checks.append(no_loss)
+    return case
+
+
+def header_hold():
+    # Four streams, F = 256. sclk_a stops just after beat 0 of an in-order stream 1 packet has
+    # been transferred, and the source holds tvalid low for 30 cycles before beat 1. The capture
+    # saw port A's count move, so the packet updates the loop, though the integrator changes
+    # about 35 cycles after the last move.
+    case = Case("header_hold", 36)
+    case.setup()
+    case.n_pclk = 2600
+    case.traffic(40, case.n_pclk - 40)
+    case.trace_names = ["stall_timer"]
+    result = case.simulate(n_pclk=2400)
+
+    # A packet whose error is not 0, so that its update changes the integrator
+    errors = {update["edge"] - 3: update["error"] for update in result["loop"][1]}
+    record = next(record for record in outcomes(result, "in_order", stream=1)
+                  if record["edge"] > 1500 and record["loop"] and errors[record["edge"]])
+    entry = next(entry for entry in case.plan if entry.first_beat == record["beat"])
+    header = result["transferred"][entry.first_beat]
+    case.stop(0, header + 1, 150)
+    entry.hold = (1, header + 31)
+
+    def held_update(result):
+        assert result["transferred"][entry.first_beat] == header, "beat 0 moved"
+        pause = result["transferred"][entry.first_beat + 1] - header - 1
+        assert 10 <= pause <= 50, f"tvalid low for {pause} cycles"
+        record = next(record for record in result["packets"] if record["beat"] == entry.first_beat)
+        assert record["outcome"] == "in_order" and record["loop"], f"no loop update ({record['exclusion']})"
+        change = next(update for update in result["loop"][1] if update["edge"] > record["edge"])
+        timers = stall_timers(result, 0)
+        moved = max(edge for edge in range(header + 4) if timers[edge] == 0)
+        assert change["edge"] - 1 - moved >= 16, "the integrator changes within 16 cycles of the last move"
+        assert change["integ"] != next(update for update in reversed(result["loop"][1])
+                                       if update["edge"] < change["edge"])["integ"], "the integrator stays"
+        stall = min(event["edge"] for event in port_events(result, 0, "stall") if event["edge"] > header)
+        assert change["edge"] < stall, "the port stalled before the update"
+        print(f"{case.name}: header at pclk {header}, tvalid low for {pause} cycles, count last moved at "
+              f"{moved}, integrator changed at {change['edge'] - 1}, stall at {stall}")
+
+    case.checks.append(held_update)
+    return case
+
+
 SCENARIOS = [workload, stopstart, reset_chip, reset_port_config, reset_port_stall, config_from_reset, overflow,
              errors, lock, port_disable, sizes, stall_threshold, store_steps, store_messages,
-             store_stall_late, reset_stop_acquire, store_lapping]
+             store_stall_late, reset_stop_acquire, store_lapping, late_space, late_rebase, stall_old, stream_starve,
+             restart_ratio, header_hold]
 
 
 def main():

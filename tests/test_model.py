@@ -126,3 +126,147 @@ def test_stall_reset_keeps_the_last_stage_and_the_stream():
     assert all(valid == 0 and data == 0 for valid, _, data in after)
     streams = [stream for _, stream, _ in stalled[first_valid:]]
     assert all(a != b for a, b in zip(streams, streams[1:]))
+
+
+class Recorder:
+    """Stands in for the simulator where a packet-domain step only records what it did."""
+
+    def __init__(self):
+        self.packets = []
+        self.messages = []
+
+    def record_packet(self, edge, beat, outcome, **fields):
+        self.packets.append(dict(outcome=outcome, **fields))
+
+    def record_message(self, edge, stream, kind, c, ratio):
+        self.messages.append((stream, kind, ratio))
+
+
+def packet_domain():
+    domain = model.PacketDomain(Recorder())
+    domain.edge = 0
+    return domain, domain.r
+
+
+def test_load_message_carries_the_integrator():
+    domain, c = packet_domain()
+    c.integ[0], c.ratio[0], c.load_pending[0] = 0x00100000, 0x50000000, 1
+    c.integ[1], c.ratio[1], c.ratio_pending[1] = 0x00100000, 0x50000000, 1
+    c.integ[2], c.load_pending[2] = 0x70000000, 1
+    c.integ[3], c.load_pending[3] = -0x30000000, 1
+    n = c.copy()
+    domain.senders(c, n, [False] * 4, [False, False])
+    assert n.msg_ratio == [0x40100000, 0x50000000, model.RATIO_MAX, model.RATIO_MIN]
+    assert [kind for _, kind, _ in domain.sim.messages] == [model.LOAD, model.RATIO, model.LOAD, model.LOAD]
+
+
+def bank_write(cursor, write_count, reff, acquiring=0, stalled=0, before=None):
+    domain, c = packet_domain()
+    c.cursor, c.write_count[0], c.acquiring, c.stalled[0] = cursor, write_count, acquiring, stalled
+    if before is not None:
+        # the beat registered at the edge before, at cursor - 2, written or skipped
+        c.bank_write = (0, 0, 0, 0, before, before, cursor & 0xFFFF, 0)
+    n = c.copy()
+    domain.register_bank_write(c, n, 0, 0, 0, [reff, 0, 0, 0])
+    enable, advance = n.bank_write[4:6]
+    return enable, advance
+
+
+def test_beats_at_the_write_count_keep_to_the_space_limit():
+    # n + 2 may reach Reff + 2,048, across the position wrap too
+    assert bank_write(0x1000, 0x1000, 0x0802) == (1, 1)
+    assert bank_write(0xFFF0, 0xFFF0, 0xF7F2) == (1, 1)
+    assert bank_write(0x1000, 0x1000, 0x0801) == (0, 0)
+    assert bank_write(0xFFF0, 0xFFF0, 0xF7F1) == (0, 0)
+    assert bank_write(0x1000, 0x1000, 0x0801, acquiring=1) == (1, 1)
+    assert bank_write(0x1000, 0x1000, 0x0801, stalled=1) == (1, 1)
+
+
+def test_beats_past_the_write_count_are_skipped():
+    # Within the space limit, acquiring or stalled alike, and W stays where it is
+    for offset in (2, 8, 0x7FE):
+        assert bank_write(0x1000 + offset, 0x1000, 0x1000) == (0, 0)
+        assert bank_write(0x1000 + offset, 0x1000, 0x1000, acquiring=1) == (0, 0)
+        assert bank_write(0x1000 + offset, 0x1000, 0x1000, stalled=1) == (0, 0)
+    assert bank_write(0x0002, 0xFFFE, 0xFFF0) == (0, 0)
+
+
+def test_beats_behind_a_written_beat_are_in_order():
+    # W moves for the beat before at this edge, so the next beat counts as at W
+    assert bank_write(0x1002, 0x1000, 0x1000, before=1) == (1, 1)
+    assert bank_write(0x1002, 0x1000, 0x1000, before=0) == (0, 0)
+    assert bank_write(0x1802, 0x1000, 0x1000, before=1) == (0, 0)
+    assert bank_write(0x1802, 0x1000, 0x1000, before=1, stalled=1) == (1, 1)
+
+
+def test_late_beats_within_2048_of_the_write_count():
+    assert bank_write(0x2000, 0x2010, 0x1FF0) == (1, 0)
+    assert bank_write(0x2000, 0x2010, 0x1FF1) == (0, 0)
+    assert bank_write(0x2000, 0x2800, 0x1000) == (1, 0)
+    assert bank_write(0x2000, 0x2802, 0x1000) == (0, 0)
+    assert bank_write(0x2000, 0x2010, 0x2000, stalled=1) == (1, 0)
+    assert bank_write(0x2000, 0x2802, 0, stalled=1) == (0, 0)
+
+
+def decide(time, write_count, reff, stalled=0):
+    domain, c = packet_domain()
+    c.header_stream, c.header_fault, c.packet_class = 3, None, "data"
+    c.header_payload, c.st_data, c.acquired[3] = 32, time, 1
+    c.write_count[3], c.stalled[1], c.rebase[3], c.acc = write_count, stalled, 0x1234, 0x00400000
+    n = c.copy()
+    domain.decide(c, n, [0, 0, 0, reff])
+    return domain.sim.packets[-1]["outcome"], n.rebase[3]
+
+
+def test_decision_old_late_and_rebase():
+    # Outside a stall the read count tells an old packet, inside it the write count
+    assert decide(0x2000, 0x2100, 0x2001) == ("old", 0x1234)
+    assert decide(0x2000, 0x2100, 0x2000) == ("late", 0x1234)
+    assert decide(0x2000, 0x2802, 0, stalled=1) == ("old", 0x1234)
+    assert decide(0x2000, 0x2800, 0, stalled=1) == ("late", 0x1234)
+
+    # A packet in order, with a gap or overflowing sets the base at T - F - acc[31:16]
+    assert decide(0x2000, 0x2000, 0x1F00) == ("in_order", 0x2000 - 256 - 0x40)
+    assert decide(0x2000, 0x1FF0, 0x1F00) == ("gap", 0x2000 - 256 - 0x40)
+    assert decide(0x2000, 0x2000, 0x1000) == ("overflow", 0x2000 - 256 - 0x40)
+
+
+def slot_edge(base, write_count, ratio=model.NOMINAL_RATIO, frac=0):
+    case, _ = acquisition_case(64)
+    sim = model.Simulator(case)
+    sim.packet.r.port_enable[0] = 1
+    port = sim.ports[0]
+    port.sync = port.out_sync = (1, 1)
+    r = port.r
+    r.enable = r.enable_meta = 1
+    r.valid[0] = r.primed[0] = 1
+    r.base[0], r.write_count[0], r.ratio[0], r.frac[0] = base, write_count, ratio, frac
+    port.prepare(1)
+    return port.next
+
+
+def slot_reads(base, write_count):
+    return slot_edge(base, write_count).read_stage[0]
+
+
+def test_port_reads_from_4_to_2048_behind_the_write_count():
+    assert [slot_reads(0x1000, 0x1000 + distance) for distance in (3, 4, 2048, 2050)] == [0, 1, 1, 0]
+
+    # A read position that has run 32,768 samples or more past the write count stays unread
+    assert slot_reads(0x9004, 0x1000) == 0
+    assert slot_reads(0xFFF0, 0x0010) == 1
+
+
+def test_position_stops_2048_past_the_write_count():
+    def step(base, write_count, ratio):
+        n = slot_edge(base, write_count, ratio, frac=0x100)
+        return n.base[0], n.frac[0], n.extra[0]
+
+    # Up to d(W, base) = -2,047 the slot edge steps as usual, the rest of an advance of 2 at the next edge
+    assert step(0x1000 + 2047, 0x1000, model.NOMINAL_RATIO) == (0x1000 + 2048, 0x100, 0)
+    assert step(0x1000 + 2047, 0x1000, model.RATIO_MAX) == (0x1000 + 2048, 0xFF, 1)
+
+    # From -2,048 on nothing of the position changes, across the position wrap too
+    assert step(0x1000 + 2048, 0x1000, model.RATIO_MAX) == (0x1000 + 2048, 0x100, 0)
+    assert step(0x0400, 0xFBF0, model.RATIO_MAX) == (0x0400, 0x100, 0)
+    assert step(0x1000 + 0x7FFF, 0x1000, model.NOMINAL_RATIO) == (0x1000 + 0x7FFF, 0x100, 0)

@@ -6,7 +6,8 @@ VERILATOR ?= verilator
 BENCH_BUILD := build/verif/bench
 BENCH_RUNS := workload stopstart reset_chip reset_port_config reset_port_stall config_from_reset \
               overflow errors lock port_disable sizes stall_threshold store_steps store_messages \
-              store_stall_late reset_stop_acquire store_lapping
+              store_stall_late reset_stop_acquire store_lapping late_space late_rebase stall_old \
+              stream_starve restart_ratio header_hold
 BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
@@ -36,7 +37,7 @@ bench: $(BENCH_BUILD)/obj/difrx_tb
 	  status=0; \
 	  $(BENCH_BUILD)/obj/difrx_tb +test=$$run +period_ns=9.708 > $$log 2>&1 || status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$verdict" != "BENCH PASS" ]; then \
 	    failed="$$failed $$run"; \
 	  fi; \
