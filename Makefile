@@ -40,8 +40,8 @@ define run
 	@cd $(CURDIR) && STAGE_DIR=$(@D) $(1) > $(@D)/$(2).log 2>&1 || { tail -n 30 $(@D)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth scan floorplan pdn place cts spares route eco gds report ci-flow check-floorplan check-floorplan-bad FORCE
-synth scan floorplan pdn place cts spares route eco: %: $(BUILD_DIR)/%/$(DESIGN).odb
+.PHONY: synth scan floorplan pdn place cts spares route eco eco_shift gds report ci-flow check-floorplan check-floorplan-bad FORCE
+synth scan floorplan pdn place cts spares route eco eco_shift: %: $(BUILD_DIR)/%/$(DESIGN).odb
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/synth_db.tcl flow/common.tcl $(SLOW_LIB) $(MACRO_SLOW_LIB),$(call settings_of,Synthesis))
@@ -104,12 +104,23 @@ $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_timing.tcl flow/slack.tcl flow/extract.tcl flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,ECO) $(call settings_of,Routing) $(call settings_of,CTS) $(call settings_of,Placement))
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
-	$(call run,$(OPENROAD) flow/eco_extract.tcl,eco_extract)
-	$(call run,$(OPENROAD) flow/eco.tcl,eco)
-	$(call run,$(OPENROAD) flow/eco_timing.tcl,eco_timing)
+	$(call run,ECO_INPUT=route ECO_MODE=func $(OPENROAD) flow/eco_extract.tcl,eco_extract)
+	$(call run,ECO_INPUT=route ECO_MODE=func $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,ECO_MODE=func $(OPENROAD) flow/eco_timing.tcl,eco_timing)
 	@cat $(@D)/eco.txt
 
-$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
+# The same on the shift paths, hold alone: the trees of scan_clk differ from the functional ones,
+# so the routed shift paths keep hold misses that the func ECO does not see
+$(BUILD_DIR)/eco_shift/inputs.sha256: $(BUILD_DIR)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/eco_extract.tcl flow/eco.tcl flow/eco_timing.tcl flow/slack.tcl flow/extract.tcl flow/common.tcl constraints/common.tcl $(SDC_SHIFT),$(call settings_of,ECO) $(call settings_of,Routing))
+
+$(BUILD_DIR)/eco_shift/$(DESIGN).odb: $(BUILD_DIR)/eco_shift/inputs.sha256
+	$(call run,ECO_INPUT=eco ECO_MODE=shift $(OPENROAD) flow/eco_extract.tcl,eco_extract)
+	$(call run,ECO_INPUT=eco ECO_MODE=shift $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,ECO_MODE=shift $(OPENROAD) flow/eco_timing.tcl,eco_timing)
+	@cat $(@D)/eco.txt
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/eco_shift/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/final.tcl flow/gds.py flow/common.tcl)
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/inputs.sha256

@@ -317,9 +317,13 @@ Hold cells
 ^^^^^^^^^^
 
 Hold is repaired in func at both corners after the clock trees, in shift after that, again after
-global routing, and once more in the ECO stage. ``HOLD_BUFFER_PERCENT`` (20) caps each repair at 20%
-of the instances, about 8,300 cells, and the plan budgeted about 1,400 hold cells (Design review,
-R8). The ECO stage repairs up to a margin of 0.05 ns (``ECO_HOLD_MARGIN``).
+global routing, and once more in the ECO stages on the routed database, first in func (stage
+``eco``) and then in shift (stage ``eco_shift``), each on its own extraction. ``HOLD_BUFFER_PERCENT``
+(20) caps each repair at 20% of the instances, about 8,300 cells, and the plan budgeted about 1,400
+hold cells (Design review, R8). The ECO stages repair up to a margin of 0.05 ns
+(``ECO_HOLD_MARGIN``). The shift stage exists because the routed shift paths of the first release
+2.0 layout kept a hold miss of 7 ps at the fast corner (``u_port_a.u_wcount_sync``), which the
+func ECO does not see.
 
 =========================  ==================================  ===========
 Repair                     Worst before                        Hold cells

@@ -41,6 +41,15 @@ proc strict {pattern script} {
 }
 
 # Any object that matches nothing is a constraint fault
+# Constraints of the ECO stage's mode
+proc eco_sdc {} {
+  switch $::env(ECO_MODE) {
+    func { return $::env(SDC_FUNC) }
+    shift { return $::env(SDC_SHIFT) }
+    default { error "ECO_MODE must be func or shift, not $::env(ECO_MODE)" }
+  }
+}
+
 proc read_constraints {sdc} {
   strict {WARNING STA|ERROR STA} { read_sdc $sdc }
 }

@@ -1,10 +1,11 @@
 # ECO on the routed database: timing repair on the parasitics that eco_extract.tcl wrote, then
 # routing of the touched nets alone, then antenna repair on the detailed wires. Only new and
-# resized cells move, and only nets whose pins changed lose their wires.
+# resized cells move, and only nets whose pins changed lose their wires. ECO_MODE func repairs
+# setup and hold, shift hold alone.
 source $::env(FLOW_DIR)/common.tcl
-read_stage route both
+read_stage $::env(ECO_INPUT) both
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints [eco_sdc]
 set_layers
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
@@ -41,8 +42,10 @@ report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_buffering
+if {$::env(ECO_MODE) eq "func"} {
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Legalise with every untouched cell locked, so that only new and resized cells move

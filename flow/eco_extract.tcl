@@ -4,8 +4,8 @@
 # the SPEF written here.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/extract.tcl
-read_stage route both
+read_stage $::env(ECO_INPUT) both
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints [eco_sdc]
 set_layers
 extract_routed both

@@ -3,9 +3,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/extract.tcl
 source $::env(FLOW_DIR)/slack.tcl
-read_stage eco both
+read_libraries both
+read_db $stage_dir/$design.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints [eco_sdc]
 set_layers
 extract_routed both
 set summary [open $stage_dir/eco.txt a]

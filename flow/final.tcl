@@ -1,6 +1,6 @@
 # Final database and DEF for streaming
 source $::env(FLOW_DIR)/common.tcl
-read_stage eco
+read_stage eco_shift
 global_connect
 check_supplies
 write_def $stage_dir/$design.def

@@ -3,8 +3,8 @@
 # (GATE_MODE ctrl) stepped across an sclk edge on both sample ports, at the slow and the fast corner
 
 GATE_ODB ?= $(BUILD_DIR)/final/$(DESIGN).odb
-# The ECO stage's last extraction is that of the final database
-GATE_SPEF_DIR ?= $(BUILD_DIR)/eco
+# The shift ECO stage's last extraction is that of the final database
+GATE_SPEF_DIR ?= $(BUILD_DIR)/eco_shift
 GATE_RTL_DIR ?= .
 GATE_CASE ?= stopstart
 GATE_OUT ?= build/gate_delay

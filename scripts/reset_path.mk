@@ -2,13 +2,13 @@
 
 .PHONY: reset-path-check reset-path-case
 
-# The final database and the slow-corner SPEF of the ECO stage's last extraction by default. An
+# The final database and the slow-corner SPEF of the shift ECO stage's last extraction by default. An
 # empty RESET_PATH_SPEF takes the placement estimate, and RESET_PATH_NETLIST with an empty
 # RESET_PATH_ODB reads a Verilog netlist instead of a database.
 RESET_PATH_ODB ?= $(BUILD_DIR)/final/$(DESIGN).odb
 RESET_PATH_NETLIST ?=
 RESET_PATH_TOP ?= $(DESIGN)
-RESET_PATH_SPEF ?= $(BUILD_DIR)/eco/slow.spef
+RESET_PATH_SPEF ?= $(BUILD_DIR)/eco_shift/slow.spef
 RESET_PATH_SDC ?= $(SDC_FUNC)
 RESET_PATH_OUT ?= build/checks/reset_path
 
