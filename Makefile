@@ -86,7 +86,7 @@ $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
 
 # Spare-cell groups placed and tied, design cells locked
 $(BUILD_DIR)/spares/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/spares.py scripts/spare_plan.py scripts/spare_sinks.py $(SPARE_MIX) flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,Spares))
+	$(call stamp,$< $(BUILD_DIR)/floorplan/spare_reserve.txt flow/spares.py scripts/spare_plan.py scripts/spare_sinks.py $(SPARE_MIX) flow/common.tcl constraints/common.tcl $(SDC_FUNC),$(call settings_of,Spares))
 
 $(BUILD_DIR)/spares/$(DESIGN).odb: $(BUILD_DIR)/spares/inputs.sha256
 	$(call run,$(OPENROAD_PYTHON) flow/spares.py,spares)

@@ -58,6 +58,11 @@ CHANNEL_SOFT_BLOCKAGE = 1
 # Partial blockage strip above the upper macros' pin edge, in um and percent
 PIN_EDGE_STRIP = 30
 PIN_EDGE_DENSITY = 50
+# Sites kept free for the spare groups above each upper bank's pin edge, in um: one box a pitch,
+# released by the spares stage
+SPARE_RESERVE_PITCH_UM = 140
+SPARE_RESERVE_WIDTH_UM = 60
+SPARE_RESERVE_HEIGHT_UM = 20
 TRACK_PITCH_X = 0.48
 TRACK_PITCH_Y = 0.42
 SIGNAL_LAYERS = Metal2-Metal5
@@ -86,6 +91,8 @@ CAP_MARGIN = 35
 CELL_PAD = 1
 DPL_MAX_DISPLACEMENT_UM = 600
 GPL_TIMING_DRIVEN = 1
+# Overflow below which the timing-driven iterations keep their repair, so 0 keeps none
+GPL_KEEP_RESIZE_BELOW_OVERFLOW = 0
 GPL_ROUTABILITY_DRIVEN = 0
 TNS_END_PERCENT = 100
 SETUP_MARGIN = 0.0

@@ -140,6 +140,27 @@ if {$strip > 0} {
   $edge_blockage setMaxDensity $::env(PIN_EDGE_DENSITY)
 }
 
+# Room for spares above the upper banks' pins
+# Placement packs the rows above the pin-edge strip to 95% and more, so no spare group would fit
+# within reach of some of the pins. Hard blockages keep boxes free there until the spares stage
+# releases them, and the list lets that stage find exactly these.
+set reserve_list [open $stage_dir/spare_reserve.txt w]
+set reserve_pitch $::env(SPARE_RESERVE_PITCH_UM)
+set reserve_width $::env(SPARE_RESERVE_WIDTH_UM)
+set reserve_y1 [expr {$array_top + $halo + $strip}]
+set reserve_y2 [expr {$reserve_y1 + $::env(SPARE_RESERVE_HEIGHT_UM)}]
+for {set stream 0} {$stream < 4} {incr stream} {
+  set bank_x [expr {$array_x + $stream * ($macro_width + $gap)}]
+  for {set centre [expr {$bank_x + $reserve_pitch / 2.0}]} {$centre < $bank_x + $macro_width} \
+      {set centre [expr {$centre + $reserve_pitch}]} {
+    set box [odb::dbBlockage_create $block [um [expr {$centre - $reserve_width / 2.0}]] [um $reserve_y1] \
+      [um [expr {$centre + $reserve_width / 2.0}]] [um $reserve_y2]]
+    set bbox [$box getBBox]
+    puts $reserve_list "[$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]"
+  }
+}
+close $reserve_list
+
 # Pins on the north edge, each group centred at its share of the width
 set pin_pitch $::env(PIN_PITCH)
 foreach group {PACKET PORT_A SCAN_CONTROL PORT_B SCAN_DATA} {

@@ -56,6 +56,20 @@ tie_master = db.findMaster(tie_master_name)
 if tie_master is None:
     fail(f"no master {tie_master_name}")
 
+# Boxes that the floorplan kept free for spares are released
+reserved = set()
+with open(f"{env['BUILD_DIR']}/floorplan/spare_reserve.txt") as listing:
+    for line in listing:
+        reserved.add(tuple(int(value) for value in line.split()))
+released = 0
+for blockage in list(block.getBlockages()):
+    box = blockage.getBBox()
+    if (box.xMin(), box.yMin(), box.xMax(), box.yMax()) in reserved:
+        odb.dbBlockage_destroy(blockage)
+        released += 1
+if not reserved or released != len(reserved):
+    fail(f"released {released} of the {len(reserved)} boxes that the floorplan kept for spares")
+
 # Free sites. Spares stay out of hard and partial blockages (the pin-edge strip), as the placer
 # did; the soft ones over the mid channel and column gaps take them, since the lower banks' pins
 # face the channel.

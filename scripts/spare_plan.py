@@ -106,6 +106,7 @@ def plan_groups(sites, sinks, group_sites, widest, reach_um, grid_um=10.0, windo
     candidate_points = numpy.array(candidates)
     groups = []
     for region, points in sinks.items():
+        names = [f"{kind} {name} ({x:.0f}, {y:.0f})" for kind, name, x, y in points]
         points = numpy.array([(x, y) for _, _, x, y in points])
         cover = (numpy.abs(points[:, None, 0] - candidate_points[None, :, 0])
                  + numpy.abs(points[:, None, 1] - candidate_points[None, :, 1])) <= reach_um
@@ -115,7 +116,9 @@ def plan_groups(sites, sinks, group_sites, widest, reach_um, grid_um=10.0, windo
             score = cover[uncovered].sum(axis=0)
             best = int(score.argmax())
             if score[best] == 0:
-                raise ValueError(f"{int(uncovered.sum())} sinks of {region} lie beyond every candidate")
+                missed = [names[index] for index in numpy.flatnonzero(uncovered)[:8]]
+                raise ValueError(f"{int(uncovered.sum())} sinks of {region} lie beyond every candidate: "
+                                 + ", ".join(missed))
             uncovered &= ~cover[:, best]
             chosen.append(best)
 
