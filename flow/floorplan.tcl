@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
-  # Each load of a tie gets its own tie later, so count them now
+  # Ties are split later into one a TIE_MAX_FANOUT loads, so count them now
   if {[$master getName] in [list [lindex $::env(TIE_LO) 0] [lindex $::env(TIE_HI) 0]]} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
         set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
       }
     }
-    set cell_area [expr {$cell_area + max(0, $loads - 1) * $area}]
+    set ties [expr {($loads + $::env(TIE_MAX_FANOUT) - 1) / $::env(TIE_MAX_FANOUT)}]
+    set cell_area [expr {$cell_area + max(0, $ties - 1) * $area}]
   }
 }
 set margin_x $::env(CORE_MARGIN_X)
@@ -190,10 +191,12 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "pins without a place: $unplaced" }
 
-# Ties next to their loads
+# Ties next to their loads, shared by up to the kit's fanout limit. One tie a load, the tool's
+# default, made 2,267 ties of 16,450 um2, a third of a point of utilization.
 set_layers
-repair_tie_fanout -separation 5 [lindex $::env(TIE_LO) 0]/[lindex $::env(TIE_LO) 1]
-repair_tie_fanout -separation 5 [lindex $::env(TIE_HI) 0]/[lindex $::env(TIE_HI) 1]
+foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
+  repair_tie_fanout -separation 5 -max_fanout $::env(TIE_MAX_FANOUT) [lindex $tie 0]/[lindex $tie 1]
+}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {

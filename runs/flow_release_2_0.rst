@@ -84,3 +84,54 @@ design is not stable against small changes. The next step is to read the placed 
 density and the congestion map, and to hold global placement to a stable end (its last phase and
 the timing-driven weights) rather than to change the routing. Not run: detailed routing, the ECO
 stage and every check on this layout.
+
+Stable placement and room for spares (``r20-layout3a``, stopped after global routing)
+-------------------------------------------------------------------------------------
+
+The head at commit 3f68311 carries the mended RTL and ran from synthesis. Three things had made
+``r20-layout2``'s global placement wander, and each has its own fix in ``flow/global_place.tcl``:
+
+* The legaliser takes the pin-edge strip's partial blockage (50%) as a hard one and empties its
+  rows, so the cells that global placement had left there were packed at 95 to 99% into the rows
+  above. Global placement now sees the strip at density 0, as the legaliser does.
+* The tie cells of the banks' constant pins, held by nothing but one tie net, were blown by the
+  last iterations' density penalty out of the mid channel to the north edge. They are fixed
+  during global placement.
+* The timing-driven iterations kept their repair buffers at an overflow of 0.19, and the density
+  penalty later pushed those out of the channel, up to 1.6 mm from the pins that they drive. Only
+  the net weights are kept now (``GPL_KEEP_RESIZE_BELOW_OVERFLOW`` = 0); repair comes after.
+
+Even so the rows above the strip stay packed, and the spares stage found no room for a group
+within reach of a few upper bank pins:
+
+::
+
+    ERROR spares: 5 sinks of pclk lie beyond every candidate: bank pin u_bank_s0_even.u_macro/A_DIN[17] (537, 886), ...
+
+The floorplan now keeps boxes of 60 x 20 um free above each upper bank's pin edge, one every
+140 um, and the spares stage releases them (``SPARE_RESERVE_*``). A first try with boxes of
+40 x 15 um still left 12 pins unreached, since a group needs twice its 106 sites free within a
+window of 30 x 30 um. With the larger boxes the stage placed 165 groups (1,320 spares, 3.10%),
+farthest sink 143.1 um, no design cell moved.
+
+==========================  ===================  ===================
+Figure                      ``r20-layout2``      ``r20-layout3a``
+==========================  ===================  ===================
+global placement HPWL, end  4.06e6 um            1.56e6 um
+legalised HPWL              not recorded         2.30e6 um
+global route demand         560,633              373,796
+overflowing edges           552                  0
+==========================  ===================  ===================
+
+At the clock-tree stage ``make clock-report CLOCK_STAGE=cts`` still failed on insertion (``pclk``
+2.904 ns at the slow corner, latest sink ``u_bank_s3_even`` ``A_CLK``; ``scan_clk`` 2.888 ns),
+while skew was within 0.6 ns in every domain. The floorplan's starting utilization was 54.02%,
+just outside 53% +-1 point, which check-floorplan fails: the mends added about 0.1 point to the
+window store's 0.5. The run was stopped after global routing for the change below.
+
+Shared ties (``r20-layout3``)
+-----------------------------
+
+``repair_tie_fanout`` gives every load a tie of its own by default, which made 1,800 ``tielo`` and
+467 ``tiehi`` cells, 16,450 um2 or a third of a point of utilization. The floorplan now shares one
+tie among up to eight loads (``TIE_MAX_FANOUT``, the Liberty fanout limit).
