@@ -191,11 +191,47 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "pins without a place: $unplaced" }
 
-# Ties next to their loads, shared by up to the kit's fanout limit. One tie a load, the tool's
-# default, made 2,267 ties of 16,450 um2, a third of a point of utilization.
+# Ties next to their loads, each shared by up to the kit's fanout limit. repair_tie_fanout gives
+# every load a tie of its own and ignores its -max_fanout here, which made 2,267 ties of
+# 16,450 um2, a third of a point of utilization. We join the loads of neighbouring ties, in the
+# order of their load pins' names, so that the bits of one bus or bank pin row share a tie.
 set_layers
 foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
-  repair_tie_fanout -separation 5 -max_fanout $::env(TIE_MAX_FANOUT) [lindex $tie 0]/[lindex $tie 1]
+  lassign $tie tie_master tie_pin
+  repair_tie_fanout -separation 5 $tie_master/$tie_pin
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set net [[$inst findITerm $tie_pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inst $iterm]
+    }
+    foreach bterm [$net getBTerms] { lappend loads [list "~[$bterm getName]" $inst ""] }
+  }
+  set kept ""
+  set count 0
+  foreach load [lsort -index 0 $loads] {
+    lassign $load name inst iterm
+    if {$iterm eq ""} continue
+    set old_net [$iterm getNet]
+    if {$kept eq "" || $count == $::env(TIE_MAX_FANOUT)} {
+      set kept $old_net
+      set count 1
+      continue
+    }
+    if {$old_net eq $kept} {
+      incr count
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $kept
+    incr count
+    if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old_net
+    }
+  }
 }
 
 set cell_area 0.0
