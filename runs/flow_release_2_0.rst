@@ -132,6 +132,9 @@ window store's 0.5. The run was stopped after global routing for the change belo
 Shared ties (``r20-layout3``)
 -----------------------------
 
-``repair_tie_fanout`` gives every load a tie of its own by default, which made 1,800 ``tielo`` and
-467 ``tiehi`` cells, 16,450 um2 or a third of a point of utilization. The floorplan now shares one
-tie among up to eight loads (``TIE_MAX_FANOUT``, the Liberty fanout limit).
+``repair_tie_fanout`` gives every load a tie of its own, which made 1,800 ``tielo`` and 467
+``tiehi`` cells, 16,450 um2 or a third of a point of utilization. Its ``-max_fanout 8`` changed
+nothing (the same 1,800 and 467 were inserted), so the floorplan joins the loads of neighbouring
+ties itself, in the order of the load pins' names, up to eight a tie (``TIE_MAX_FANOUT``, the
+Liberty fanout limit). That left 232 ``tielo`` and 59 ``tiehi`` cells, 282 of them with eight
+loads, no net undriven, and a starting utilization of 53.73%.
