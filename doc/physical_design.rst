@@ -151,13 +151,21 @@ soft blockages         the mid channel across the core, and      keep global pla
 pin-edge strip         30 um above the upper row's halo, at      thins the logic where the upper
                        most 50% full (``PIN_EDGE_STRIP``,        banks' pins escape and the gap
                        ``PIN_EDGE_DENSITY``)                     wires turn down
+spare boxes            60 x 20 um above the strip, one every     keep room for a spare group within
+                       140 um along each upper bank, released    reach of every upper bank pin
+                       by the spares stage (``SPARE_RESERVE_*``)
 =====================  ========================================  ===================================
 
 A soft blockage binds global placement only. Tie placement, repair buffers, hold cells and detailed
 placement may still use the space, and the ties of the lower banks must. In run ``clean3`` no cell
 stood within 10 um of a bank at placement, and the final layout has 292 cells in the gaps and side
 margins. Global placement put 1,050 cells in the pin-edge strip, and detailed placement moved all of
-them out, so the strip's rows hold no cell at all, fillers included.
+them out, so the strip's rows hold no cell at all, fillers included. Global placement therefore sees
+the strip at density 0, so that it spreads those cells itself instead of leaving the legaliser to
+pack them into the rows above. It also holds the banks' tie cells where the floorplan put them,
+beside their pins, and keeps no repair from its timing-driven iterations, whose buffers the
+density penalty had pushed far from their loads (run record Flow runs of release 2.0, Stable
+placement). Each tie serves up to eight loads of neighbouring pins (``TIE_MAX_FANOUT``).
 
 Pins
 ----
