@@ -154,8 +154,12 @@ with commits 9e9ca53, 438b540 and 30f5ec5 and their ECO targets. There releases 
 a copy of the RTL, model, cases and bench patched by `eco/eco1.patch` and then `eco/eco2.patch`,
 and release 1.3 keeps release 1.2's RTL. Release 1.3's final database is
 `build/releases/1.3/src/build/eco3/final/difrx.odb`. The head is release 2.0. Its `rtl/`,
-`tb/`, `model/` and `tests/` carry release 1.2's function with both patches merged, and `make gds`
-builds it into `build/flow/`, with the spare-cell groups placed by the flow before routing.
+`model/` and `tests/` carry release 1.2's function with both patches merged and with release
+2.0's mends of the specification's rules, `tb/` is release 1.2's locked bench, and `make gds`
+builds the head into `build/flow/`, with the spare-cell groups placed by the flow before routing.
+The scripts, patches and sign-off configurations of the ECOs of releases 1.1 to 1.3 are kept in
+`eco/`, outside the head's build and CI; they run at commit 30f5ec5, with the paths of that
+commit, which `make release-1.3` builds.
 
 ## Hand-off views
 
@@ -187,12 +191,13 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, case freshness, `signoff` on lock, design, bench, coverage and mutants, and the flow through placement with its checks |
-| `make bench` | builds the bench with Verilator and runs all seventeen cases, the twelve of `design.json` and the five that sign-off runs as an extra bench (four window store cases and `reset_stop_acquire`) |
+| `make bench` | builds the bench with Verilator and runs all twenty-three cases, the twelve of `design.json` and the eleven that sign-off runs as an extra bench (the window store cases, `reset_stop_acquire` and the six runs of release 2.0's mends) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan, floorplan on the fixed outline, power grid and placement into `build/flow/` |
 | `make spares` | clock trees, then the spare-cell groups placed and tied on the clock-tree database, with the lists of groups and spares in `build/flow/spares/` |
 | `make route` | clock trees, spare cells, global routing with repair and antenna diodes, fillers and detailed routing |
-| `make eco` | the ECO stage on the routed database, with setup and hold repair on extracted parasitics, the touched nets routed again and antenna diodes on the detailed wires |
+| `make eco` | the ECO stage on the routed database, with setup and hold repair in `func` on extracted parasitics, the touched nets routed again and antenna diodes on the detailed wires |
+| `make eco_shift` | the same on the ECO stage's database with hold repair in `shift` alone |
 | `make gds` | the final database, DEF, netlist and the GDS with the kit's cell and SRAM layouts, in `build/flow/final/` |
 | `make report` | slack by clock in both modes at the slow and fast corners (`REPORT_STAGE=place`, `route`, `eco` or `final`) |
 | `make release-1.0` | release 1.0, commit d220b67 extracted into `build/releases/1.0/src/` and built there by its own `make gds` |
@@ -257,6 +262,7 @@ the whole `make signoff` in 2 hours 18 minutes (`runs/signoff_release_1_3.rst`).
 | `flow/` | yosys and OpenROAD scripts, one a stage, and `config.mk` with the settings by stage |
 | `scripts/` | the project's own checks, the views, the hand-off reports and the run records |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the ECO scripts, patches and configurations of releases 1.1 to 1.3, which run at commit 30f5ec5 |
 | `doc/` | specification, interface, physical design, integration notes, design review, verification |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
 
