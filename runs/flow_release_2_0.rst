@@ -138,3 +138,51 @@ nothing (the same 1,800 and 467 were inserted), so the floorplan joins the loads
 ties itself, in the order of the load pins' names, up to eight a tie (``TIE_MAX_FANOUT``, the
 Liberty fanout limit). That left 232 ``tielo`` and 59 ``tiehi`` cells, 282 of them with eight
 loads, no net undriven, and a starting utilization of 53.73%.
+
+Shared ties, routed (``r20-layout3``)
+-------------------------------------
+
+The head at commit f0c768e (the RTL of commit 9b9dc28 with the mends) ran from the floorplan to
+GDS at eight threads, beside other jobs. Global routing ended with no overflow, demand 372,305
+(15.44%), and detailed routing with no violation. The spares stage placed 161 groups (1,288
+spares, 3.03% of 42,565 logic cells), farthest sink 140.0 um, no design cell moved; ``make
+spare-reach`` passed on the final database. The shift ECO stage found two hold misses that the
+func ECO had left and mended them:
+
+::
+
+    eco        routed           setup slow   0.480 ns (0 below 0)  hold fast  -0.016 ns (11 below 0)
+    eco        after ECO        setup slow   0.478 ns (0 below 0)  hold fast   0.052 ns (0 below 0)
+    eco_shift  routed           setup slow  25.184 ns (0 below 0)  hold fast  -0.010 ns (2 below 0)
+    eco_shift  after ECO        setup slow  25.184 ns (0 below 0)  hold fast   0.044 ns (0 below 0)
+
+``make clock-report`` on the final database failed on one figure, ``scan_clk`` skew 0.896 ns in
+shift at the slow corner (latest sink ``u_bank_s0_odd`` ``B_CLK``). Every func tree met both
+limits (slow corner, insertion and skew: ``pclk`` 2.213 and 0.416 ns, ``sclk_a`` 2.591 and
+0.537 ns, ``sclk_b`` 2.358 and 0.595 ns). The picture is ``runs/difrx_r20_layout3.png``.
+
+Balanced trees (``cts-try``, routed, ECO not run)
+-------------------------------------------------
+
+``r20-layout3``'s placement, with two changes to the tree stage, ran through detailed routing.
+The tree builder hangs the window store's clock gates on the banks' tree, in clusters of four up
+to 1.4 mm across, and to balance them it put up to seven delay buffers before a gate and six more
+into the register tree; clusters of two within 200 um (``CTS_MACRO_CLUSTER_*``) need 44 delay
+buffers instead of 72. Each clock mux also drove the wires to both of its trees itself, which
+took 0.4 to 0.7 ns; a ``buf_16`` now stands beside each mux, inserted after the tree since the
+builder skips a net that already has a buffer. Global routing ended with no overflow, setup
++0.225 ns and hold +0.050 ns after repair, and detailed routing with no violation. ``make
+clock-report`` on the routed database passed in both modes:
+
+==========================  =======================  ====================
+Slow corner                 ``r20-layout3`` final    ``cts-try`` routed
+==========================  =======================  ====================
+``pclk`` insertion, skew    2.213, 0.416 ns          2.026, 0.424 ns
+``sclk_a`` insertion, skew  2.591, 0.537 ns          2.005, 0.324 ns
+``sclk_b`` insertion, skew  2.358, 0.595 ns          1.931, 0.336 ns
+``scan_clk`` ins., skew     2.646, 0.896 ns          2.063, 0.505 ns
+==========================  =======================  ====================
+
+The run was stopped in its ECO stage at the end of the session, so it has no final database, and
+no sign-off check ran on it. The flow of the head carries these tree settings, so the next layout
+is built with them.

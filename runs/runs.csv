@@ -33,3 +33,6 @@ flow_release_2_0 r20-layout1 (commit 993095e; window store; no spares),GDS; sign
 flow_release_2_0 ci2 (commit 1b67905; CI placement),place (DPL-0036 on u_parser.in_data[44] inside bank s0_odd),,,,,,
 flow_release_2_0 spares-dev (commit 993095e RTL; spares stage),GDS; 153 spare groups; placement routing antenna gatesim pass; clock-report fails,0.428,0.000,0.049,0,0,
 flow_release_2_0 r20-layout2 (commit b0f63b4; lapping guard and spares),global route (GRT-0116; 552 overflowing edges; placement wire length 4.06e6 against 2.96e6),,,,552,,
+flow_release_2_0 r20-layout3a (commit 3f68311; mends; stable placement; spare boxes),global route (0 overflow; stopped for the shared ties; starting utilization 54.02%),,,,0,,
+flow_release_2_0 r20-layout3 (commit f0c768e; shared ties; shift ECO),GDS; clock-report fails on scan_clk skew 0.896 ns,0.478,0.000,0.044,0,0,
+flow_release_2_0 cts-try (r20-layout3 placement; balanced trees),detailed route (0 violations; clock-report passes routed; ECO not run),0.225,0.000,0.050,0,0,
