@@ -768,13 +768,17 @@ Release 2.0
 -----------
 
 Release 2.0 is a new implementation of the same block for the same die, with lower power. Its
-ports are bit-exact and cycle-exact to release 1.2's function, which the bench of release 1.2
-judges, its pins and outline are those of release 1.3, and it keeps every target of this
-specification. The power goal is at most 46.6 mW on the workload at the typical corner, 20% below
+ports follow release 1.2's function, bit-exact and cycle-exact, except where this specification
+now mends rules of release 1.2 that lost or replayed stream data: the space limit and the skip of
+beats at or past ``W`` and the 2,048 guard of late beats (Writer, Bank writes), old packets in a
+stall (Writer, Decision), the re-centring base (Re-centring), the ratio of a load (Messages to the
+ports), and the read window and held position of a port (Output port). The bench of release 1.2
+judges it on cases regenerated from the model. Its pins and outline are those of release 1.3, and
+it keeps every target of this specification. The power goal is at most 46.6 mW on the workload at the typical corner, 20% below
 release 1.3's 58.36 mW.
 
 From release 2.0 on, ``rtl/``, ``model/``, ``tests/`` and the bench carry release 1.2's function
-directly: the changes that releases 1.1 and 1.2 kept as patches on top of release 1.0's files are
+directly, with the mends above: the changes that releases 1.1 and 1.2 kept as patches on top of release 1.0's files are
 merged into them, and the cases are regenerated from the merged model. The sections above that
 speak of ``eco/eco1.patch`` and ``eco/eco2.patch`` describe how releases 1.1 and 1.2 were made.
 Releases 1.0 to 1.3 are built from their own commits.

@@ -10,25 +10,43 @@ asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one fl
 ![Routed layout of release 1.3: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the 147 groups of spare cells](runs/difrx_eco3.png)
 
 **The head is release 2.0, under way; it is not signed off.** Release 2.0 is a new implementation
-of the same block for the same die, with the same function, pins and targets and at least 20%
-less power (DIFRX specification, Release 2.0). Each output port now keeps its streams' last
-four-sample windows in a window store and reads only the bank words that are new to it, so a
-valid output sample costs 1.005 bank reads on the workload instead of 4.006 (`make bank-reads`,
-`make bank-reads-before`). The first routed layout of the window store, without spare cells
-(run `r20-layout1`), takes **40.69 mW** on the workload against release 1.3's **58.36 mW**
-(run `release13-rebuild`, equal to `clean9`), 30% less, with the goal at 46.6 mW
-(`runs/power_release_2_0.rst`). The plan, its review and the window store's rules are in the
-specification (Release 2.0, Output port) and DIFRX design review (V1 to V11). The flow now places
-the spare groups itself, before routing (DIFRX physical design, Spare cells). The second layout,
-with the final RTL and the spares (run `r20-layout2`), stopped in global routing with 552
-overflowing edges after global placement ended at a 37% longer wire length
-(`runs/flow_release_2_0.rst`); the picture below is of the first layout.
+of the same block for the same die, with the same pins and targets and at least 20% less power
+(DIFRX specification, Release 2.0). Each output port keeps its streams' last four-sample windows
+in a window store and reads only the bank words that are new to it, so a valid output sample
+costs 1.005 bank reads on the workload instead of 4.006 (`make bank-reads`, `make
+bank-reads-before`). The first routed layout of the window store (run `r20-layout1`) took
+**40.69 mW** on the workload against release 1.3's **58.36 mW** (run `release13-rebuild`), with the
+goal at 46.6 mW (`runs/power_release_2_0.rst`).
 
-![Routed layout of release 2.0's first run, r20-layout1: the banks in two rows along the south edge, logic above; red clock buffers, orange hold cells](runs/difrx_r20_layout1.png)
+Release 2.0 also mends five faults of release 1.2's rules that lost or replayed stream data, and
+the loop-state assertion, which fired on legal input (DIFRX specification, Writer, Messages to the
+ports, Output port, Re-centring; DIFRX verification, Release 2.0): beats at or past the write
+count are held to the space limit and a beat past it is skipped, a packet more than 2,048 samples
+behind the write count is old in a stall and no late beat is written there, only an acquisition or
+a packet in order sets the re-centring base, a port reads only 4 to 2,048 samples behind the write
+count and holds a starved stream 2,048 past it, and a load carries the ratio without its
+proportional part. Six new bench runs fail on the RTL before the mends and pass on the head, and
+all 23 runs pass. The crossing bound is 8.0 ns, so that a Gray count's bits arrive within one
+`pclk` step with the skew limit at both ends (DIFRX specification, Timing targets).
+
+The latest layout, run `r20-layout3` (commit f0c768e), was routed with no overflow and no router
+violation after the flow's global placement was made stable and the floorplan kept room for the
+spare groups and shared its tie cells (starting utilization 53.73%). After the func and shift ECO
+stages setup is +0.478 ns and hold +0.052 ns in func and +0.044 ns in shift
+(`runs/flow_release_2_0.rst`). Its `make clock-report` fails on one figure, `scan_clk` skew
+0.896 ns in shift against 0.6 ns. The tree settings of the head passed `make clock-report` on the
+routed database of run `cts-try` (the same placement, worst skew 0.505 ns, worst insertion
+2.063 ns), which did not reach its ECO stage. A full `signoff run` on `r20-layout3` was started at
+the end of the session and had not finished when these files were written; of its checks, lock,
+design, size, bench, structure, placement, coverage, antenna, crossings, grid, equiv, macros,
+parasitics, electrical and corners had passed, and slack had failed only on a pending row of the
+shift hold miss that the shift ECO stage has now mended, which is removed.
+
+![Routed layout of release 2.0, run r20-layout3: the banks in two rows along the south edge, logic above; red clock buffers, orange hold cells](runs/difrx_r20_layout3.png)
 
 `rtl/`, `model/`, `tests/` and `design.json` carry release 1.2's function with the changes of
-releases 1.1 and 1.2 merged, and `tb/` is release 1.2's bench, which is now locked. The locked
-bench passes on release 2.0's RTL and on the first layout's netlist. Releases 1.0 to 1.3 are built
+releases 1.1 and 1.2 merged and release 2.0's mends, and `tb/` is release 1.2's bench, which is now
+locked. The locked bench passes on release 2.0's RTL. Releases 1.0 to 1.3 are built
 from their own commits (`make release-1.0` to `make release-1.3`), each in its own build folder;
 release 1.3, rebuilt so from a fresh clone, has `clean9`'s DEF and netlist sums, and its GDS has
 `clean9`'s sum once its time stamps carry `clean9`'s write time (`make release-1.3-sums`).
@@ -271,34 +289,29 @@ the whole `make signoff` in 2 hours 18 minutes (`runs/signoff_release_1_3.rst`).
 Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
 say what was tried. Release 2.0 is under way and not signed off:
 
-- No `make signoff` has run on release 2.0. Its full sign-off, its release bars, `[frozen]`
-  against release 1.3's final database and the power goal have not been judged together, and
-  `runs/signoff.csv` still holds the earlier figures, so the record check will fail until a
-  sign-off run renews it with `--record` (pending row `difrx:record`).
-- The layout with the final RTL and the spares (run `r20-layout2`) did not get through global
-  routing: 552 overflowing edges, with global placement's wire length 37% above that of
-  `r20-layout1` after a last phase in which it rose from 1.83e6 to 4.06e6 um. No routed layout of
-  the final RTL exists yet.
-- `make clock-report` fails on the window store's layouts: `sclk_a` insertion 2.796 ns and skew
-  0.777 ns, `sclk_b` skew 0.690 ns, `scan_clk` insertion 2.969 ns and skew 1.102 ns at the slow
-  corner, against 2.7 and 0.6 ns; the 16 clock gates of each port's stores were not balanced into
-  the trees (pending row `clock-report`).
-- The first layout (run `r20-layout1`) misses hold in `shift` at the fast corner by 7 ps on four
-  endpoints of `u_port_a.u_wcount_sync`; the flow's ECO stage repairs hold in `func` only (pending
-  row). It has no spare cells and lacks the lapping guard; the layout with both has not been
-  routed yet, so the RTL is not frozen.
-- The own checks of release 2.0 that need a final layout (`scan-sim`, `clock-report`,
-  `reset-report`, `gate-delay-stall`, `gate-delay-ctrl`, `reset-path-check`) have not run on one.
+- No `make signoff` has run on release 2.0, and no full `signoff run` has finished on it. Its
+  release bars, `[frozen]` against release 1.3's final database and the power goal have not been
+  judged on a layout of the mended RTL, and `runs/signoff.csv` still holds the earlier figures, so
+  the record check fails until a sign-off run renews it with `--record` (pending row
+  `difrx:record`).
+- `make clock-report` fails on `r20-layout3`: `scan_clk` skew 0.896 ns in shift at the slow
+  corner (pending row `clock-report`). The head's tree settings passed it on the routed database
+  of `cts-try`, whose ECO and final stages have not run. The next layout, from the clock-tree
+  stage of `r20-layout3`'s placement, is the candidate for release 2.0; the RTL freezes with it.
+- The own checks that need a final layout (`scan-sim`, `reset-report`, `gate-delay-stall`,
+  `gate-delay-ctrl`, `reset-path-check`) have not run on a release 2.0 layout with the mends;
+  `spare-reach` and `check-floorplan` passed on `r20-layout3`.
 - The views, hand-off reports and stop/restart record of release 2.0 are not built, and DIFRX
   integration notes still describe release 1.3.
+- The window store's lapping guard can no longer change an output, since writes now keep within
+  2,048 of the read count, so mutants inside it survive (DIFRX verification, Known weaknesses).
 - The packet-domain clock gates of the plan are held back (DIFRX specification, Measures), since
   the window store alone meets the goal.
-- Sign-off's bench takes twelve runs, so the four window store cases and `reset_stop_acquire` run
-  as an extra bench: coverage and mutants use them and `make bench` judges them, but sign-off's
+- Sign-off's bench takes twelve runs, so the window store cases, `reset_stop_acquire` and the six
+  runs of the mends run as an extra bench: coverage and mutants use them and `make bench` judges them, but sign-off's
   bench check, its gate-level runs and the release bars do not.
-- Mutant 30 (the store's reuse turned off) survives, since only the read count shows it; mutant 104
-  is equivalent (DIFRX verification, Release 2.0). The store mutants of DIFRX verification, Window
-  store, were run before the lapping guard and not again.
+- Mutant 32 (the store's reuse turned off) survives, since only the read count shows it; mutant 104
+  is equivalent (DIFRX verification, Release 2.0).
 - Sign-off's power check weighs the banks' access energy by the product of the enable pins'
   probabilities, so its macro figure is lower than the access counts give (21.0 against 28.5 mW
   before, 3.0 against 12.5 mW after); the goal is judged on sign-off's figure
