@@ -161,6 +161,16 @@ shift at the slow corner (latest sink ``u_bank_s0_odd`` ``B_CLK``). Every func t
 limits (slow corner, insertion and skew: ``pclk`` 2.213 and 0.416 ns, ``sclk_a`` 2.591 and
 0.537 ns, ``sclk_b`` 2.358 and 0.595 ns). The picture is ``runs/difrx_r20_layout3.png``.
 
+A full ``signoff run signoff/difrx.toml -j 8`` on this layout was started at the end of the session
+and stopped with it. Before that, 22 checks had passed, among them frozen, clocks, power, gatesim
+(24 of 24), electrical, antenna, crossings and equiv, and slack had failed on one item alone: the
+pending row of release 2.0's first shift hold miss, which nothing failed under any more, so the row
+is removed. The per-instance file of its power check (``power/instances.tsv``) sums to 41.07 mW on
+the workload. Not reached: mutants (which passed in the function run of the same RTL), drc, lvs, ir,
+routing, rtl, levels, goals, faults, rebuilt and record, and the
+release bars; none of the own checks that need a final database ran except ``clock-report`` and
+``spare-reach``.
+
 Balanced trees (``cts-try``, routed, ECO not run)
 -------------------------------------------------
 

@@ -39,8 +39,11 @@ routed database of run `cts-try` (the same placement, worst skew 0.505 ns, worst
 2.063 ns), which did not reach its ECO stage. A full `signoff run` on `r20-layout3` was started at
 the end of the session and had not finished when these files were written; of its checks, lock,
 design, size, bench, structure, placement, coverage, antenna, crossings, grid, equiv, macros,
-parasitics, electrical and corners had passed, and slack had failed only on a pending row of the
-shift hold miss that the shift ECO stage has now mended, which is removed.
+parasitics, electrical, corners, frozen (against release 1.3's final database), clocks,
+constrained, exceptions, sdc, power and gatesim (24 of 24) had passed, and slack had failed only on
+a pending row of the shift hold miss that the shift ECO stage has now mended, which is removed.
+Its per-instance power file sums to 41.07 mW on the workload, against the goal of 46.6 mW; the
+run's own summary and the goals check had not been printed.
 
 ![Routed layout of release 2.0, run r20-layout3: the banks in two rows along the south edge, logic above; red clock buffers, orange hold cells](runs/difrx_r20_layout3.png)
 
