@@ -227,7 +227,7 @@ def model_facts(run, case):
                          if message["kind"] == "load" and message["edge"] > restart]
                 after = [update for update in result["loop"][stream] if update["edge"] > restart]
                 if before and loads:
-                    held = loads[0]["ratio"] == before[-1]["ratio"]
+                    held = loads[0]["ratio"] == difrx_model.load_ratio(before[-1]["integ"])
                     ratio_held = held if ratio_held is None else ratio_held and held
                 if before and after:
                     carried = difrx_model.loop_integrate(before[-1]["integ"], after[0]["error"], ki)
@@ -745,7 +745,8 @@ def main():
         f"{'Model held' if args.rtl_loop else 'Loop held'} is the reference model's record for both "
         "streams of the port. After a stop without a stall there must be no loop update from 16 cycles "
         "after the stop until the clock returns. After a stall there must be none before the restart, "
-        "the restart load must carry the ratio from before the stop, and the next update must start "
+        "the restart load must carry the nominal ratio plus the integrator from before the stop, "
+        "clamped to the ratio range, and the next update must start "
         "from the old integrator. A stream that acquires again during the stop starts afresh and is "
         f"left out. The model ran the same {'cases' if several else 'case'}, and its outputs equal the "
         "expected outputs line for line.")
