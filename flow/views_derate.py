@@ -117,7 +117,12 @@ def move_group(pin, group, side, derates, arcs, used):
             key = (f"clock_to_output_{side}", pin, clock, rf)
             if key not in arcs:
                 raise ValueError(f"no flat figure for the clock-to-output arc of {pin} from {clock}, {rf}")
-            offset = arcs[key]["derated"] - derate * arcs[key]["bare"]
+            # The bare table is the late arrival, so both sides are anchored on the late bare figure.
+            # Without derates the early and late figures can still differ by a few picoseconds.
+            late = ("clock_to_output_late", pin, clock, rf)
+            if late not in arcs:
+                raise ValueError(f"no late flat figure for the clock-to-output arc of {pin} from {clock}, {rf}")
+            offset = arcs[key]["derated"] - derate * arcs[late]["bare"]
             numbers = [derate * number + offset for number in numbers]
             used.add(key)
         elif timing_type in TREE_SIDES:

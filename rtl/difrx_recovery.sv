@@ -265,15 +265,20 @@ module difrx_recovery (
 
   // Ratio of a load, without the proportional part. The load's position already removes the error
   // that the proportional step was set to correct. Adding the nominal ratio only carries into
-  // bits 31:30, so the clamp reads them.
+  // bits 31:30, so the clamp reads them. A function keeps the word's part selects out of the
+  // loop, where Icarus Verilog cannot elaborate them on a packed array.
+  function automatic logic [31:0] clamp_load(logic [31:0] value);
+    unique case (value[31:30])
+      2'b00: clamp_load = {2'b01, value[29:0]};
+      2'b01: clamp_load = RATIO_MAX;
+      2'b10: clamp_load = RATIO_MIN;
+      2'b11: clamp_load = value[29] ? {2'b00, value[29:0]} : RATIO_MIN;
+    endcase
+  endfunction
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      unique case (integral[s][31:30])
-        2'b00: load_ratio[s] = {2'b01, integral[s][29:0]};
-        2'b01: load_ratio[s] = RATIO_MAX;
-        2'b10: load_ratio[s] = RATIO_MIN;
-        2'b11: load_ratio[s] = integral[s][29] ? {2'b00, integral[s][29:0]} : RATIO_MIN;
-      endcase
+      load_ratio[s] = clamp_load(integral[s]);
     end
   end
 
