@@ -50,7 +50,10 @@ gate-sdf: $(GATE_SDF)
 
 # Kit models fixed for Icarus, the netlist in groups under a new top name, the RTL, probes and the
 # per-corner SDF as Icarus takes it
-$(GATE_SRC)/sources.f: $(GATE_SDF) $(GATE_NETLIST) scripts/gate_delay_prepare.py $(GATE_RTL_DIR)/design.json
+GATE_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GATE_RTL_DIR)/design.json)
+
+$(GATE_SRC)/sources.f: $(GATE_SDF) $(GATE_NETLIST) scripts/gate_delay_prepare.py $(GATE_RTL_DIR)/design.json \
+                       $(GATE_RTL:%=$(GATE_RTL_DIR)/%)
 	$(PYTHON) scripts/gate_delay_prepare.py --netlist $(GATE_NETLIST) --rtl-dir $(GATE_RTL_DIR) \
 	  --slow-sdf $(GATE_SDF_DIR)/$(DESIGN)_slow.sdf --fast-sdf $(GATE_SDF_DIR)/$(DESIGN)_fast.sdf --out $(GATE_SRC) \
 	  $(GATE_PREPARE_ARGS)
