@@ -196,3 +196,51 @@ Slow corner                 ``r20-layout3`` final    ``cts-try`` routed
 The run was stopped in its ECO stage at the end of the session, so it has no final database, and
 no sign-off check ran on it. The flow of the head carries these tree settings, so the next layout
 is built with them.
+
+Release 2.0 layout (``r20-layout4``)
+------------------------------------
+
+The head at commit eac7574 (the RTL of commit 9b9dc28 with the mends, the tree settings of commit
+4074a3d) ran from the clock-tree stage of ``r20-layout3``'s placement to GDS at eight threads, in
+85 minutes. Stage start times:
+
+==================  ========  ================================================================
+Stage               Start     Result
+==================  ========  ================================================================
+clock trees         06:50:30  both modes' trees, a ``buf_16`` beside each clock mux
+spares              06:52:39  159 groups (1,272 spares, 2.99% of 42,484 logic cells), farthest
+                              sink 140.0 um, no design cell moved
+global route        06:53:24  no overflow, demand 372,086 (15.43%); setup +0.225 ns and hold
+                              +0.050 ns after repair; 90 antenna violations, cleared with 92
+                              jumpers and 13 diodes
+detailed route      07:10     no violation (23.5 minutes)
+func ECO            07:36:54  6 cells added or resized, 40 nets rerouted, two antenna rounds
+shift ECO           08:03:52  nothing to mend
+final, GDS          08:14:15  GDS written at 08:15
+==================  ========  ================================================================
+
+::
+
+    eco        routed           setup slow   0.492 ns (0 below 0)  hold fast   0.014 ns (0 below 0)
+    eco        after ECO        setup slow   0.490 ns (0 below 0)  hold fast   0.052 ns (0 below 0)
+    eco_shift  routed           setup slow  25.285 ns (0 below 0)  hold fast   0.052 ns (0 below 0)
+
+The routed trees equal those of ``cts-try``, and ``make clock-report`` passed on the routed and on
+the final database (slow corner, insertion and skew: ``pclk`` 2.026 and 0.424 ns, ``sclk_a``
+2.005 and 0.324 ns, ``sclk_b`` 1.931 and 0.336 ns, ``scan_clk`` 2.063 and 0.505 ns). The picture
+is ``runs/difrx_r20_layout4.png``.
+
+The first round of own checks on this database failed the four-state run and the gate-level runs
+with SDF delays before they simulated anything: Icarus Verilog could not elaborate the load
+ratio's clamp, whose case read part selects of a packed array word inside a loop
+(``difrx_recovery.sv:271: error: A reference to a net or variable (`s') is not allowed in a
+constant expression``). Commit 5695a0c moves the clamp into a function. Synthesis of that RTL gave
+a netlist and database equal byte for byte to this run's, so no later stage ran again.
+
+``make views`` on this database first failed its model table at two figures, ``sa_*`` and
+``sb_*`` early clock-to-output in shift at the slow corner, each 5 ps above flat timing with the
+derates; every other early clock-to-output at the slow corner was 4 to 5 ps above as well. The
+bare model holds the late clock-to-output, and the early library was anchored on the early bare
+figure, which lies up to 5.4 ps below the late one in this layout (``s_axis_tready``, shift, slow:
+2.980 against 2.986 ns). Anchored on the late bare figure (commit 5695a0c), every figure lies
+within 1 ps of flat timing again.

@@ -36,3 +36,4 @@ flow_release_2_0 r20-layout2 (commit b0f63b4; lapping guard and spares),global r
 flow_release_2_0 r20-layout3a (commit 3f68311; mends; stable placement; spare boxes),global route (0 overflow; stopped for the shared ties; starting utilization 54.02%),,,,0,,
 flow_release_2_0 r20-layout3 (commit f0c768e; shared ties; shift ECO),GDS; clock-report fails on scan_clk skew 0.896 ns,0.478,0.000,0.044,0,0,
 flow_release_2_0 cts-try (r20-layout3 placement; balanced trees),detailed route (0 violations; clock-report passes routed; ECO not run),0.225,0.000,0.050,0,0,
+flow_release_2_0 r20-layout4 (commit eac7574; release 2.0 layout from r20-layout3 placement),GDS; clock-report passes,0.490,0.000,0.052,0,0,

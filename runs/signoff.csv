@@ -1,19 +1,19 @@
 name,figure,value
 difrx,bench_first_valid_edges,26
 difrx,bench_stream_msps,30.7201
-difrx,cell_area_um2,634673
+difrx,cell_area_um2,715204
 difrx,core_area_um2,4.99067e+06
 difrx,die_area_um2,5.13588e+06
-difrx,excepted_endpoints,1196
+difrx,excepted_endpoints,1212
 difrx,exceptions,14
-difrx,hold_slack_ns,0.051161
-difrx,max_delays_ns,9
+difrx,hold_slack_ns,0.05384
+difrx,max_delays_ns,17
 difrx,period_ns,9.708
-difrx,power_mw,58.2951
-difrx,setup_slack_ns,0.299388
-difrx,synth_cells,42848
-difrx,timed_endpoints,21445
-difrx,wire_length_um,2.2747e+06
+difrx,power_mw,40.7875
+difrx,setup_slack_ns,0.487714
+difrx,synth_cells,44891
+difrx,timed_endpoints,22723
+difrx,wire_length_um,2.71831e+06
 difrx-eco1,bench_first_valid_edges,26
 difrx-eco1,bench_stream_msps,30.7201
 difrx-eco1,cell_area_um2,635410
