@@ -2,12 +2,10 @@ DIFRX integration notes
 =======================
 
 DIFRX goes on the die as a hard block of 3,204.48 x 1,602.72 um, with all its signal pins on the
-north edge and its supply on TopMetal1 straps. Release 1.1's layout is the ECO's of run ``clean4``
-(release 1.0 rebuilt from an empty build folder, then the ECO; the run record Sign-off of release
-1.1). Figures here come from run ``clean3``, release 1.0's layout, unless stated; the ECO left
-every cell, pin and strap of it in place, and the run record Functional ECO of release 1.1 gives
-what moved in timing. What the pins do is in DIFRX interface, and how the block is laid out in DIFRX physical
-design.
+north edge and its supply on TopMetal1 straps. Release 2.0 is a new implementation and a new
+layout of the block, with the pins, pin order and outline of release 1.3. Its layout is run
+``r20-layout4``, and the figures here come from that run's final database unless stated. What the pins do is in DIFRX
+interface, and how the block is laid out in DIFRX physical design.
 
 .. contents::
    :local:
@@ -70,17 +68,18 @@ OpenSTA then takes setup checks and the late clock-to-output from the late libra
 and the early clock-to-output from the early one. Both libraries hold the same setup and hold arcs,
 with the block's 5% on-chip variation in them, but a clock-to-output arc holds one delay, so each
 library carries one end of the range. Read alone, the late library gives hold at the die the late
-clock-to-output: 3.26 ns on ``s_axis_tready`` at the slow corner, where flat timing with the
-derates gives 2.952 ns. The die's own ``set_timing_derate`` would apply to the clock-to-output arcs
-a second time, and ``s_axis_tready`` would read 2.804 and 3.568 ns instead of 2.951 and 3.398 ns.
+clock-to-output: 3.18 ns on ``s_axis_tready`` at the slow corner, where flat timing with the
+derates gives 2.875 ns. The die's own ``set_timing_derate`` would apply to the clock-to-output arcs
+a second time, and ``s_axis_tready`` would read 2.731 and 3.522 ns instead of 2.874 and 3.355 ns.
 
 Time the block with propagated clocks. The arcs count from the block's clock pins and hold the
 block's clock tree, so the die adds no latency of its own for those pins. With ideal clocks,
 OpenSTA refers the arcs to the block's registers instead, taking the model's clock tree delay off
 each check and clock-to-output: the hold requirement of ``s_axis_tlast`` at the slow corner reads
--1.05 ns where it is 1.23 ns with propagated clocks. Clock uncertainty is the die's to set. The
-models agree with flat timing with the derates within 1 ps in both modes at both corners (run
-``views11`` on the layout of run ``clean3``, in the run record Hand-off views of the block).
+-1.01 ns where it is 1.03 ns with propagated clocks. Clock uncertainty is the die's to set. These
+figures come from the models of run ``views20`` on the layout of run ``r20-layout4``, timed as
+the read-back times them, and the models agree with flat timing with the derates within 1 ps in
+both modes at both corners (the run record Hand-off views of the block, Release 2.0).
 
 Outline and pins
 ----------------
@@ -98,7 +97,9 @@ other edges                  no pins
 
 The span and order of each group are in DIFRX physical design, Pins, and the abstract carries the
 exact places. Within a group, buses run LSB first from the west. ``sclk_a`` and ``sclk_b`` sit in
-the middle of their ports' groups, between bits 15 and 16 of the data.
+the middle of their ports' groups, between bits 15 and 16 of the data. Sign-off's frozen check
+found the ports, pin shapes, pin order and outline of run ``r20-layout4`` equal to those of
+release 1.3's final database.
 
 What the block occupies
 -----------------------
@@ -116,10 +117,10 @@ TopMetal2          nothing
 =================  ============================================================================
 
 The die must not route on Metal1 to TopMetal1 inside the outline, over the banks included. The banks
-carry almost no signal wire above them (about 1,000 um of Metal5 in run ``clean3``), but Metal5
-there holds their supply straps and TopMetal1 the block's. TopMetal2 is free over the whole block
-(sign-off of run ``clean3`` found no net above TopMetal1), and the die's TopMetal2 grid is what feeds
-the block.
+carry almost no signal wire above them (about 1,400 um of Metal5 in the DEF of run
+``r20-layout4``), but Metal5 there holds their supply straps and TopMetal1 the block's.
+TopMetal2 is free over the whole block (sign-off of run ``r20-layout4`` counts signal wire on
+Metal2 to Metal5 only), and the die's TopMetal2 grid is what feeds the block.
 
 Supply
 ------
@@ -131,18 +132,19 @@ are 42 of each net. The first VSS strap is at x = 28.96 um (its centre) and the 
 connects with TopVia2 from TopMetal2 straps that cross them.
 
 The block's limit is a static drop of 3% on each rail, counted from its TopMetal1 straps down to the
-cells and banks. That is the block's share of the die's budget, and the block uses 0.16% of it on
-VDD (1.97 mV) and 0.16% on VSS (1.89 mV), at 58.3 mW on the workload at the typical corner, 1.2 V.
+cells and banks. That is the block's share of the die's budget, and the block uses 0.18% of it on
+VDD (2.10 mV) and 0.17% on VSS (2.03 mV), at 40.79 mW on the workload at the typical corner, 1.2 V
+(sign-off of run ``r20-layout4``).
 The analysis treats each strap as an ideal source along its whole length. The drop along the straps
 and in the die's grid is the die's, and it depends on how often the die feeds them.
 
 =====================================  ===========================================
 Step                                   Value
 =====================================  ===========================================
-current per strap                      58.3 mW / 1.2 V / 42 = 1.16 mA
+current per strap                      40.79 mW / 1.2 V / 42 = 0.81 mA
 one strap, 0.021 ohm/sq, 1,573 um      15.0 ohm
-fed at one end only                    8.7 mV at the far end, 0.72%
-fed at both ends                       2.2 mV in the middle, 0.18%
+fed at one end only                    6.1 mV at the far end, 0.51%
+fed at both ends                       1.5 mV in the middle, 0.13%
 fed every 100 um along its length      under 0.01 mV
 =====================================  ===========================================
 
@@ -155,24 +157,25 @@ Clocks
 The die's clock tree should treat each clock pin of the block as a sink with the block's insertion
 delay, so that the block's registers see the same edge as the die's. The figures are the late
 arrival at the register and bank clock pins, from the block's clock pin, with the 5% derate and
-extracted parasitics (``make clock-report`` on run ``clean3``). The derate puts them about 5% above
-the nominal tree.
+extracted parasitics (``make clock-report`` on the final database of run ``r20-layout4``). The
+derate puts them about 5% above the nominal tree.
 
 =====  ============  ======  =====  ========  ======  ======  =====
 Mode   Clock         Corner  Sinks  Earliest  Mean    Latest  Skew
 =====  ============  ======  =====  ========  ======  ======  =====
-func   ``pclk``      slow    2,139  1.823     2.207   2.248   0.425
-func   ``sclk_a``    slow    997    1.758     1.995   2.135   0.377
-func   ``sclk_b``    slow    997    1.679     1.825   2.001   0.322
-func   ``pclk``      fast    2,139  0.849     1.008   1.053   0.204
-func   ``sclk_a``    fast    997    0.768     0.871   0.938   0.169
-func   ``sclk_b``    fast    997    0.734     0.801   0.877   0.143
-shift  ``scan_clk``  slow    4,133  1.778     2.097   2.241   0.463
-shift  ``scan_clk``  fast    4,133  0.816     0.951   1.020   0.204
+func   ``pclk``      slow    2,139  1.608     1.980   2.027   0.418
+func   ``sclk_a``    slow    1,122  1.686     1.891   2.010   0.324
+func   ``sclk_b``    slow    1,122  1.592     1.798   1.933   0.341
+func   ``pclk``      fast    2,139  0.773     0.924   0.991   0.217
+func   ``sclk_a``    fast    1,122  0.756     0.847   0.945   0.188
+func   ``sclk_b``    fast    1,122  0.707     0.795   0.863   0.157
+shift  ``scan_clk``  slow    4,383  1.563     1.925   2.070   0.506
+shift  ``scan_clk``  fast    4,383  0.740     0.884   0.992   0.252
 =====  ============  ======  =====  ========  ======  ======  =====
 
 Times are in ns. In ``shift``, ``scan_clk`` reaches all registers and banks through the three clock
-muxes, so it is one domain of 4,133 sinks. In ``func`` its path ends at the unselected mux inputs.
+muxes, so it is one domain of 4,383 sinks. In ``func`` its path ends at the unselected mux inputs.
+The 318 spare flip-flops are on no tree, since their clock pins are tied.
 
 Port budgets
 ------------
@@ -202,8 +205,10 @@ block's outputs do not change before it.
 
 The SDC drives each input from an ``sg13g2_buf_4`` and loads each output with 10 fF, which stands
 for short wires to the neighbouring MAC and modem front ends. Longer wires on the die must be timed
-with the die's loads, which the Liberty models allow. All budgets were met in run ``clean3`` at both
-corners in both modes. The scan budgets in ``func`` only keep those ports from being unconstrained,
+with the die's loads, which the Liberty models allow. All budgets were met in run ``r20-layout4``
+at both corners in both modes, with at least 1.760 ns of setup slack (``s_axis_tlast``, ``func``,
+slow) and 0.106 ns of hold slack (``scan_in[7]``, ``func``, fast), from the views' read-back with
+the project SDC. The scan budgets in ``func`` only keep those ports from being unconstrained,
 because the ports carry nothing in that mode.
 
 Scan settings
@@ -222,11 +227,14 @@ Signal             ``func``                      ``shift``
 =================  ============================  ==================================
 
 ``scan_mode`` = 1 selects ``scan_clk`` at the clock muxes and holds all resets inactive. ``scan_en``
-= 1 makes the scan flops load its scan input and opens both Farrow clock gates. The muxes are plain
-``sg13g2_mux2_2`` cells, so ``scan_mode`` should change only while the functional clocks are stopped
-or the block is in reset, to avoid a short pulse on a clock. The chains are eight, 496 to 533 flops
-long, so a full shift is 533 cycles (DIFRX physical design, Scan chains). Only ``shift`` is signed
-off. Capture with ``scan_mode`` = 1 and ``scan_en`` = 0 is not constrained.
+= 1 makes the scan flops load its scan input and opens all 18 clock gates (one for each Farrow
+stage and 16 for the window stores). The muxes are plain ``sg13g2_mux2_2`` cells, so
+``scan_mode`` should change only while the functional clocks are stopped or the block is in
+reset, to avoid a short pulse on a clock. The chains are eight, four of ``pclk`` with 532 or 533
+flops and two of each sample clock with 559, 4,367 flops in all, so a full shift is 559 cycles
+(``make scan-sim`` on the final netlist of run ``r20-layout4``). The spare flip-flops are on no
+chain. Only ``shift`` is signed off. Capture with ``scan_mode`` = 1 and ``scan_en`` = 0 is not
+constrained.
 
 Reset
 -----
@@ -238,13 +246,15 @@ each domain leaves reset at the second rising edge of its clock after ``rst_n`` 
 sample clock is stopped stays in reset until the clock runs again.
 
 ``rst_n`` has no clocked budget at the pin. The SDC bounds its path to the synchronisers' clears to
-9.0 ns, and run ``clean3`` met that bound with at least 7.740 ns to spare (``make reset-report``).
-Recovery and removal from the synchronisers were met in all domains at both corners, worst recovery
-slack 5.140 ns (``pclk``, slow) and worst removal slack 0.369 ns (``sclk_b``, fast). In ``shift``,
-``scan_mode`` keeps the resets inactive.
+9.0 ns, and run ``r20-layout4`` met that bound with at least 6.732 ns to spare (``sclk_b``, slow,
+``make reset-report`` on the final database). Recovery and removal from the synchronisers were met
+in all domains at both corners, worst recovery slack 4.372 ns (``pclk``, slow) and worst removal
+slack 0.377 ns (``sclk_b``, fast). In ``shift``, ``scan_mode`` keeps the resets inactive. The
+crossings between ``pclk`` and the sample clocks have a bound of their own inside the block,
+8.0 ns, which the die does not see.
 
-In run ``clean3``, 192 ``pclk`` flops have no reset, and the four-state check found all outputs
-known within 500 cycles of each domain after reset.
+In run ``r20-layout4``, 192 ``pclk`` flops have no reset (their reset pins are tied high), and
+the four-state check found all outputs known within 500 cycles of each domain after reset.
 
 Changes in release 1.1
 ----------------------
@@ -283,6 +293,52 @@ on sites where fillers stood, and one of release 1.1's gates that drove only a d
 as a spare. The LEF is unchanged, and the DEF, netlists, SPEF, Liberty and GDS of release 1.3
 replace those of release 1.2. Power moves by the spares' leakage alone, since no spare toggles.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new implementation and a new layout of the block for the same place on the die.
+Each output port keeps its streams' last four-sample windows in a window store and reads each bank
+word once, where release 1.3 read each word four times. Power on the workload at the typical
+corner falls from 58.36 mW (release 1.3, run ``clean9``) to 40.79 mW (sign-off of run
+``r20-layout4``, which passed all 30 of its checks).
+
+At the pins the function is release 1.2's, bit-exact and cycle-exact, except where release 2.0
+mends rules that lost or replayed stream data (DIFRX specification, Release 2.0):
+
+* A stream whose packets stop shows ``valid`` = 0 once its read position reaches the write count,
+  and the position halts 2,048 samples further on until the stream is acquired again or its writes
+  pass it. Release 1.3 could read old words again there.
+* A late packet that runs on past the write count is held to the space limit of a packet in
+  order, and its beats beyond that limit are skipped.
+* Only an acquisition or a packet in order or with a gap sets the position that a restart
+  re-centres on, and in a stall a packet more than 2,048 samples behind the write count is
+  discarded as old, so no samples are replayed after a restart.
+* A restart load carries the nominal ratio plus the integrator, without the proportional part.
+
+So in those cases the outputs, and the first samples after a restart in particular, differ from
+release 1.3's. The pins, their order and the outline are release 1.3's (sign-off's frozen check),
+the supply pins have the same shapes (compared on both final databases), and the port timing
+budgets are unchanged. Inside, the crossings between the clocks are bounded to 8.0 ns where
+release 1.3 had 9.0 ns, the chains are up to 559 flops long (533 in release 1.3), and 159 spare
+groups (1,272 spares, 159 diodes and 477 tie cells) stand where release 1.3 had 147. The block
+has 207,708 instances against release 1.3's 205,851.
+
+Every view of release 2.0 replaces release 1.3's, the LEF included, whose pins are the same but
+whose obstructions are new. The port arcs moved with the new trees and netlist, so the die's
+timing with the block must be run again. Model figures in ns, ``func`` at the slow corner (the run
+record Hand-off views of the block, Release 1.3 and Release 2.0):
+
+=====================  ======================  ===========  ===========
+Ports                  Figure                  Release 1.3  Release 2.0
+=====================  ======================  ===========  ===========
+``s_axis_tdata`` ...   setup                   0.814        1.233
+``s_axis_tready``      clock to output, late   3.399        3.355
+``sa_*``               clock to output, late   3.583        3.992
+``sa_*``               clock to output, early  2.336        2.237
+``sb_*``               clock to output, late   3.062        3.107
+``sb_*``               clock to output, early  2.168        2.129
+=====================  ======================  ===========  ===========
+
 Sample clock stops
 ------------------
 
@@ -296,8 +352,15 @@ go on. What the die sees at the stopped port:
 * The clock returns. Its first edge shows the sample that was in the last pipeline stage at the
   stop, and from the second edge ``sa_valid`` and ``sa_data`` (or the ``sb_`` outputs) are 0.
   ``sa_stream`` toggles at every edge. The port leaves reset two edges after the return or after
-  the 12-cycle request falls, whichever is later, the packet domain re-centres its streams, and
-  valid samples start within 64 edges (26 at most in the bench's ``stopstart`` run).
+  the 12-cycle request falls, whichever is later. The packet domain then re-centres each acquired
+  stream at its target fill behind the last packet in order, advanced at the nominal rate for the
+  time since that packet, and valid samples start within 64 edges (26 at most in the bench's
+  ``stopstart`` run).
+
+The loop state of the stopped port's streams (integrator and ratio) is held through the stop,
+apart from the update of a packet whose header was taken while the port still ran. The restart
+load carries the ratio without its proportional part, that is the nominal ratio plus the
+integrator.
 
 Only the chip reset changes a port's outputs other than at an edge of the port's clock. A clock
 that returns in the last three ``pclk`` cycles before the 64 are up can still be reset by the
@@ -331,18 +394,21 @@ data and mask)
 =====================================================  ==========  ==========================
 
 Each tied pin has a tie cell beside it, 224 ``sg13g2_tielo`` and 34 ``sg13g2_tiehi`` per bank, 2,064
-in all. The BIST ports of the macros cannot be reached from the die, and the scan chains cover the
+in all (run ``r20-layout4``). With 195 ``sg13g2_tiehi`` on flop pins (the 192 resets tied high
+and the inputs of three reset synchronisers) and the spare groups' 477, the block holds 2,736 tie
+cells. The BIST ports of the macros cannot be reached from the die, and the scan chains cover the
 flops only, so the SRAM arrays have no test access at this level.
 
 Antennas at the pins
 --------------------
 
-Sign-off's antenna check of run ``clean3`` found no net over the antenna rules. The flow repairs
-antennas after global routing (65 violations, cleared with 61 jumpers and 8 diodes in run
-``clean3``) and again on the detailed wires in the ECO stage, which reroutes only the nets it
-touched. In run ``clean3`` 20 nets broke the rule after detailed routing, and three rounds of diodes
-(25, 2 and 1 diodes) cleared them. The block holds 36 ``sg13g2_antennanp`` diodes, none of them on a
-port net.
+Sign-off's antenna check of run ``r20-layout4`` found no net over the antenna rules. The flow
+repairs antennas after global routing (90 violations, cleared with 92 jumpers and 13 diodes in run
+``r20-layout4``) and again on the detailed wires in the ECO stage, which reroutes only the nets it
+touched. In run ``r20-layout4`` 28 nets broke the rule after detailed routing, and two rounds of
+diodes (43 and 1 diodes) cleared them. The shift ECO found nothing more. The block holds 216
+``sg13g2_antennanp`` diodes, 57 of them from these repairs and 159 in the spare groups, and none of
+them is on a port net.
 
 That check counted only the block's wires. Behind each input pin is a gate:
 
@@ -388,8 +454,8 @@ block adds Metal5 straps on 17.5% of the area and almost no Metal5 signal wire, 
 bank rows falls short of the 25% of M5Fil.h unless the die fills Metal5 over or between the banks.
 The block's TopMetal1 straps cover 5.7% of its area, and it has no TopMetal2.
 
-The density deck was not run at this level, and sign-off's DRC of run ``clean3`` notes that density
-was not checked. The rules belong to the chip. The global figures are taken over the die, the
+The density deck was not run at this level, and sign-off's DRC of run ``r20-layout4`` notes that
+density was not checked. The rules belong to the chip. The global figures are taken over the die, the
 windows are stepped across it, and the fill that meets them is placed by the die. Run on the block
 alone, without fill, the deck would fail TopMetal1 and TopMetal2 by design, and its verdict would
 say nothing about the die.
@@ -405,6 +471,8 @@ Not checked at this level
 * Scan capture, and any test of the SRAM arrays.
 * A sample clock that stops high.
 * Gate-level simulation with delays. The gate-level runs use the netlists without delays (DIFRX
-  verification, Known weaknesses).
+  verification, Known weaknesses), apart from the own checks that step stall resets and
+  ``PORT_CTRL`` writes across a sample clock edge with SDF delays, which passed at both corners on
+  run ``r20-layout4``.
 * The views. Sign-off's rebuilt check compares committed views with the layout, and the
-  configuration lists none, so the check did not apply in run ``clean3``.
+  configuration lists none, so the check did not apply to run ``r20-layout4``.

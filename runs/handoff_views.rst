@@ -4,11 +4,66 @@ Hand-off views of the block
 The die takes ``difrx`` as a hardened block, so it needs the block's layout, abstract, timing
 models, netlists, parasitics and constraints. ``make views`` writes all of them into
 ``build/views/`` from the final database ``FINAL_ODB`` and the GDS beside it. ``FINAL_ODB`` is
-release 1.3's, its ECO's ``build/eco3/final/difrx.odb``, unless it is given; release 1.2's views
-come from ``FINAL_ODB=build/eco2/final/difrx.odb``, release 1.1's from
-``FINAL_ODB=build/eco1/final/difrx.odb`` and release 1.0's from
-``FINAL_ODB=build/flow/final/difrx.odb``. It takes the database by path and never runs a stage of the flow, and each
-OpenROAD or OpenSTA session in it runs at two threads. The views are rebuilt, never committed.
+the head's layout, ``build/flow/final/difrx.odb``, unless it is given. An older release, built
+by ``make release-X`` in its own folder, gives its views with that folder's database, for
+instance ``FINAL_ODB=build/releases/1.3/src/build/eco3/final/difrx.odb`` for release 1.3. It
+takes the database by path and never runs a stage of the flow, and each OpenROAD or OpenSTA
+session in it runs at two threads. The views are rebuilt, never committed.
+
+Release 2.0
+-----------
+
+Run ``views20`` is ``make views`` on release 2.0's final database, that of run ``r20-layout4``
+(built at commit eac7574, the run record Flow runs of release 2.0). At commit eac7574 it stopped
+at the model table, which failed two figures of ``shift`` at the slow corner::
+
+    FAIL  shift slow sa_data, sa_valid, sa_stream clock to output, early: model 2.305 differs from flat with OCV 2.300 by more than 0.005 ns
+    FAIL  shift slow sb_data, sb_valid, sb_stream clock to output, early: model 2.220 differs from flat with OCV 2.215 by more than 0.005 ns
+
+The bare model holds the late clock-to-output, but ``flow/views_derate.py`` anchored each early
+table on the early bare figure, which lies up to 5.8 ps below the late one in this layout
+(``sa_data[12]``, falling, at the slow corner). Commit 5695a0c anchors both sides on the late
+bare figure. ``make views`` was then run again with that script. It rebuilt the Liberty models
+from the same bare models and ran the read-backs that the first pass had not reached.
+
+Every read-back passed: OpenROAD read the LEF (160 pins), the DEF and the netlist with supplies
+(207,708 instances against release 1.3's 205,851), KLayout the GDS (245 cells), and OpenSTA the
+eight Liberty models and the netlist, SPEF and SDC of each mode and corner, with every port slack
+within 0.04 ps of the project SDC's. The LEF check passed with 11,580 obstructions. It failed the
+damaged abstract, and the model table failed the models without derates on 50 rows, as they
+must. Every figure of the model table lies within 1 ps of flat timing with the 5% derates, the
+largest difference being -0.001 ns in each mode, corner and side.
+
+Release 2.0 is a new layout, so every figure moved. Model figures in ns, ``func`` at the slow
+corner:
+
+=====================  ======================  ===========  ===========
+Ports                  Figure                  Release 1.3  Release 2.0
+=====================  ======================  ===========  ===========
+``s_axis_tdata`` ...   setup                   0.814        1.233
+``s_axis_tready``      clock to output, late   3.399        3.355
+``sa_*``               clock to output, late   3.583        3.992
+``sa_*``               clock to output, early  2.336        2.237
+``sb_*``               clock to output, late   3.062        3.107
+``sb_*``               clock to output, early  2.168        2.129
+=====================  ======================  ===========  ===========
+
+We traced release 2.0's side of each figure with ``report_checks`` on the views' netlist, slow
+SPEF and model SDC. The clock trees are shorter, with the mean late arrival of ``pclk`` at
+1.980 ns and of ``sclk_a`` at 1.891 ns against 2.206 and 1.998 ns in release 1.3's hand-off
+clock report. The packet inputs' setup rose by 419 ps. Its worst arc is now ``s_axis_tlast``
+into ``u_writer.state[1]``, through the hold delay cell, the input buffer and five gates, with
+data at D at 2.676 ns and the clock at that register at 1.798 ns. The late ``sa_*`` figure rose
+by 409 ps and belongs to ``sa_stream``. Its register is clocked at 1.797 ns, but its ``Q`` also
+feeds the port's logic, and two ``sg13g2_buf_1`` that each drive about 0.1 pF stand between it
+and the port buffer, so the path from ``Q`` to the pin takes 2.195 ns. From release 1.1 on,
+``sa_stream`` had been driven from its register straight to the port buffer (Release 1.1 below). ``sb_stream`` has a buffer chain
+too (an ``sg13g2_buf_1`` and an ``sg13g2_buf_8``), and its late figure rose by 45 ps. The early
+figures and ``s_axis_tready`` fell by 39 to 99 ps, in step with the shorter trees (for instance
+``sa_data_reg[2]`` clocked at 1.755 ns early). Release 1.3's paths were not traced again, so how
+the rise of the packet inputs' setup splits between the earlier clock and the logic in front of
+the register was not measured. Every figure stays inside its budget, and the worst port slack
+with the project SDC is 1.760 ns of setup on ``s_axis_tlast`` at the slow corner.
 
 Release 1.3
 -----------
