@@ -153,7 +153,8 @@ pin-edge strip         30 um above the upper row's halo, at      thins the logic
                        ``PIN_EDGE_DENSITY``)                     wires turn down
 spare boxes            60 x 20 um above the strip, one every     keep room for a spare group within
                        140 um along each upper bank, released    reach of every upper bank pin
-                       by the spares stage (``SPARE_RESERVE_*``)
+                       by the spares stage
+                       (``SPARE_RESERVE_*``)
 =====================  ========================================  ===================================
 
 A soft blockage binds global placement only. Tie placement, repair buffers, hold cells and detailed
@@ -165,7 +166,9 @@ the strip at density 0, so that it spreads those cells itself instead of leaving
 pack them into the rows above. It also holds the banks' tie cells where the floorplan put them,
 beside their pins, and keeps no repair from its timing-driven iterations, whose buffers the
 density penalty had pushed far from their loads (run record Flow runs of release 2.0, Stable
-placement). Each tie serves up to eight loads of neighbouring pins (``TIE_MAX_FANOUT``).
+placement). At the floorplan each tie serves up to eight loads of neighbouring pins
+(``TIE_MAX_FANOUT``), but the placement stage's ``repair_tie_fanout`` gives every load a tie of its
+own again, so the final layout of run ``r20-layout4`` has one tie a load.
 
 Pins
 ----
@@ -287,6 +290,14 @@ gap for the ``pclk`` write clocks and the gap between its two columns for each s
 builder balances the two trees of each clock with delay buffers (``sg13g2_buf_16``), two on
 ``pclk``, 23 on ``sclk_a`` and 20 on ``sclk_b`` in run ``clean3``. Each Farrow clock gate
 (``sg13g2_slgcp_1``) drives a subtree of its own.
+
+In release 2.0 the window stores' 16 clock gates hang on the banks' trees, since the builder
+clusters them with the bank pins. With its default clusters of four up to 1.4 mm across it put up
+to seven delay buffers before a gate, so the banks' tree is clustered in pairs within 200 um
+(``CTS_MACRO_CLUSTER_*``). Each mux output also drives an ``sg13g2_buf_16`` placed beside it after
+the tree is built, since the mux itself took 0.4 to 0.7 ns to drive the wires to both trees. In run
+``r20-layout4`` the worst insertion is 2.07 ns and the worst skew 0.506 ns (``scan_clk``, slow;
+DIFRX integration notes, Clocks).
 
 The write clocks of the two middle columns are the earliest ``pclk`` sinks, 1.823 to 1.832 ns
 against 2.248 ns for the latest register (slow corner), and that spread is the whole skew of

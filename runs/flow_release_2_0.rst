@@ -244,3 +244,34 @@ bare model holds the late clock-to-output, and the early library was anchored on
 figure, which lies up to 5.4 ps below the late one in this layout (``s_axis_tready``, shift, slow:
 2.980 against 2.986 ns). Anchored on the late bare figure (commit 5695a0c), every figure lies
 within 1 ps of flat timing again.
+
+The second round of ``make own-checks`` passed the four-state run but failed ``gate-delay-stall``
+and ``gate-delay-ctrl`` on the same error: their copy of the RTL was made again only when
+``design.json`` changed, so it still held the old clamp. The rule now depends on every RTL file of
+``design.json``, and ``gate-delay-stall``, ``gate-delay-ctrl`` and ``gate-delay-ctrl-bad`` then
+passed, run one after another on their own (stall: 0 failing edges over 60 and 59 stops a port at
+the slow and fast corners). Every other own check passed in that round, 27 in all with these.
+
+Sign-off (``r20-signoff``)
+--------------------------
+
+``signoff run signoff/difrx.toml --record -j 8`` on this database, with the pending list empty
+and the inputs of commit 4b66866, printed SIGNOFF PASS: 30 checks passed, and rebuilt, levels,
+faults and record were not applicable (record wrote its 15 figures). It took 70 minutes, 68 of
+them in drc (4,050 s, two extra decks of one thread each). ``--release`` on the same build then
+printed SIGNOFF PASS with 31 checks, record among them. Excerpts:
+``runs/reports/signoff_r20_layout4.txt`` and ``runs/reports/signoff_r20_layout4_release.txt``.
+
+==========================  ================  ================
+Figure                      ``clean9`` (1.3)  ``r20-signoff``
+==========================  ================  ================
+setup, slow                 +0.291 ns         +0.488 ns
+hold, worst mode            +0.079 ns         +0.054 ns
+logic cells (synthesis)     33,283            35,142
+cell area                   634,673 um2       715,204 um2
+wire length                 2.27e6 um         2.72e6 um
+power on the workload       58.36 mW          40.79 mW
+==========================  ================  ================
+
+Not done: one ``make signoff`` from a fresh clone with an empty build folder, which would rebuild
+release 1.3 and this layout and time both.

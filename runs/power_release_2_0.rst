@@ -1,5 +1,5 @@
-Power of release 1.3 and of release 2.0's first layout
-======================================================
+Power of release 1.3 and of release 2.0
+=======================================
 
 Release 1.3 spends most of its power on the read side of the jitter buffers: every valid output
 sample read four bank words. Release 2.0 keeps each stream's last window in a store in its port
@@ -95,3 +95,26 @@ power on the workload     58.36 mW           40.694 mW
 
 Not run on ``r20-layout1``: the other sign-off checks and the own checks. It has no spare cells,
 and its RTL lacks the lapping guard, so it is not the layout that release 2.0 is signed off on.
+
+Signed-off layout (``r20-signoff``)
+-----------------------------------
+
+Sign-off run ``r20-signoff`` on run ``r20-layout4``'s final database (the mends, the lapping guard,
+159 spare groups) gave 40.788 mW, 30.1% below release 1.3 and within the goal of 46.6 mW. Its
+parts, beside the first layout's:
+
+==========================  ===============  ================
+Part (mW)                   ``r20-layout1``  ``r20-signoff``
+==========================  ===============  ================
+``power_mw``                40.694           40.788
+``macro_power_mw``          3.028            3.028
+``clock_power_mw``          12.180           12.124
+``sequential_power_mw``     15.897           15.855
+``combinational_power_mw``  9.590            9.780
+``internal_power_mw``       28.246           28.150
+``switching_power_mw``      12.434           12.623
+``leakage_power_mw``        0.014            0.015
+==========================  ===============  ================
+
+The mends add 0.19 mW of combinational power, and the spares, which never toggle, add leakage
+alone. The per-instance file of this run was not split by bank again.

@@ -7,16 +7,16 @@ stream's playout rate with a shared second-order loop, and plays the streams out
 asynchronous 61.44 MHz sample clocks through two Farrow resamplers. It is one flat block,
 `difrx`, of 3,204.48 x 1,602.72 um with about 33,000 logic cells and eight macros.
 
-![Routed layout of release 1.3: eight banks in two mirrored rows along the south edge, logic in the band above; red clock buffers, orange hold cells, green squares the 147 groups of spare cells](runs/difrx_eco3.png)
+![Routed layout of release 2.0, run r20-layout4: the banks in two rows along the south edge, logic above; red clock buffers, orange hold cells](runs/difrx_r20_layout4.png)
 
-**The head is release 2.0, under way; it is not signed off.** Release 2.0 is a new implementation
-of the same block for the same die, with the same pins and targets and at least 20% less power
+**The head is release 2.0, signed off on run `r20-layout4`.** Release 2.0 is a new
+implementation of the same block for the same die, with the same pins and targets and less power
 (DIFRX specification, Release 2.0). Each output port keeps its streams' last four-sample windows
 in a window store and reads only the bank words that are new to it, so a valid output sample
 costs 1.005 bank reads on the workload instead of 4.006 (`make bank-reads`, `make
-bank-reads-before`). The first routed layout of the window store (run `r20-layout1`) took
-**40.69 mW** on the workload against release 1.3's **58.36 mW** (run `release13-rebuild`), with the
-goal at 46.6 mW (`runs/power_release_2_0.rst`).
+bank-reads-before`). Sign-off's power check gives **40.79 mW** on the workload at the typical
+corner, against release 1.3's **58.36 mW** (run `clean9`) and the goal of 46.6 mW, 30% less
+(`runs/power_release_2_0.rst` compares the parts of both releases).
 
 Release 2.0 also mends five faults of release 1.2's rules that lost or replayed stream data, and
 the loop-state assertion, which fired on legal input (DIFRX specification, Writer, Messages to the
@@ -29,23 +29,19 @@ proportional part. Six new bench runs fail on the RTL before the mends and pass 
 all 23 runs pass. The crossing bound is 8.0 ns, so that a Gray count's bits arrive within one
 `pclk` step with the skew limit at both ends (DIFRX specification, Timing targets).
 
-The latest layout, run `r20-layout3` (commit f0c768e), was routed with no overflow and no router
-violation after the flow's global placement was made stable and the floorplan kept room for the
-spare groups and shared its tie cells (starting utilization 53.73%). After the func and shift ECO
-stages setup is +0.478 ns and hold +0.052 ns in func and +0.044 ns in shift
-(`runs/flow_release_2_0.rst`). Its `make clock-report` fails on one figure, `scan_clk` skew
-0.896 ns in shift against 0.6 ns. The tree settings of the head passed `make clock-report` on the
-routed database of run `cts-try` (the same placement, worst skew 0.505 ns, worst insertion
-2.063 ns), which did not reach its ECO stage. A full `signoff run` on `r20-layout3` was started at
-the end of the session and had not finished when these files were written; of its checks, lock,
-design, size, bench, structure, placement, coverage, antenna, crossings, grid, equiv, macros,
-parasitics, electrical, corners, frozen (against release 1.3's final database), clocks,
-constrained, exceptions, sdc, power and gatesim (24 of 24) had passed, and slack had failed only on
-a pending row of the shift hold miss that the shift ECO stage has now mended, which is removed.
-Its per-instance power file sums to 41.07 mW on the workload, against the goal of 46.6 mW; the
-run's own summary and the goals check had not been printed.
-
-![Routed layout of release 2.0, run r20-layout3: the banks in two rows along the south edge, logic above; red clock buffers, orange hold cells](runs/difrx_r20_layout3.png)
+Run `r20-layout4` built the head to GDS from the clock-tree stage of run `r20-layout3`'s
+placement, with the banks' tree clustered in pairs and a `buf_16` after each clock mux. Global
+routing had no overflow and detailed routing no violation. After the func ECO stage setup is
++0.488 ns and hold +0.054 ns, and the shift ECO stage had nothing to mend
+(`runs/flow_release_2_0.rst`). On that database `signoff run signoff/difrx.toml --record`
+printed **SIGNOFF PASS** (run `r20-signoff`, 30 checks passed, rebuilt, levels, faults and record
+not applicable; `runs/reports/signoff_r20_layout4.txt`) and renewed `runs/signoff.csv`. With
+`--release` it then printed **SIGNOFF PASS** with 31 checks, the record among them and nothing
+pending (`runs/reports/signoff_r20_layout4_release.txt`). All 27 own checks passed on that
+database, the three gate-delay checks when run again after a fix to their make rule (Open items). `[frozen]` against release 1.3's final database passed, so the die takes release 2.0 in
+place of release 1.3. These runs were made in the development build, not by one `make signoff` in
+a fresh clone with an empty build folder; release 1.3's build there passed `make
+release-1.3-sums`.
 
 `rtl/`, `model/`, `tests/` and `design.json` carry release 1.2's function with the changes of
 releases 1.1 and 1.2 merged and release 2.0's mends, and `tb/` is release 1.2's bench, which is now
@@ -127,45 +123,46 @@ stage differs between these commits. The runs are recorded in `runs/signoff_rele
 
 ## Targets and results
 
-Release 2.0 is not signed off yet, so the figures are still those of release 1.3, from run `clean9`: `signoff run signoff/difrx_eco3.toml` and
-the project's own checks on the spare-cell ECO's layout in the clean `make signoff` of commit 30f5ec5
-(`runs/signoff_release_1_3.rst`), unless the last column says otherwise; every figure equals that of
-the development run `eco3-dev` (`runs/eco3_layout.rst`). Release 1.2's figures, from run `clean7`, are in
-`runs/signoff_release_1_2.rst`, release 1.1's in `runs/signoff_release_1_1.rst` and release 1.0's
-in `runs/signoff_release.rst`.
+The figures are release 2.0's, from sign-off run `r20-signoff` (`signoff run
+signoff/difrx.toml` on the final database of run `r20-layout4`) and the project's own checks on
+that database, unless the last column says otherwise. Release 1.3's figures, from run `clean9`,
+are in `runs/signoff_release_1_3.rst`, release 1.2's in `runs/signoff_release_1_2.rst`, release
+1.1's in `runs/signoff_release_1_1.rst` and release 1.0's in `runs/signoff_release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.291 ns (`msg_req[2]` to `u_recovery.load_first[10]`) | `clean9` `slack` |
-| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +4.32 ns (sclk_a), +4.81 ns (sclk_b) | `eco3-dev` hand-off reports |
-| scan_clk setup (shift) | 40 ns | met, +26.5 ns | `clean9` `slack` |
-| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.079 ns (`u_port_a.u_wcount_sync.d[8]` to its synchroniser, shift, fast); +0.083 ns in func | `clean9` `slack` |
-| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.115 ns (`sb_data[26]`, shift, fast) | `clean9` `slack`, `clocks` |
-| Skew within a domain | 0.6 ns | 0.470 ns (scan_clk, slow); 0.424 ns on pclk | `clean9` `eco3-clock-report` |
-| Clock insertion delay | 2.7 ns | 2.25 ns func, 2.25 ns shift (slow) | `clean9` `eco3-clock-report` |
-| Recovery and removal, every domain, both corners | met | met, worst removal +0.385 ns (sclk_b, fast) | `clean9` `slack`, `eco3-reset-report` |
-| Static IR drop per rail | 3% | 0.16% on VDD and VSS (1.98 mV) | `clean9` `ir` |
-| Stream throughput | 30.72 Msps | 30.72 Msps | `clean9` `bench` (`workload`) |
-| First valid sample after a sample-clock stop, counted in sclk edges from the first edge after the stop (edge 1), which still shows the sample from before it | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `clean9` `bench` |
-| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed in `eco3-dev` | `runs/stopstart.rst` |
-| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `clean9` `bench` |
-| No mixed sample at a port reset | | 0 failing edges at both corners over 234 stall resets stepped across an edge; the port reset reaches only `h3_valid` in front of the pins | `gate-delay-release12`, `reset-path-release12` (release 1.2's layout) |
-| A write that disables and resets a port | one of the outcomes that the specification gives | 314 writes stepped across an `sclk` edge on both ports at both corners, 0 failing edges | `gate-delay-ctrl-release12` (release 1.2's layout) |
-| `scan_mode` holds the port's resets at the synchronisers' outputs in shift | | no bit lost in 1,301 shift cycles with both synchronisers shifting 0 and 1 | `eco2-scan-reset-shift` (release 1.2's netlist) |
+| pclk setup, slow corner, 5% OCV, 0.3 ns uncertainty | 9.708 ns | met, +0.488 ns (`decide_stream[0]` to `u_recovery.loop_kp[3]`) | `r20-signoff` `slack` |
+| sclk_a / sclk_b setup, 0.5 ns uncertainty | 16.276 ns | met, +1.561 ns (sclk_a), +2.984 ns (sclk_b) | `r20-layout4` hand-off reports |
+| Crossings between pclk and a sample clock | 8.0 ns max delay | met, +2.156 ns (`msg_kind[3]` to `u_port_a.g_stream[1].extra_step`) | `r20-layout4` hand-off reports |
+| scan_clk setup (shift) | 40 ns | met, +25.285 ns | `r20-signoff` `slack` |
+| Hold, slow and fast corners, 50 ps | 0 ns | met in both modes, +0.054 ns (`u_port_a.entries[58]` to `u_port_a.entries[217]`, fast) | `r20-signoff` `slack` |
+| Port budgets (4.4, 4.9, 6.5 ns) | | met, worst output hold +0.149 ns (`sb_data[12]`, shift, fast), worst port register skew 0.083 ns | `r20-signoff` `slack`, `clocks` |
+| Skew within a domain | 0.6 ns | 0.506 ns (scan_clk, slow); 0.418 ns on pclk | `r20-layout4` `clock-report` |
+| Clock insertion delay | 2.7 ns | 2.03 ns func, 2.07 ns shift (slow) | `r20-layout4` `clock-report` |
+| Recovery and removal, every domain, both corners | met | met, worst removal +0.360 ns (sclk_b, fast) | `r20-signoff` `slack`, `r20-layout4` `reset-report` |
+| Static IR drop per rail | 3% | 0.18% on VDD (2.10 mV), 0.17% on VSS | `r20-signoff` `ir` |
+| Stream throughput | 30.72 Msps | 30.72 Msps | `r20-signoff` `bench` (`workload`) |
+| First valid sample after a sample-clock stop, counted in sclk edges from the first edge after the stop (edge 1), which still shows the sample from before it | 64 sclk | 26 sclk (`stopstart`), 25 (`stall_threshold`) | `r20-signoff` `bench` |
+| Stop/restart acceptance (bit-exact, no loss, loop held) | pass | pass, 40 random stops and 69 at and beyond the stall threshold, loop registers held in RTL, gate level passed | `runs/stopstart.rst` |
+| Sample-port outputs change only at their own clock's edges, chip reset aside | | met in every bench run, stopped clocks included | `r20-signoff` `bench` |
+| No mixed sample at a port reset | | 0 failing edges at both corners over stall resets stepped across an edge (60 and 59 stops per port); the port reset reaches only `h3_valid` in front of the pins | `r20-layout4` `gate-delay-stall`, `reset-path-check` |
+| A write that disables and resets a port | one of the outcomes that the specification gives | writes stepped across an `sclk` edge on both ports at both corners, 0 failing edges | `r20-layout4` `gate-delay-ctrl` |
+| `scan_mode` holds the port's resets at the synchronisers' outputs in shift | | no bit lost with both synchronisers shifting 0 and 1 | `r20-layout4` `scan-reset-shift` |
 | Arrival capture latency | constant, <= 4 pclk | 2 pclk, asserted in RTL | bench, every run |
-| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 33,283 | `clean9` `size` (`logic_cells`) |
-| Every cell of the synthesised netlist, buffers and ties included | | 43,004 | `clean9` `size` (`synth_cells`) |
-| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `clean9` `goals` |
-| Starting utilization | 53%, within 1 point | 53.39% (release 1.0's floorplan, which every ECO keeps) | `clean9` `check-floorplan` |
-| Spare cells | about 2 to 3% of the logic cells, a spare flip-flop of each clock region within 150 um of every register and bank pin | 1,177 spares in 147 groups (2.96%), farthest sink 147.5 um, a median of 4 spare flip-flops within reach | `clean9` `eco3-spare-reach` |
-| ECO against release 1.2 | no cell moved; ports, pins, order, outline, placement and clock trees kept | 0 moved, 1,618 added (diodes aside), 871 nets with new wires | `clean9` `frozen`, `goals` |
-| Scan chains | balanced within a clock | eight chains, 533 to 498 flops, every register of the design on one, the spares off them | `clean9` `eco3-scan-sim` |
-| Antennas | none | none | `clean9` `antenna` |
-| Slew, capacitance, fanout | kit limits | met | `clean9` `electrical` |
-| Router's rule check | no marker | none | `clean9` `routing` |
-| DRC | no marker | none, in the main, well and six extra decks | `clean9` `drc` |
-| LVS | clean | clean, 10 of 10 items | `clean9` `lvs` |
-| Power on the workload | | 58.36 mW | `clean9` `power` |
+| Logic cells of the synthesised netlist, buffers and ties aside | estimate about 32,000 (plan); limit 64,000 (specification); sign-off bar 96,000 (1.5 times the limit) | 35,142 | `r20-signoff` `size` |
+| Every cell of the synthesised netlist, buffers and ties included | | 44,891 | `r20-signoff` `size` (`synth_cells`) |
+| Die area (outline) | 5,136,000 um2 | 5,135,884 um2 (3,204.48 x 1,602.72 um) | `r20-signoff` `goals` |
+| Starting utilization | 53%, within 1 point | 53.73% | `r20-layout4` `check-floorplan` |
+| Power on the workload | at most 46.6 mW (release 2.0's goal) | 40.79 mW | `r20-signoff` `power`, `goals` |
+| Bank reads per valid output sample | | 1.005 (4.006 in release 1.3) | `make bank-reads`, `make bank-reads-before` |
+| Spare cells | about 2 to 3% of the logic cells, a spare flip-flop of each clock region within 150 um of every register and bank pin | 1,272 spares in 159 groups (2.99%), farthest sink 140.0 um, a median of 4 spare flip-flops within reach | `r20-layout4` `spare-reach` |
+| Pins, order, outline against release 1.3 | kept | kept | `r20-signoff` `frozen` |
+| Scan chains | balanced within a clock | eight chains, 532 to 559 flops, every register of the design on one, the spares off them | `r20-layout4` `scan-sim` |
+| Antennas | none | none | `r20-signoff` `antenna` |
+| Slew, capacitance, fanout | kit limits | met | `r20-signoff` `electrical` |
+| Router's rule check | no marker | none | `r20-signoff` `routing` |
+| DRC | no marker | none, in the main, well and extra decks | `r20-signoff` `drc` |
+| LVS | clean | clean, 10 of 10 items | `r20-signoff` `lvs` |
 
 The RTL of release 1.0 was frozen at commit 133c3c6 (see the specification, RTL freeze). Releases
 1.0 to 1.3 are built from their own commits, each with the flow, settings and build folder of that
@@ -186,17 +183,19 @@ commit, which `make release-1.3` builds.
 
 `make views` builds the views of the head's final database, `build/flow/final/difrx.odb`, into
 `build/views/` and reads each back with the tool that consumes it; `FINAL_ODB` names another
-database. The views of release 2.0 have not been built yet. Those of release 1.3 came from its
-ECO's final database, which `make release-1.3` rebuilds at
+database. Release 2.0's views (run `views20`, on run `r20-layout4`) passed every read-back, and
+their Liberty models lie within 1 ps of flat timing with the derates. Release 1.3's views come from
+its ECO's final database, which `make release-1.3` rebuilds at
 `build/releases/1.3/src/build/eco3/final/difrx.odb`, where release 1.3's own `make views` makes
-them. The run record Hand-off views of the block compares the Liberty models with flat timing, and
+them. The run record Hand-off views of the block compares the Liberty models with flat timing and
+sets release 2.0's port arcs against release 1.3's, and
 DIFRX integration notes tell the die's owner how to use them.
 
 | View | File in `build/views/` | Made by |
 |---|---|---|
 | GDS, cells and SRAMs merged | `difrx.gds` | `make gds`, copied by `make views` |
 | LEF abstract | `difrx.lef` | `make views` |
-| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 1.3 (run `views13`), release 1.2 (run `views12`), release 1.1 (run `views-eco1`) and release 1.0 (run `views11`) |
+| Liberty, `func` and `shift`, slow and fast corners, early and late side of the 5% OCV | `difrx_func_slow_early.lib`, `difrx_func_slow_late.lib` and six more | `make views`, one session per mode and corner, within 1 ps of flat timing with the derates on release 2.0 (run `views20`), release 1.3 (run `views13`), release 1.2 (run `views12`), release 1.1 (run `views-eco1`) and release 1.0 (run `views11`) |
 | Verilog netlist, plain and with supplies | `difrx.v`, `difrx_pwr.v` | `make views` |
 | SPEF, slow and fast corners | `difrx_slow.spef`, `difrx_fast.spef` | `make views` |
 | Stand-alone SDC of each mode and corner | `difrx_func_slow.sdc` and three more | `make views` |
@@ -289,30 +288,38 @@ the whole `make signoff` in 2 hours 18 minutes (`runs/signoff_release_1_3.rst`).
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause, and the run records in `runs/`
-say what was tried. Release 2.0 is under way and not signed off:
+`signoff/pending` is empty: sign-off found nothing open on release 2.0. What was left out, or
+failed once, is listed here, and the run records in `runs/` say what was tried.
 
-- No `make signoff` has run on release 2.0, and no full `signoff run` has finished on it. Its
-  release bars, `[frozen]` against release 1.3's final database and the power goal have not been
-  judged on a layout of the mended RTL, and `runs/signoff.csv` still holds the earlier figures, so
-  the record check fails until a sign-off run renews it with `--record` (pending row
-  `difrx:record`).
-- `make clock-report` fails on `r20-layout3`: `scan_clk` skew 0.896 ns in shift at the slow
-  corner (pending row `clock-report`). The head's tree settings passed it on the routed database
-  of `cts-try`, whose ECO and final stages have not run. The next layout, from the clock-tree
-  stage of `r20-layout3`'s placement, is the candidate for release 2.0; the RTL freezes with it.
-- The own checks that need a final layout (`scan-sim`, `reset-report`, `gate-delay-stall`,
-  `gate-delay-ctrl`, `reset-path-check`) have not run on a release 2.0 layout with the mends;
-  `spare-reach` and `check-floorplan` passed on `r20-layout3`.
-- The views, hand-off reports and stop/restart record of release 2.0 are not built, and DIFRX
-  integration notes still describe release 1.3.
+- Release 2.0 was signed off in the development build, not by one `make signoff` in a fresh clone
+  with an empty build folder. The layout `r20-layout4` was built from the clock-tree stage of
+  `r20-layout3`'s saved placement, and release 1.3's build, made in the same folder by `make
+  release-1.3` in an earlier run, was checked again with `make release-1.3-sums`. `make signoff`
+  would rebuild both; it has not been run on release 2.0, so its stage times and memory peaks are
+  not recorded for it.
+- The first `make own-checks` on `r20-layout4` failed the four-state run and the three gate-delay
+  checks before they simulated anything, since Icarus Verilog could not elaborate the load ratio's
+  clamp. The clamp is now a function (the synthesized netlist is byte for byte the same), and the
+  gate-delay checks, whose copy of the RTL followed `design.json` alone and stayed stale, now copy
+  it again when an RTL file changes. A second `make own-checks` passed every check but
+  `gate-delay-stall` and `gate-delay-ctrl`; those two and `gate-delay-ctrl-bad` then passed when
+  run on their own with the fixed rule (`runs/flow_release_2_0.rst`).
+- The floorplan shares tie cells up to eight loads each, but the placement stage's
+  `repair_tie_fanout` gives every load its own tie again, so the final database holds one tie a
+  load (2,736 tie cells with the spares' 477). `check-floorplan` judges the starting utilization
+  (53.73%) before that step; the placed utilization is 55.11%. The sharing should follow placement
+  in the next layout.
+- `sa_stream`'s late clock-to-output rose to 3.992 ns at the slow corner (3.583 ns in release 1.3),
+  since its register also feeds the port's logic through two `buf_1` that each drive about 0.1 pF.
+  It meets its 6.5 ns budget; the die's timing with the block must use release 2.0's views
+  (DIFRX integration notes, Changes in release 2.0).
 - The window store's lapping guard can no longer change an output, since writes now keep within
   2,048 of the read count, so mutants inside it survive (DIFRX verification, Known weaknesses).
 - The packet-domain clock gates of the plan are held back (DIFRX specification, Measures), since
   the window store alone meets the goal.
 - Sign-off's bench takes twelve runs, so the window store cases, `reset_stop_acquire` and the six
-  runs of the mends run as an extra bench: coverage and mutants use them and `make bench` judges them, but sign-off's
-  bench check, its gate-level runs and the release bars do not.
+  runs of the mends run as an extra bench: coverage and mutants use them and `make bench` judges
+  them, but sign-off's bench check, its gate-level runs and the release bars do not.
 - Mutant 32 (the store's reuse turned off) survives, since only the read count shows it; mutant 104
   is equivalent (DIFRX verification, Release 2.0).
 - Sign-off's power check weighs the banks' access energy by the product of the enable pins'
