@@ -191,7 +191,7 @@ signoff-function:
 	signoff run signoff/difrx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # What CI runs on every landing
-ci: model-test cases-check bench signoff-function ci-flow
+ci: model-test cases-check bench bench-order3 bench-order3-bad signoff-function ci-flow
 
 # Layout picture of a stage's database, for runs/ and the README
 PICTURE_STAGE ?= place
@@ -217,7 +217,8 @@ CHECK_JOBS = 1
 OWN_CHECKS = fourstate fourstate-bad capture-latency-bad loop-held-bad scan-sim scan-sim-bad \
              scan-reset-shift scan-reset-shift-bad clock-report clock-report-bad reset-report reset-report-bad \
              gate-delay-stall gate-delay-ctrl gate-delay-ctrl-bad reset-path-check reset-path-case \
-             spare-reach spare-reach-bad check-floorplan check-floorplan-bad bench bank-reads bank-reads-before bank-reads-bad \
+             spare-reach spare-reach-bad check-floorplan check-floorplan-bad bench bench-order3 bench-order3-bad \
+             bank-reads bank-reads-before bank-reads-bad \
              release-1.3-sums-bad
 .PHONY: signoff own-checks
 

@@ -191,6 +191,7 @@ class Case:
         self.sclk_offset_ps = [self.sclk_phase(), self.sclk_phase()]
         self.plan = []
         self.order = 0
+        self.farrow_order = farrow_order()
         self.bubbles = 0.0
         self.beats = []
         self.stops = [[], []]
@@ -388,7 +389,7 @@ class Case:
             beats=list(self.beats),
             stops=[list(stops) for stops in self.stops],
             resets=list(self.resets),
-            farrow_order=farrow_order(),
+            farrow_order=self.farrow_order,
         )
         return difrx_model.simulate(case, trace=trace)
 
@@ -399,7 +400,7 @@ class Case:
         config = [PCLK_PS, PCLK_OFFSET_PS, self.sclk_ps[0], self.sclk_offset_ps[0],
                   self.sclk_ps[1], self.sclk_offset_ps[1], self.n_pclk, len(self.beats),
                   len(self.stops[0]), len(self.stops[1]), len(self.resets),
-                  self.window[0], self.window[1], self.check_first_valid, farrow_order(), 0]
+                  self.window[0], self.window[1], self.check_first_valid, self.farrow_order, 0]
         write_hex(folder / "config.hex", config, 8)
         write_hex(folder / "beats.hex",
                   [(earliest << 68) | (last << 64) | data for earliest, last, data in self.beats] or [0], 25)
@@ -2103,6 +2104,13 @@ SCENARIOS = [workload, stopstart, reset_chip, reset_port_config, reset_port_stal
              store_stall_late, reset_stop_acquire, store_lapping, late_space, late_rebase, stall_old, stream_starve,
              restart_ratio, header_hold]
 
+# Runs made again with the cubic resampler into the folder order3/, since the top's default order
+# is 2 and the bench can reach the cubic coefficient path only through these: tones at full rate,
+# stops and restarts of both ports, full-scale steps that make the cubic overshoot and saturate,
+# and port resets in stalls
+ORDER3_FOLDER = "order3"
+ORDER3_SCENARIOS = [workload, stopstart, sizes, reset_port_stall]
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -2114,10 +2122,15 @@ def main():
     # model, but the generator then exits with an error.
     out = pathlib.Path(args.out)
     failed = []
-    for scenario in SCENARIOS:
+    runs = [(scenario, None, "") for scenario in SCENARIOS]
+    runs += [(scenario, 3, ORDER3_FOLDER + "/") for scenario in ORDER3_SCENARIOS]
+    for scenario, order, folder in runs:
         if args.only and scenario.__name__ not in args.only:
             continue
         case = scenario()
+        if order is not None:
+            case.farrow_order = order
+            case.name = folder + case.name
         result = case.simulate(trace=["rcount", *case.trace_names])
         early, late = check_common(case, result, result["trace"])
         for check in case.checks:
