@@ -210,8 +210,10 @@ that judges every check. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case freshness, `signoff` on lock, design, bench, coverage and mutants, and the flow through placement with its checks |
+| `make ci` | the test command: model tests, case freshness, the bench, the runs with the cubic resampler and their faults, `signoff` on lock, design, bench, coverage and mutants, and the flow through placement with its checks |
 | `make bench` | builds the bench with Verilator and runs all twenty-three cases, the twelve of `design.json` and the eleven that sign-off runs as an extra bench (the window store cases, `reset_stop_acquire` and the six runs of release 2.0's mends) |
+| `make bench-order3` | builds the bench on a copy of the top with `FARROW_ORDER` = 3 and runs `workload`, `stopstart`, `sizes` and `reset_port_stall` from `tests/cases/order3/` |
+| `make bench-order3-bad` | makes each fault of `tests/cases/order3_bad/` in a copy of the Farrow resampler and requires an order-3 run to fail on it |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan, floorplan on the fixed outline, power grid and placement into `build/flow/` |
 | `make spares` | clock trees, then the spare-cell groups placed and tied on the clock-tree database, with the lists of groups and spares in `build/flow/spares/` |
@@ -320,6 +322,9 @@ failed once, is listed here, and the run records in `runs/` say what was tried.
 - Sign-off's bench takes twelve runs, so the window store cases, `reset_stop_acquire` and the six
   runs of the mends run as an extra bench: coverage and mutants use them and `make bench` judges
   them, but sign-off's bench check, its gate-level runs and the release bars do not.
+- The cubic resampler (`FARROW_ORDER` = 3) runs only in the four RTL runs of `make bench-order3`;
+  sign-off's bench, coverage, mutants and gate-level runs, the power figures and the layout are of
+  order 2, the flow's setting (DIFRX verification, Cubic resampler).
 - Mutant 32 (the store's reuse turned off) survives, since only the read count shows it; mutant 104
   is equivalent (DIFRX verification, Release 2.0).
 - Sign-off's power check weighs the banks' access energy by the product of the enable pins'
