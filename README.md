@@ -38,7 +38,9 @@ printed **SIGNOFF PASS** (run `r20-signoff`, 30 checks passed, rebuilt, levels, 
 not applicable; `runs/reports/signoff_r20_layout4.txt`) and renewed `runs/signoff.csv`. With
 `--release` it then printed **SIGNOFF PASS** with 31 checks, the record among them and nothing
 pending (`runs/reports/signoff_r20_layout4_release.txt`). All 27 own checks passed on that
-database, the three gate-delay checks when run again after a fix to their make rule (Open items). `[frozen]` against release 1.3's final database passed, so the die takes release 2.0 in
+database, the three gate-delay checks when run again after a fix to their make rule (Open items). The two
+own checks of the cubic resampler, `bench-order3` and `bench-order3-bad`, were added after that
+run; they need no layout and pass at commit bd6c3ce (`runs/reports/bench_order3.txt`). `[frozen]` against release 1.3's final database passed, so the die takes release 2.0 in
 place of release 1.3. These runs were made in the development build, not by one `make signoff` in
 a fresh clone with an empty build folder; release 1.3's build there passed `make
 release-1.3-sums`.
